@@ -246,8 +246,9 @@ x = 0 both are zero. Otherwise e is the index of the most significant set bit,
 and the mantissa holds the m bits below it, padded with zeros on the right
 where e < m. The field is {e, mantissa}. Values 0 and 1 share a code.
 
-The raw code phase is 4 x ((h0 + H) mod 1,022), where H is the peak's phase
-index in the window. The result unit adds the slot's bias and reduces modulo
+The raw code phase is 4 x ((h0 + H + o_t) mod 1,022), where H is the peak's phase
+index in the window and o_t is the code offset of the time tag's millisecond
+(section 6.2). The result unit adds the slot's bias and reduces modulo
 4,088. A slot field outside -7 to +6 gets no bias.
 
 Records leave in the order in which they entered the peak queue. When two or
@@ -303,9 +304,15 @@ start of its first window) the bin rotation is
 
 and the sample is multiplied by (-j)^q. The correlation is
 
-    A_b(H) = sum over i < N of rot_b(s(i)) r(h0 + H + i)
+    A_b(H) = sum over i < N of rot_b(s(i)) r(h0 + H + o_n + i)
 
 with 13-bit I and Q, which cannot overflow.
+
+The code offset o_n (half chips, 0 to 1,021) keeps the replica on the code
+phase when code Doppler gives a millisecond 1,021 or 1,023 samples. It is 0 at
+the job's millisecond 0. After each valid millisecond n with count N_n,
+o_(n+1) = (o_n + N_n - 1,022) mod 1,022, and an invalid millisecond leaves it
+unchanged. Each channel keeps its own offset, and it holds across windows.
 
 Windows start at millisecond counts that are multiples of 10 below 1,700 (10
 ms long), and at 1,700 + 30 j inside the time mark (30 ms long). A job waits
