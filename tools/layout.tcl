@@ -29,10 +29,14 @@ proc extract_for_timing {rules} {
 # ----------------------------------------------------------------------------
 
 # Rounds of repair on extracted wires; each round routes the changed nets
-# again and is undone if it gains nothing
-proc repair_routed {rounds setup_margin hold_margin rules} {
-    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+# again and is undone if it gains nothing. Further words go to the repair.
+proc repair_routed {rounds setup_margin hold_margin rules args} {
+    set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]]
+    if {[llength $args]} {
+        lappend options -repair_args $args
+    }
+    repair_routed_timing {*}$options
 }
 
 # Markers of the router's own checker on the routed design, written to REPORT
