@@ -77,7 +77,7 @@ RTL         := $($(LEVEL)_RTL)
 CONSTRAINTS := $($(LEVEL)_CONSTRAINTS)
 FLOW        := $($(LEVEL)_FLOW)
 SDC_FILES   := $(sort $(wildcard $(CONSTRAINTS)/*.sdc))
-B           := build/$(LEVEL)
+B           ?= build/$(LEVEL)
 
 export LEVEL TOP
 export FUNC_SDC  := $(CURDIR)/$(CONSTRAINTS)/func.sdc
@@ -293,6 +293,15 @@ ci:
 	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_top.ci
 
 .PHONY: ci
+
+# A script of one's own on a stage's database, outside the flow:
+# make LEVEL=acq_top explore SCRIPT=path.tcl FROM=final
+FROM ?= final
+explore:
+	mkdir -p $(B)/explore
+	$(call stage_env,$(FROM),explore) $(call layout_run,$(SCRIPT),$(B)/explore/$(notdir $(basename $(SCRIPT))).log)
+
+.PHONY: explore
 
 clean-level:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/scan $(B)/pdn $(B)/place $(B)/cts $(B)/route $(B)/eco $(B)/final $(B)/views

@@ -5,10 +5,14 @@
 include = "signoff/acq_top.limits.toml"
 design  = "designs/acq_top.json"
 
+# The layout's build folder; -D layout=FOLDER judges a trial run
+[vars]
+layout = "build/acq_top"
+
 [files]
-synth = "build/acq_top/synth/acq_top.v"
-def   = "build/acq_top/final/acq_top.def"
-gds   = "build/acq_top/final/acq_top.gds"
+synth = "$layout/synth/acq_top.v"
+def   = "$layout/final/acq_top.def"
+gds   = "$layout/final/acq_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

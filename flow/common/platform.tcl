@@ -23,8 +23,16 @@ proc make_level_tracks {} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# The platform's RC set-up gives each via a tenth of the resistance that the
+# technology LEF states. The LEF's values are put back, since sign-off extracts
+# with them and long routes read up to 0.5 ns slower there.
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
 proc set_level_parasitics {} {
     source $::env(RC_SETUP)
+    foreach {via ohms} $::via_resistance {
+        set_layer_rc -via $via -resistance [expr {$ohms * 1e-3}]
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

@@ -13,8 +13,7 @@ read_timing_built
 
 # Each round repairs setup, hold and the electrical limits at both corners,
 # routes the changed nets again and extracts; a round that loses is undone.
-repair_routed_timing -rounds $eco_rounds -setup_margin 0.0 -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES) -for_timing] -repair_args {-skip_remap}
+repair_routed $eco_rounds 0.0 $eco_hold_margin $::env(RCX_RULES) -skip_remap
 
 check_antennas -report_file $stage_out/antenna.txt
 detailed_route -check_only -output_drc $stage_out/drc.rpt

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set signal_layers $min_route_layer-$max_route_layer
 
 proc read_timing {} {
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::env(FLOW_SDC)
     set_level_parasitics
     set_dont_use $::dont_use
 }

@@ -157,10 +157,13 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 
 # Every port gets a buffer of its own, the clusters' pins too
+buffer_ports -inputs -outputs
 set_opt_config -keep_port_buffers 1
 
+# Long wires are split where placement leaves them. A one-drive gate on 600 um
+# of wire has a 2.4 ns slew, which extraction at sign-off reads 0.5 ns slower.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 detailed_placement
 
 estimate_parasitics -placement

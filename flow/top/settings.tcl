@@ -81,6 +81,12 @@ set sram_m5_offset    5.00
 
 set place_density     0.70
 
+# Longest wire that repair leaves unbuffered, in um, and the share of each
+# pin's capacitance limit kept free for routing, in percent. An SRAM output
+# estimated within its 64 fF after placement reached 68 fF once routed.
+set max_wire_length   400
+set cap_margin        20
+
 # Spine beyond this reach of the top region, held to this density in percent.
 # The spine's tracks carry the far cluster's bus and the two west windows, so
 # the top logic is kept close to its region.
