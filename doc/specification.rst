@@ -635,6 +635,23 @@ before the cluster's mean arrival or with delay in the spine. Flat timing
 checks both directions, setup and hold, in all four instances and all modes,
 and its figures drive the one rebudget.
 
+The first flat timing of the routed levels (run 005) found every port's flat
+hold slack positive, 0.093 ns or more, but the top changing the stream, epoch
+and job inputs as early as 0.17 ns after the cluster's mean arrival at the
+fast corner. The scan chains have no register at the top, so scan_in changed
+up to 0.03 ns before that arrival, and the top's scan path needed scan_out held
+0.14 ns after it. The budgets were therefore moved to what the top delivers,
+with margin, and the cluster repairs hold against them.
+
+==========================  ==============  ==============
+Port group                  First budget    Rebudget
+==========================  ==============  ==============
+data inputs, minimum        0.3 ns          0.1 ns
+scan_in, minimum            0.3 ns          -0.1 ns
+scan_out, minimum           0.0 ns          -0.2 ns
+other outputs, minimum      0.0 ns          0.0 ns
+==========================  ==============  ==============
+
 9. Test
 =======
 

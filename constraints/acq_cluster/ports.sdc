@@ -32,6 +32,13 @@ set data_inputs [get_ports {rst_n chan_* epoch_* job_valid job_data* peak_ready 
 set data_outputs [get_ports {job_ready peak_valid peak_data* stat_* scan_out*}]
 
 set_input_delay {*}$outside -max 5.6 $data_inputs
-set_input_delay {*}$outside -min 0.3 $data_inputs
+set_input_delay {*}$outside -min 0.1 $data_inputs
 set_output_delay {*}$outside -max 5.6 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# Hold budgets from flat timing at the fast corner. The stream and job ports
+# see the top's registers change at least 0.17 ns after the mean arrival. The
+# scan chains pass through the top with no register, so scan_in may change
+# 0.03 ns before it, and the top needs scan_out held 0.14 ns after it.
+set_input_delay {*}$outside -min -0.1 [get_ports scan_in*]
+set_output_delay {*}$outside -min -0.2 [get_ports scan_out*]
