@@ -276,6 +276,26 @@ equiv: $(B)/synth/$(TOP).v
 .PHONY: views picture early equiv
 
 # ----------------------------------------------------------------------------
+# Gate-level simulation of the final netlist
+# ----------------------------------------------------------------------------
+
+# Scan shift through every chain, and a four-state run in which no control
+# output is unknown after reset. Each must refuse its bad cases.
+scan-sim: $(B)/final/$(LEVEL).odb
+	tests/scan/run.sh $(LEVEL)
+
+scan-sim-refuses: $(B)/final/$(LEVEL).odb
+	tests/scan/run.sh $(LEVEL) --bad
+
+xprop: $(B)/final/$(LEVEL).odb
+	tests/xprop/run.sh $(LEVEL)
+
+xprop-refuses: $(B)/final/$(LEVEL).odb
+	tests/xprop/run.sh $(LEVEL) --bad
+
+.PHONY: scan-sim scan-sim-refuses xprop xprop-refuses
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -285,6 +305,8 @@ ci:
 	$(MAKE) LEVEL=acq_cluster all equiv early check-floorplan check-floorplan-refuses
 	tclsh scripts/flow_gate.tcl acq_cluster place cts route eco final
 	$(MAKE) LEVEL=acq_top all early check-floorplan check-floorplan-refuses
+	$(MAKE) LEVEL=acq_cluster scan-sim scan-sim-refuses xprop xprop-refuses
+	$(MAKE) LEVEL=acq_top scan-sim scan-sim-refuses xprop xprop-refuses
 	tclsh scripts/flow_gate.tcl acq_top place cts route eco final
 	if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
 	  echo "flow_gate passed its bad case"; exit 1; fi
