@@ -56,8 +56,8 @@ scan_out                  out    36      test      scan chain outputs
 ========================  =====  ======  ========  ===========================================
 
 Chains 0 to 3 run through the top's own logic. Chains 4 + 8c to 11 + 8c run
-through cluster c (u_cluster_c). The scan outputs are driven low in function
-mode until the chains are stitched.
+through cluster c (u_cluster_c). In function mode each scan output shows the
+last register of its chain, and its value is not defined.
 
 2. AXI4-Lite slave
 ==================
@@ -344,7 +344,8 @@ test_mode and scan are registered at its boundary.
 Port               Dir    Width  Function
 =================  =====  =====  ============================================================
 clk                in     1      core clock
-rst_n              in     1      core reset, synchronized and timed on clk
+rst_n              in     1      core reset, synchronized and timed on clk, at least
+                                 8 clk cycles
 chan_valid         in     1      one decimated sample of channel chan_index
 chan_index         in     2      local channel 0 to 3
 chan_i, chan_q     in     2      {sign, magnitude}
