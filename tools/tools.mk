@@ -57,3 +57,45 @@ define picture_run
 	  || { tail -20 $(2); exit 1; }
 endef
 
+
+# ----------------------------------------------------------------------------
+# Equivalence of the final netlist
+# ----------------------------------------------------------------------------
+
+# The last netlist of the layout against the RTL, in functional mode: scan_en
+# is held at 0 and the scan outputs are taken off both designs. Fill cells and
+# antenna diodes carry no logic and are let off by the check, which names them.
+EQUIV_FINAL         := build/equiv_final/$(LEVEL)
+EQUIV_FINAL_NETLIST := build/$(LEVEL)/final/$(LEVEL).v
+EQUIV_FINAL_EDITS   := tests/cases/equiv_final_bad/$(LEVEL).edit
+
+# Every port that the functional constraints make a clock
+equiv_clocks = $(shell sed -n 's/^create_\(generated_\)\{0,1\}clock .*\[get_ports \([A-Za-z0-9_]*\)\] *$$/\2/p' $(SYNTH_SDC))
+
+# equiv_final_run NETLIST OUT EXPECT: one proof, EXPECT equivalent or different
+define equiv_final_run
+	EQUIV_NETLIST='$(1)' EQUIV_SCAN=1 EQUIV_EXPECT='$(3)' EQUIV_CLOCKS='$(equiv_clocks)' EQUIV_BUDGET_S=300 \
+	EQUIV_RTL='$(SYNTH_RTL)' EQUIV_BLACKBOXES='$(SYNTH_BLACKBOXES)' EQUIV_PARAMETERS='$(SYNTH_PARAMETERS)' \
+	EQUIV_THREADS='$(THREADS)' tools/equiv.sh build/$(LEVEL)/synth $($(LEVEL)_TOP) $(2) $(SYNTH_LIBS)
+endef
+
+$(EQUIV_FINAL)/inputs.sha: build/$(LEVEL)/final/$(LEVEL).odb build/$(LEVEL)/synth/$($(LEVEL)_TOP).v FORCE
+	$(call stamp,$(EQUIV_FINAL_NETLIST) $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_LIBS) $(sort $(wildcard build/$(LEVEL)/synth/stages/*)) tools/equiv.sh tools/tools.mk,$(SYNTH_BLACKBOXES) $(SYNTH_PARAMETERS) $(equiv_clocks))
+
+$(EQUIV_FINAL)/final/verdict.txt: $(EQUIV_FINAL)/inputs.sha
+	$(call equiv_final_run,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL)/final,equivalent)
+
+# The same proof on a copy of the final netlist with the gate of the case file
+# changed must end in a difference
+$(EQUIV_FINAL)/edited.sha: $(EQUIV_FINAL)/final/verdict.txt FORCE
+	$(call stamp,$(EQUIV_FINAL)/inputs.sha $(EQUIV_FINAL_EDITS) scripts/cell_swap.tcl,)
+
+$(EQUIV_FINAL)/edited/verdict.txt: $(EQUIV_FINAL)/edited.sha
+	tclsh scripts/cell_swap.tcl $(EQUIV_FINAL_EDITS) $(EQUIV_FINAL_NETLIST) $(EQUIV_FINAL)/edited.v
+	$(call equiv_final_run,$(EQUIV_FINAL)/edited.v,$(EQUIV_FINAL)/edited,different)
+
+equiv-final: $(EQUIV_FINAL)/final/verdict.txt
+
+equiv-final-refuses: $(EQUIV_FINAL)/edited/verdict.txt
+
+.PHONY: equiv-final equiv-final-refuses
