@@ -53,7 +53,8 @@ proc corner_views {corner} {
 # that repairs hold at both
 proc read_stage_corners {} {
     read_db $::stage_in/$::level.odb
-    define_corners slow fast
+    set ::stage_corners {slow fast}
+    define_corners {*}$::stage_corners
     foreach corner {slow fast} {
         foreach library [concat $::env(LIBS_$corner) [corner_views $corner]] {
             read_liberty -corner $corner $library

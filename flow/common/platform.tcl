@@ -46,7 +46,42 @@ proc set_route_adjustments {} {
     }
 }
 
-# Extracted parasitics of a routed level, by the kit's own extraction rules
+# Extracted parasitics of a routed level, by the kit's own extraction rules.
+# Sign-off times the slow corner with 12% more wire capacitance than the rules
+# give and the fast corner with 12% less. The same scale is put on the SPEF's
+# capacitance unit here, one copy per corner, since one-drive gates on long
+# wires otherwise read up to 0.5 ns faster than at sign-off.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 proc extract_level_parasitics {} {
-    extract_for_timing $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal $::stage_out/nominal.spef
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "extraction: $nominal has no capacitance unit of 1 PF"
+    }
+    if {[info exists ::stage_corners]} {
+        set corners $::stage_corners
+    } elseif {[info exists ::env(VIEW)] && [dict exists $::wire_cap_scale $::env(VIEW)]} {
+        set corners [list $::env(VIEW)]
+    } else {
+        set corners slow
+    }
+    foreach corner $corners {
+        set scale [dict get $::wire_cap_scale $corner]
+        set scaled $::stage_out/$corner.spef
+        set file [open $scaled w]
+        puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $file
+        if {[info exists ::stage_corners]} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+        file delete $scaled
+    }
+    file delete $nominal
 }
