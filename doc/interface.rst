@@ -310,9 +310,13 @@ with 13-bit I and Q, which cannot overflow.
 
 The code offset o_n (half chips, 0 to 1,021) keeps the replica on the code
 phase when code Doppler gives a millisecond 1,021 or 1,023 samples. It is 0 at
-the job's millisecond 0. After each valid millisecond n with count N_n,
-o_(n+1) = (o_n + N_n - 1,022) mod 1,022, and an invalid millisecond leaves it
-unchanged. Each channel keeps its own offset, and it holds across windows.
+the job's millisecond 0, so milliseconds before the first window do not move
+it. After each valid millisecond n with sample count C_n (1,021 to 1,023, not
+limited to 1,022), o_(n+1) = (o_n + C_n - 1,022) mod 1,022. A valid millisecond
+moves it also inside a voided window. An invalid millisecond leaves it
+unchanged whatever its count, since only code Doppler is corrected and a count
+outside 1,021 to 1,023 has another cause. Each channel keeps its own offset,
+and it holds across windows.
 
 Windows start at millisecond counts that are multiples of 10 below 1,700 (10
 ms long), and at 1,700 + 30 j inside the time mark (30 ms long). A job waits

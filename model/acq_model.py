@@ -167,6 +167,11 @@ def channelize(in_i, in_q, job, threshold):
 # Correlation of one channel-millisecond
 # ============================================================================
 
+def code_offset_after(offset, count):
+    """Code offset of the next millisecond after a valid one of `count` samples."""
+    return (offset + count - CORRELATED_MAX) % CORRELATED_MAX
+
+
 def rotation_quadrant(m, count, frequency):
     index = np.arange(count, dtype=np.int64)
     phase = (m * 1022 * frequency + index * frequency) % (1 << 20)
@@ -216,6 +221,8 @@ class Record:
     noise: int = 0
     # Fields that the specification leaves open for this record
     open_fields: list = field(default_factory=list)
+    # Final energy grid E(b, H), for analysis only
+    energies: object = None
 
     def value(self):
         word = (self.channel & 0xF) << 60
@@ -280,6 +287,8 @@ def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace
     millisecond = np.searchsorted(boundaries, trigger, side="right") - 1
 
     record = Record(channel=channel, slot=job.slot)
+    offset = 0
+    tag_offset = 0
     energy = None
     windows_done = 0
     valid_windows = 0
@@ -294,7 +303,7 @@ def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace
             record.no_result = True
             record.time_tag = 0
             record.open_fields = ["void"]
-            return _finish(record, None, valid_windows, bias_table, job)
+            return _finish(record, None, valid_windows, bias_table, job, 0)
         if not in_window:
             if not window_start(epoch.count):
                 continue
@@ -315,7 +324,8 @@ def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace
             window_void = True
         elif not window_void:
             used = selected[:CORRELATED_MAX]
-            dump_i, dump_q = correlate(value_i[used], value_q[used], job.code_start, m, job.bin_step)
+            dump_i, dump_q = correlate(value_i[used], value_q[used], (job.code_start + offset) % 1022, m,
+                                       job.bin_step)
             if window_time_mark and TIME_MARK[(epoch.count - TIME_MARK_START) // 10] == "1":
                 dump_i, dump_q = -dump_i, -dump_q
             dump_i >>= 2
@@ -326,10 +336,15 @@ def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace
                 coherent_i = np.clip(coherent_i + dump_i, -32768, 32767)
                 coherent_q = np.clip(coherent_q + dump_q, -32768, 32767)
         m += 1
+        ms_offset = offset
+        # Every valid millisecond moves the offset on, inside a voided window too
+        if valid:
+            offset = code_offset_after(offset, samples)
         if position == window_size - 1:
             in_window = False
             windows_done += 1
             record.time_tag = epoch.count
+            tag_offset = ms_offset
             if window_void:
                 record.void = True
             else:
@@ -340,14 +355,15 @@ def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace
                     energy = np.minimum(energy + window_energy, ENERGY_MAX)
                 valid_windows += 1
             if windows_done == job.windows:
-                return _finish(record, energy, valid_windows, bias_table, job)
+                return _finish(record, energy, valid_windows, bias_table, job, tag_offset)
     return None
 
 
-def _finish(record, energy, valid_windows, bias_table, job):
+def _finish(record, energy, valid_windows, bias_table, job, tag_offset):
     if energy is None or valid_windows == 0:
         record.no_result = True
         return record
+    record.energies = energy
     flat = [int(value) for value in energy.reshape(-1)]
     best = max(range(256), key=lambda index: (flat[index], -index))
     record.bin = best // 64
@@ -355,6 +371,6 @@ def _finish(record, energy, valid_windows, bias_table, job):
     record.largest = flat[best]
     record.second = max(flat[index] for index in range(256) if index != best)
     record.noise = sum(flat)
-    raw = 4 * ((job.code_start + hypothesis) % 1022)
+    raw = 4 * ((job.code_start + hypothesis + tag_offset) % 1022)
     record.phase = apply_bias(raw, record.slot, bias_table)
     return record

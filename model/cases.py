@@ -574,12 +574,74 @@ def reset_cross():
     return case
 
 
+# ============================================================================
+# Multi-window jobs: code offset across windows, voided first window
+# ============================================================================
+
+# Extra samples in each millisecond of the second wave, in order. The satellites'
+# code runs on through them, so the code offset must follow. The millisecond with
+# 26 samples fewer holds 1,021 on the channels of code Doppler word +18,000 and
+# 1,020 on those of -18,000, which voids only the latter's first window. The next
+# one holds 1,023 on both, so the offset moves inside the voided window too.
+WAVE_EXTRA = [0, 17, 17, 0, 0, 0, 0, 0, -26, 17, 0, 0, 0, 0, 0, -17, 0, 0, 0, 0]
+OFFSET_CODE_DOPPLER = 18_000
+
+
+def multi_window():
+    sats = [
+        satellite(-4, 300.0, 77, 24, data=False),
+        satellite(3, -700.0, 190, 3, code_doppler=-OFFSET_CODE_DOPPLER // 2, data=False),
+        satellite(1, 1500.0, 333, 8, code_doppler=OFFSET_CODE_DOPPLER // 2, data=False),
+    ]
+    case = Case("multi_window", "code offset across windows, voided first window, stale energies",
+                satellites=sats, noise_seed=61)
+    short_epochs(case, 3)
+    first_load = len(case.epoch_slots)
+    case.epochs(11)
+    second_load = len(case.epoch_slots)
+    for extra in WAVE_EXTRA:
+        case.epochs(1, slots=MS_SLOTS + extra)
+    wave_end = len(case.epoch_slots)
+    case.epochs(1)
+
+    setup(case)
+    aid_time(case, 1, 0)
+    case.wait_epoch(2, 200)
+    case.label("strong jobs")
+    strong = case.push_jobs([aimed_job(case, sats[0], first_load, 40, bin_step=25),
+                             aimed_job(case, sats[0], first_load, 12, bin_step=25)], "strong")
+
+    # Both channels are freed in the idle millisecond, and the count jumps to the next window start
+    case.wait_epoch(second_load - 1, 2000)
+    case.read(ERROR, 0)
+    case.wait_records(2, second_load - 1)
+    for pending in strong:
+        case.job_done(pending, second_load - 1)
+    case.label("voided first window and code offset")
+    case.write(TIME, 20)
+    wave = case.push_jobs([
+        aimed_job(case, sats[1], second_load, 20, windows=2),
+        aimed_job(case, sats[1], second_load, 50, windows=1),
+        aimed_job(case, sats[2], second_load, 30, windows=2, shift=2, bin_step=20),
+        aimed_job(case, sats[2], second_load, 5, windows=2, shift=3, doppler_error_hz=30.0, bin_step=6),
+    ], "wave")
+    case.wait_epoch(wave_end)
+    case.wait_records(6, wave_end)
+    for pending in wave:
+        case.job_done(pending, wave_end)
+    case.read(ERROR, 0x1, 0xF)
+    case.read(TIME, 40, 0x7FF)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": workload,
     "registers": registers,
     "epoch_faults": epoch_faults,
     "reset_min": reset_min,
     "reset_cross": reset_cross,
+    "multi_window": multi_window,
 }
 
 

@@ -157,6 +157,7 @@ module acq_cluster #(
     logic [31:0]  write_data;
     logic [3:0]   closed_ok;
     logic [3:0]   closed_short;
+    logic [3:0]   closed_long;
     logic [3:0]   closed_half;
     logic         read_enable;
     logic [1:0]   read_bank;
@@ -179,6 +180,7 @@ module acq_cluster #(
         .write_data    (write_data),
         .closed_ok     (closed_ok),
         .closed_short  (closed_short),
+        .closed_long   (closed_long),
         .closed_half   (closed_half)
     );
 
@@ -269,6 +271,7 @@ module acq_cluster #(
         .window_last            (window_last),
         .closed_ok              (closed_ok),
         .closed_short           (closed_short),
+        .closed_long            (closed_long),
         .closed_half            (closed_half),
         .job_loaded             (job_loaded),
         .job_channel            (job_channel),

@@ -16,6 +16,7 @@ module cluster_control (
 
     input  logic [3:0]   closed_ok,
     input  logic [3:0]   closed_short,
+    input  logic [3:0]   closed_long,
     input  logic [3:0]   closed_half,
 
     input  logic         job_loaded,
@@ -61,6 +62,7 @@ module cluster_control (
 );
 
     localparam logic [10:0] CODE_PERIOD = 11'd1022;
+    localparam logic [9:0]  CODE_LAST   = 10'd1021;
 
     localparam logic [1:0] IDLE     = 2'd0;
     localparam logic [1:0] RECEIVED = 2'd1;
@@ -96,7 +98,9 @@ module cluster_control (
 
     logic [3:0]        snapshot_ok;
     logic [3:0]        snapshot_short;
+    logic [3:0]        snapshot_long;
     logic [3:0]        snapshot_half;
+    logic [3:0]        step_pending;
     logic [3:0]        coherent_first;
     logic [3:0]        energy_add;
     logic [3:0]        energy_first;
@@ -151,6 +155,54 @@ module cluster_control (
     assign phase_next = started[evaluate_channel] ? phase[evaluate_channel] + millisecond_advance
                                                   : 20'd0;
 
+    // A valid millisecond of 1,021 or 1,023 samples moves the code start by
+    // one half chip. None is needed after the job's last one.
+    logic code_step;
+
+    assign code_step = millisecond_good & ~finishes_job
+                     & (snapshot_short[evaluate_channel] | snapshot_long[evaluate_channel]);
+
+    // ========================================================================
+    // Code start adjustment
+    // ========================================================================
+
+    // code_start and start_state hold h0 plus the running code offset. They
+    // are moved only while no burst is planned or running, because the
+    // sequencer reads them for each channel's first pass. The register's
+    // backward step is {s[0] ^ s[5], s[8:1]}.
+    logic       adjust_any;
+    logic [1:0] adjust_channel;
+    logic       adjust_back;
+    logic [9:0] adjust_start;
+    logic [8:0] adjust_state;
+    logic [9:0] adjusted_start;
+    logic [8:0] adjusted_state;
+
+    always_comb begin
+        adjust_channel = 2'd0;
+        for (int channel = 3; channel >= 0; channel--) begin
+            if (step_pending[channel]) begin
+                adjust_channel = 2'(channel);
+            end
+        end
+    end
+
+    assign adjust_back  = snapshot_short[adjust_channel];
+    assign adjust_start = code_start[adjust_channel];
+    assign adjust_state = start_state[adjust_channel];
+
+    always_comb begin
+        if (adjust_back) begin
+            adjusted_start = (adjust_start == 10'd0) ? CODE_LAST : adjust_start - 10'd1;
+            adjusted_state = adjust_start[0] ? adjust_state
+                                             : {adjust_state[0] ^ adjust_state[5], adjust_state[8:1]};
+        end else begin
+            adjusted_start = (adjust_start == CODE_LAST) ? 10'd0 : adjust_start + 10'd1;
+            adjusted_state = adjust_start[0] ? {adjust_state[7:0], adjust_state[4] ^ adjust_state[8]}
+                                             : adjust_state;
+        end
+    end
+
     // ========================================================================
     // Record selection
     // ========================================================================
@@ -167,6 +219,7 @@ module cluster_control (
     logic          direct_record;
 
     assign burst_busy = evaluating | launch_pending | burst_start | sequencer_running;
+    assign adjust_any = (step_pending != 4'd0) & ~burst_busy;
 
     always_comb begin
         done_channel = 2'd0;
@@ -188,7 +241,8 @@ module cluster_control (
     assign record_load    = direct_record | scan_finished;
     assign record_channel = scan_finished ? scan_channel : done_channel;
 
-    // Raw code phase 4 x ((h0 + H) mod 1,022)
+    // Raw code phase 4 x ((h0 + H + o) mod 1,022), o being the offset of
+    // the job's last millisecond
     assign phase_sum  = {1'b0, code_start[record_channel]} + {5'd0, peak_index[5:0]};
     assign code_phase = (phase_sum >= CODE_PERIOD) ? 10'(phase_sum - CODE_PERIOD) : phase_sum[9:0];
 
@@ -207,6 +261,9 @@ module cluster_control (
     // A plan must not change under running passes. At TAPS 32 the passes
     // end about 8,600 cycles after the epoch, well before the next one.
     assert property (@(posedge clk) disable iff (!check_enable) !(settle && sequencer_running));
+
+    // Every code step is made before the next millisecond is planned
+    assert property (@(posedge clk) disable iff (!check_enable) !(settle && step_pending != 4'd0));
 
     // ========================================================================
     // State updates
@@ -232,7 +289,9 @@ module cluster_control (
             time_invalid     <= 4'd0;
             snapshot_ok      <= 4'd0;
             snapshot_short   <= 4'd0;
+            snapshot_long    <= 4'd0;
             snapshot_half    <= 4'd0;
+            step_pending     <= 4'd0;
             plan             <= 4'd0;
             coherent_first   <= 4'd0;
             energy_add       <= 4'd0;
@@ -249,6 +308,13 @@ module cluster_control (
             burst_start <= 1'b0;
             scan_start  <= 1'b0;
             stat_error  <= job_running & ~millisecond_good;
+
+            // Code steps of the closed millisecond, before a new job's load
+            if (adjust_any) begin
+                code_start[adjust_channel]   <= adjusted_start;
+                start_state[adjust_channel]  <= adjusted_state;
+                step_pending[adjust_channel] <= 1'b0;
+            end
 
             // New job
             if (job_loaded) begin
@@ -292,6 +358,7 @@ module cluster_control (
             if (settle) begin
                 snapshot_ok      <= closed_ok;
                 snapshot_short   <= closed_short;
+                snapshot_long    <= closed_long;
                 snapshot_half    <= closed_half;
                 plan             <= 4'd0;
                 evaluating       <= 1'b1;
@@ -307,6 +374,7 @@ module cluster_control (
                         energy_first[evaluate_channel]   <= ~energy_written[evaluate_channel];
                         window_void[evaluate_channel]    <= void_before | ~millisecond_good;
                         in_window[evaluate_channel]      <= ~window_last;
+                        step_pending[evaluate_channel]   <= code_step;
                         if (!void_before && !millisecond_good) begin
                             void_seen[evaluate_channel] <= 1'b1;
                         end

@@ -156,10 +156,14 @@ module dump_unit #(
         coherent_read <= coherent_dout;
     end
 
-    // Dump term of the even tap, then of the odd tap
+    // Dump term of the even tap, then of the odd tap. Fixed halves only: Yosys
+    // writes a variable part-select back as a select at a negative offset,
+    // which Verilator evaluates wrongly.
     always_ff @(posedge clk) begin
-        if (read_slot || bottom_odd) begin
-            dump_term[22 * int'(bottom_odd) +: 22] <= shadow[SHADOW_BITS-1:0];
+        if (bottom_odd) begin
+            dump_term[43:22] <= shadow[SHADOW_BITS-1:0];
+        end else if (read_slot) begin
+            dump_term[21:0] <= shadow[SHADOW_BITS-1:0];
         end
     end
 

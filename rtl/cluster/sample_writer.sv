@@ -21,6 +21,7 @@ module sample_writer (
 
     output logic [3:0]  closed_ok,
     output logic [3:0]  closed_short,
+    output logic [3:0]  closed_long,
     output logic [3:0]  closed_half
 );
 
@@ -77,6 +78,7 @@ module sample_writer (
             packed_samples <= '0;
             closed_ok      <= 4'd0;
             closed_short   <= 4'd0;
+            closed_long    <= 4'd0;
             closed_half    <= 4'd0;
         end else begin
             if (epoch) begin
@@ -89,6 +91,7 @@ module sample_writer (
                                            & (count[channel] >= COUNT_LOW)
                                            & (count[channel] <= COUNT_HIGH);
                     closed_short[channel] <= count[channel] == COUNT_LOW;
+                    closed_long[channel]  <= count[channel] == COUNT_HIGH;
                     closed_half[channel]  <= half[channel];
                     open[channel]         <= 1'b1;
                     seen[channel]         <= 1'b0;
@@ -108,8 +111,14 @@ module sample_writer (
                         if (count[channel] != COUNT_LIMIT) begin
                             count[channel] <= count[channel] + 11'd1;
                         end
-                        if (count[channel] < BUFFER_SIZE && count[channel][2:0] != 3'd7) begin
-                            packed_samples[channel][4 * count[channel][2:0] +: 4] <= sample;
+                        // Constant part-selects only. Yosys writes a variable one back as a
+                        // select at a negative offset, which Verilator evaluates wrongly.
+                        if (count[channel] < BUFFER_SIZE) begin
+                            for (int position = 0; position < 7; position++) begin
+                                if (count[channel][2:0] == 3'(position)) begin
+                                    packed_samples[channel][4 * position +: 4] <= sample;
+                                end
+                            end
                         end
                     end
                 end

@@ -94,6 +94,34 @@ spacing = np.diff(trigger)
 check("output spacing", set(int(value) for value in spacing) <= {16, 17})
 check("requantized value", np.all(out_i == 3) and np.all(out_q == 1))
 
+# Code offset: a 1,023-sample millisecond moves the replica on by one half chip, a 1,021 one back
+check("offset after 1,023", model.code_offset_after(0, 1023) == 1)
+check("offset after 1,021", model.code_offset_after(0, 1021) == 1021)
+check("offset wraps", model.code_offset_after(1021, 1023) == 0)
+check("offset after 1,022", model.code_offset_after(500, 1022) == 500)
+
+# A noiseless satellite whose code runs on through milliseconds of 1,023 and 1,021 samples
+# stays on one hypothesis over two windows, and the record gives its phase at the time tag
+sat = stimulus.Satellite(slot=2, doppler=0, code_doppler=0, chip=100, chip_fraction=0, amplitude=16, data=False)
+extra = [0, 17, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 17, 0, 0, 0, 0, -17, 17, 0, 0]
+starts = [0]
+for samples in extra:
+    starts.append(starts[-1] + 16368 + samples)
+in_i, in_q = stimulus.generate([sat], 0, 1, starts[-1] + 100)
+epochs = [model.Epoch(sample, index % model.STRING_MS, True) for index, sample in enumerate(starts)]
+job = model.job_words(2, 2, 4, int(round(sat.half_chip_at(0))) - 9, 0, 0, 0)
+trace = []
+record = model.run_job(job, 0, 0, epochs, in_i, in_q, 64, [0] * 14, trace)
+counts = [entry[2] for entry in trace]
+check("offset stimulus counts", counts.count(1023) == 3 and counts.count(1021) == 1)
+_, _, trigger = model.channelize(in_i, in_q, job, 64)
+first_output = int(np.searchsorted(trigger, starts[19]))
+true_phase = 4 * sat.half_chip_at(int(trigger[first_output - 1]) + 1)
+check("offset record phase", abs(record.phase - true_phase) <= 2 and record.time_tag == 19)
+grid = record.energies[record.bin]
+peak = int(np.argmax(grid))
+check("offset peak not split", peak == 9 and grid[peak - 1] < grid[peak] // 2 and grid[peak + 1] < grid[peak] // 2)
+
 # Stimulus tables and the bench's noise recipe
 check("carrier tables", stimulus.CARRIER_SIN == [stimulus.CARRIER_COS[(index - 16) % 64] for index in range(64)])
 check("mix32", int(stimulus.mix32(12345)) == 1011272156)
