@@ -650,7 +650,13 @@ data inputs, minimum        0.3 ns          0.1 ns
 scan_in, minimum            0.3 ns          -0.1 ns
 scan_out, minimum           0.0 ns          -0.2 ns
 other outputs, minimum      0.0 ns          0.0 ns
+rst_n, maximum              5.6 ns          3.0 ns
 ==========================  ==============  ==============
+
+The reset input's maximum was cut as well. The top drives rst_n from a timed
+register beside each port window, while inside the cluster it reaches every
+register through a buffer tree of 15 to 17 stages, which missed the 2.0 ns
+share by up to 0.52 ns after the clock tree.
 
 9. Test
 =======

@@ -41,4 +41,9 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 # scan chains pass through the top with no register, so scan_in may change
 # 0.03 ns before it, and the top needs scan_out held 0.14 ns after it.
 set_input_delay {*}$outside -min -0.1 [get_ports scan_in*]
+
+# The reset comes from a register of the top beside the port window, and
+# inside the cluster it spreads to every register through a buffer tree of 15
+# to 17 stages. It gets 4.6 ns inside and 3.0 ns outside.
+set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
 set_output_delay {*}$outside -min -0.2 [get_ports scan_out*]
