@@ -32,11 +32,6 @@ proc extract_for_timing {rules} {
 # again and is undone if it gains nothing. Further words go to the repair.
 proc repair_routed {rounds setup_margin hold_margin rules args} {
     set extract [list -ext_model_file $rules]
-    # The rounds' own extraction raises late wire capacitance by the slow
-    # corner's scale, as the level's records and sign-off do
-    if {[info exists ::wire_cap_scale]} {
-        lappend extract -roughly [expr {[dict get $::wire_cap_scale slow] - 1.0}]
-    }
     set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args $extract]
     if {[llength $args]} {
