@@ -13,7 +13,7 @@ read_timing_built
 
 # Each round repairs setup, hold and the electrical limits at both corners,
 # routes the changed nets again and extracts; a round that loses is undone.
-repair_routed $eco_rounds 0.0 $eco_hold_margin $::env(RCX_RULES) -skip_remap
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $::env(RCX_RULES) -skip_remap
 
 check_antennas -report_file $stage_out/antenna.txt
 detailed_route -check_only -output_drc $stage_out/drc.rpt

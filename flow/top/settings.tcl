@@ -141,5 +141,10 @@ set antenna_margin    10
 set eco_rounds        3
 set eco_hold_margin   0.05
 
+# The rounds extract at nominal wire capacitance, which reads one-drive gates
+# on long wires up to 0.55 ns faster than the slow corner's 12% more. Setup is
+# repaired with that much in hand.
+set eco_setup_margin  0.5
+
 # Fill cells only: the kit's decap cells break Metal1 spacing beside routed pins
 set fill_masters      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
