@@ -126,20 +126,20 @@ the top's whole sign-off, which has not been run.
 2. Second review
 ================
 
-The cases below were found after the plan had been fixed. S1 is still open,
-with the direction suggested for its resolution. S2 is resolved in the
-specification and the top's constraints, and S3 and S4 in the interface
-specification.
+The cases below were found after the plan had been fixed. S1 was fixed in
+the RTL and the model, S2 in the specification and the top's constraints, and
+S3 and S4 were already handled by the interface specification. Each has a
+bench run or a timing run that shows it.
 
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | ID   | Severity | Case                                           | Resolution                                 | Covered by                       | Status  |
 +======+==========+================================================+============================================+==================================+=========+
-| S1   | high     | Code Doppler gives some milliseconds 1,021 or  | Open. A running sum of the sample count    | none yet                         | open    |
-|      |          | 1,023 samples. Each one moves the true code    | less 1,022 per channel could offset the    |                                  |         |
-|      |          | phase of later milliseconds by a half chip     | replica of later milliseconds and the      |                                  |         |
-|      |          | against the replica, which restarts at the     | reported phase. The RTL has no fix yet.    |                                  |         |
-|      |          | same phase every millisecond, so a long job    |                                            |                                  |         |
-|      |          | spreads its peak over neighbouring phases.     |                                            |                                  |         |
+| S1   | high     | Code Doppler gives some milliseconds 1,021 or  | Each channel keeps a running code offset,  | +test=multi_window (1,023- and   | fixed   |
+|      |          | 1,023 samples. Each one moves the true code    | the sum of the sample count less 1,022     | 1,021-sample milliseconds over   |         |
+|      |          | phase of later milliseconds by a half chip     | over the job's valid milliseconds, which   | two windows) and +test=workload; |         |
+|      |          | against the replica, which restarts at the     | offsets the replica of later milliseconds  | on the RTL before the fix both   |         |
+|      |          | same phase every millisecond, so a long job    | and the reported phase (interface          | fail, with the peak on the       |         |
+|      |          | spreads its peak over neighbouring phases.     | specification, sections 5 and 6.2).        | neighbouring hypothesis          |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S2   | medium   | clk and axi_clk enter on separate ports and    | The port skew between clk and axi_clk is   | the top's early sign-off with    | planned |
 |      |          | are timed as synchronous. Skew between them    | bounded at 0.15 ns and added to their      | these margins, flat timing (run  |         |
@@ -149,10 +149,10 @@ specification.
 |      |          |                                                | port per cycle (specification, sections    | axi_clk                          |         |
 |      |          |                                                | 2.1 and 2.2).                              |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
-| S3   | high     | When a job's first window is voided, its       | The job's first valid window sets the      | a bench case with a voided first | planned |
-|      |          | second window adds onto the previous job's     | energies, and a job with no valid window   | window of a two-window job after |         |
-|      |          | energies and can report the old peak.          | returns NO_RESULT (interface               | a strong job on the same channel |         |
-|      |          |                                                | specification, sections 5 and 6.2).        |                                  |         |
+| S3   | high     | When a job's first window is voided, its       | The job's first valid window sets the      | +test=multi_window (a voided     | covered |
+|      |          | second window adds onto the previous job's     | energies, and a job with no valid window   | first window after a strong job  |         |
+|      |          | energies and can report the old peak.          | returns NO_RESULT (interface               | on the same channel, and a job   |         |
+|      |          |                                                | specification, sections 5 and 6.2).        | with no valid window)            |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S4   | high     | One missing epoch leaves the millisecond count | The epoch monitor sets EPOCH_LATE, clears  | +test=epoch_faults (one missing  | covered |
 |      |          | one behind for good, so windows miss the       | TIME_VALID and ends running jobs with the  | epoch, EPOCH_LATE, records       |         |
@@ -161,6 +161,8 @@ specification.
 |      |          |                                                | 4.3).                                      |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 
-No bench case yet voids the first window of a job with more than one window,
-because every job in the bench runs has a single window. The S3 case is
-planned for the bench.
+On the RTL before the S1 fix, +test=multi_window reports the S1 jobs at
+phase 880 in place of the true 876 (1/8 chip), with the energy split between
+hypotheses 31 and 32 (7.2M and 5.9M in place of 12.3M at hypothesis 30), and
+one record on the wrong Doppler bin. The S3 job passed on that RTL too: its
+energies show no trace of the earlier job's peak of 58M.
