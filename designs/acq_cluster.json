@@ -60,8 +60,7 @@
       "tests/cases/registers",
       "tests/cases/epoch_faults",
       "tests/cases/reset_min",
-      "tests/cases/reset_cross",
-      "tests/cases/multi_window"
+      "tests/cases/reset_cross"
     ],
     "seconds": 40,
     "instance": "dut.u_cluster_0",
@@ -70,8 +69,7 @@
       "+test=registers",
       "+test=epoch_faults",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_cross",
-      "+test=multi_window"
+      "+test=reset_cross"
     ],
     "timescale": "1ns/1ps"
   },

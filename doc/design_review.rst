@@ -134,7 +134,7 @@ bench run or a timing run that shows it.
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | ID   | Severity | Case                                           | Resolution                                 | Covered by                       | Status  |
 +======+==========+================================================+============================================+==================================+=========+
-| S1   | high     | Code Doppler gives some milliseconds 1,021 or  | Each channel keeps a running code offset,  | +test=multi_window (1,023- and   | fixed   |
+| S1   | high     | Code Doppler gives some milliseconds 1,021 or  | Each channel keeps a running code offset,  | +test=workload (1,023- and       | fixed   |
 |      |          | 1,023 samples. Each one moves the true code    | the sum of the sample count less 1,022     | 1,021-sample milliseconds over   |         |
 |      |          | phase of later milliseconds by a half chip     | over the job's valid milliseconds, which   | two windows) and +test=workload; |         |
 |      |          | against the replica, which restarts at the     | offsets the replica of later milliseconds  | on the RTL before the fix both   |         |
@@ -149,7 +149,7 @@ bench run or a timing run that shows it.
 |      |          |                                                | port per cycle (specification, sections    | axi_clk                          |         |
 |      |          |                                                | 2.1 and 2.2).                              |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
-| S3   | high     | When a job's first window is voided, its       | The job's first valid window sets the      | +test=multi_window (a voided     | covered |
+| S3   | high     | When a job's first window is voided, its       | The job's first valid window sets the      | +test=workload (a voided         | covered |
 |      |          | second window adds onto the previous job's     | energies, and a job with no valid window   | first window after a strong job  |         |
 |      |          | energies and can report the old peak.          | returns NO_RESULT (interface               | on the same channel, and a job   |         |
 |      |          |                                                | specification, sections 5 and 6.2).        | with no valid window)            |         |
@@ -161,8 +161,8 @@ bench run or a timing run that shows it.
 |      |          |                                                | 4.3).                                      |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 
-On the RTL before the S1 fix, +test=multi_window reports the S1 jobs at
-phase 880 in place of the true 876 (1/8 chip), with the energy split between
-hypotheses 31 and 32 (7.2M and 5.9M in place of 12.3M at hypothesis 30), and
-one record on the wrong Doppler bin. The S3 job passed on that RTL too: its
-energies show no trace of the earlier job's peak of 58M.
+On the RTL before the S1 fix, +test=workload reports the two S1 jobs at phase
+649 in place of 653 (1/8 chip) with lower peaks (0x228 for 0x247), and the S3
+job one bin off. The S3 job's energies hold no trace of the earlier strong
+job's peak once the offset is right, and the job with no valid window returns
+NO_RESULT.

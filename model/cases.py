@@ -81,8 +81,19 @@ def aid_time(case, pulse, first_count):
 
 
 # ============================================================================
-# Sustained workload: full scale through a time-mark window, then stale grids
+# Sustained workload: stale partial sums, full scale through a time-mark window,
+# then stale energies under multi-window jobs
 # ============================================================================
+
+# Extra samples in the free milliseconds of the two windows after the time mark.
+# The first window's extras keep every single-window channel at 1,021 to 1,023
+# samples while the channel of code Doppler word -18,000 falls to 1,020 once,
+# which voids only its first window. The second window's extras give 1,021 and
+# 1,023 on the channels of +-18,000, so their code offset moves in both windows.
+FIRST_WINDOW_EXTRA = {0: -15, 8: -7, 9: 0}
+SECOND_WINDOW_EXTRA = [0, 17, 17, 0, 0, 0, 0, 0, -17, 0]
+OFFSET_CODE_DOPPLER = 18_000
+
 
 def workload():
     sats = [
@@ -92,20 +103,16 @@ def workload():
         satellite(2, 3020.0, 260, 3),
         satellite(5, -760.0, 499, 2),
         satellite(6, 95.0, 7, 1),
+        satellite(3, -700.0, 190, 3, code_doppler=-OFFSET_CODE_DOPPLER // 2, data=False),
+        satellite(1, 1500.0, 333, 8, code_doppler=OFFSET_CODE_DOPPLER // 2, data=False),
     ]
     sats[0].chip_fraction = 0
-    case = Case("workload", "sustained load, full scale through a time-mark window, stale grids",
+    slow, fast = sats[6], sats[7]
+    case = Case("workload", "sustained load, full scale through a time-mark window, stale grids, multi-window jobs",
                 satellites=sats, noise_amplitude=256, noise_seed=11)
 
-    # Epochs: time-mark window, record, cut window, reset, weak window
-    short_epochs(case, 2)
-    case.epochs(12)
-    early_base = case.epoch_slots[-1]
-    case.epoch_at(early_base + (10_100 * CLK_PS) // SMP_PS)
-    case.epoch_at(early_base + MS_SLOTS + 12)
-    case.epochs(18)
-    mark_end = len(case.epoch_slots)
-    case.epochs(1, slots=6500)
+    # Epochs: cut window, reset, time-mark window, two windows after it
+    short_epochs(case, 3)
     cut_load = len(case.epoch_slots)
     case.epochs(1)
     long_reset = case.epoch_slots[-1] + 6000
@@ -113,10 +120,17 @@ def workload():
         case.dropped.append(slot)
     case.slot_reset(long_reset, RESET_SMP, SMP_PS // 3, 100 * SMP_PS)
     case.epochs(1)
-    case.epochs(1, slots=6000)
-    short_epochs(case, 1)
-    weak_load = len(case.epoch_slots)
-    case.epochs(1)
+    short_epochs(case, 2)
+    mark_load = len(case.epoch_slots)
+    case.epochs(11)
+    early_base = case.epoch_slots[-1]
+    case.epoch_at(early_base + (10_100 * CLK_PS) // SMP_PS)
+    case.epoch_at(early_base + MS_SLOTS + 12)
+    case.epochs(18)
+    mark_end = len(case.epoch_slots)
+    case.epochs(1, slots=6500)
+    wave_load = len(case.epoch_slots)
+    case.epochs(1, slots=MS_SLOTS + FIRST_WINDOW_EXTRA[0])
     extra = gap_reset(case, case.epoch_slots[-1] + 5000, RESET_SMP, RESET_MIN_SMP_PS)
     case.epochs(1, slots=MS_SLOTS + extra)
     crossing = [0, 1, 2, 3, 4, 5]
@@ -127,40 +141,60 @@ def workload():
         case.slot_reset(slot, RESET_SMP, 100 + offset * CLK_PS, RESET_MIN_SMP_PS)
         case.invalidate(slot + 1, 26)
         case.epochs(1, slots=MS_SLOTS + 34)
-    case.epochs(2)
-    weak_end = len(case.epoch_slots)
+    case.epochs(1, slots=MS_SLOTS + FIRST_WINDOW_EXTRA[8])
+    case.epochs(1, slots=MS_SLOTS + FIRST_WINDOW_EXTRA[9])
+    single_end = len(case.epoch_slots)
+    for extra in SECOND_WINDOW_EXTRA:
+        case.epochs(1, slots=MS_SLOTS + extra)
+    wave_end = len(case.epoch_slots)
     case.epochs(1, slots=5000)
-    align_symbols(case, 3, 1700)
+    align_symbols(case, mark_load, 1700)
     # Phases that the bias carries below zero and past 4,087
-    place_code(case, sats[0], 3, 16)
-    place_code(case, sats[2], 3, 4056)
+    place_code(case, sats[0], mark_load, 16)
+    place_code(case, sats[2], mark_load, 4056)
 
     bias = [-100, -3, 0, 17, 127, -128, 45, -45, 1, -1, 99, 64, -64, 23]
     setup(case, quant=0, bias=bias)
-    aid_time(case, 1, 1700)
+    aid_time(case, 1, 10)
 
-    # Full-scale slot 0 on half the channels, the rest on weak slots
+    # Strong jobs cut by a core reset, after a sample reset in mid-traffic
     case.wait_epoch(2, 200)
+    case.label("cut wave")
+    case.push_jobs([aimed_job(case, sats[0], cut_load, 40, shift=0, bin_step=0) for index in range(16)], "cut")
+    case.wait_epoch(cut_load + 1, 20000)
+    case.read(ERROR, 0)
+    case.wait_epoch(cut_load + 2, 20000)
+    case.read(ERROR, 0x1, 0xF)
+    case.label("core reset in mid-window")
+    case.read(STATUS, 0xFFFF0001, 0xFFFF0001)
+    case.cross_core(6, read=True)
+    expect_reset_state(case)
+
+    # Full-scale slot 0 on half the channels, the rest on weak slots, each over the cut's partial sums
+    setup(case, quant=0, bias=bias)
+    case.write(TIME, 1699)
+    case.wait_epoch(mark_load - 1, 300)
     case.label("time-mark wave")
+    case.read(STATUS, 0x1, 0x3)
     jobs = []
     for index in range(8):
-        jobs.append(aimed_job(case, sats[0], 3, (9 * index + 2) % 64, shift=(0, 1, 3, 8)[index % 4],
+        jobs.append(aimed_job(case, sats[0], mark_load, (9 * index + 2) % 64, shift=(0, 1, 3, 8)[index % 4],
                               bin_step=(0, 0, 7, 0, 25, 0, 3, 0)[index]))
     for index in range(8):
         sat = sats[1 + index % 5]
-        jobs.append(aimed_job(case, sat, 3, (13 * index + 5) % 64, shift=index % 3,
+        jobs.append(aimed_job(case, sat, mark_load, (13 * index + 5) % 64, shift=index % 3,
                               doppler_error_hz=(index - 4) * 4.0, bin_step=4 + index))
     jobs[14] = model.job_words(-8, 1, 2, 1022, 1000, -20, 6)
     jobs[15] = model.job_words(7, 0, 0, 1023, -5000, 12, 1023)
     wave = case.push_jobs(jobs, "mark")
-    case.wait_epoch(3)
+    case.wait_epoch(mark_load)
     case.mark(False)
     case.wait_cycles(3000)
     case.read(STATUS, 0xFFFF0005, 0xFFFF0007)
     case.read(LEVELS, 0, 0x01FF01FF)
 
     # Counters read while every cluster runs its passes
-    case.wait_epoch(7, 2000)
+    case.wait_epoch(mark_load + 4, 2000)
     case.label("counting")
     case.counting()
 
@@ -189,39 +223,40 @@ def workload():
     case.read(ERROR, 0x4)
     case.write(ERROR, 0x4)
 
-    # Strong jobs cut by a core reset, after a sample reset in mid-traffic
-    case.label("cut wave")
-    case.write(TIME, 10)
-    case.push_jobs([aimed_job(case, sats[0], cut_load, 40, shift=0, bin_step=0) for index in range(16)], "cut")
-    case.wait_epoch(cut_load + 1, 20000)
-    case.read(ERROR, 0)
-    case.wait_epoch(cut_load + 2, 20000)
-    case.read(ERROR, 0x1, 0xF)
-    case.label("core reset in mid-window")
-    case.read(STATUS, 0xFFFF0001, 0xFFFF0001)
-    case.cross_core(6, read=True)
-    expect_reset_state(case)
-
-    # Weak jobs on the same channels, through sample resets
-    case.label("weak wave")
-    setup(case, quant=64, bias=bias)
-    case.write(TIME, 49)
-    case.wait_epoch(weak_load - 1, 300)
-    case.read(STATUS, 0x1, 0x3)
-    weak = case.push_jobs([aimed_job(case, sats[1 + index % 5], weak_load, 20 + index, shift=0, bin_step=20)
-                           for index in range(16)], "weak")
-    case.wait_epoch(weak_load + 1, 2000)
+    # On the channels that found slot 0: a job whose first window is voided, one with no valid window,
+    # two whose code offset runs over two windows, and weak jobs on the rest, through sample resets
+    case.label("weak and multi-window wave")
+    case.write(QUANT, 64)
+    case.write(TIME, 50)
+    multi = case.push_jobs([
+        aimed_job(case, slow, wave_load, 20, windows=2),
+        aimed_job(case, slow, wave_load, 50, windows=1),
+        aimed_job(case, fast, wave_load, 30, windows=2, shift=2, bin_step=20),
+        aimed_job(case, fast, wave_load, 5, windows=2, shift=3, doppler_error_hz=30.0, bin_step=6),
+    ], "multi")
+    weak = case.push_jobs([aimed_job(case, sats[1 + index % 5], wave_load, 20 + index, shift=0, bin_step=20)
+                           for index in range(4, 16)], "weak")
+    case.wait_epoch(wave_load + 1, 2000)
     case.counting()
-    case.wait_epoch(weak_load + 4, 3000)
+    case.wait_epoch(wave_load + 4, 3000)
     case.label("AXI reset alone in mid-traffic")
     case.reset_access(RESET_AXI, RESET_MIN_AXI_PS, QUANT, 64)
     case.read(CTRL, 1)
     case.read(BIAS0 + 4, bias[1] & 0xFF)
-    case.wait_epoch(weak_end)
-    case.wait_records(32, weak_end)
-    for pending in weak:
-        case.job_done(pending, weak_end)
+    case.label("single-window records")
+    case.wait_epoch(single_end)
+    case.wait_records(16 + 13, single_end)
+    for pending in weak + multi[1:2]:
+        case.job_done(pending, single_end)
+    case.read(ERROR, 0x1, 0xF)
+    case.write(ERROR, 0x1)
+    case.label("second window")
+    case.wait_epoch(wave_end)
+    case.wait_records(16 + 16, wave_end)
+    for pending in multi[0:1] + multi[2:]:
+        case.job_done(pending, wave_end)
     case.read(ERROR, 0)
+    case.read(TIME, 70, 0x7FF)
     case.end()
     return case
 
@@ -409,15 +444,15 @@ def epoch_faults():
     sats = standard_sats()
     case = Case("epoch_faults", "stopped sample clock, late, early and missing epochs", satellites=sats,
                 noise_seed=53)
-    short_epochs(case, 2)
-    short_epochs(case, 1)
-    case.epochs(2)
+    short_epochs(case, 4)
+    case.epochs(1)
     # Millisecond 22 stops the sample clock; the epoch of 23 is fired inside the stop
     stop_ms = len(case.epoch_slots)
     stop_slot = case.epoch_slots[-1] + 8000
     case.invalidate(stop_slot - 6, 6)
-    case.stop_clock(stop_slot, 1_200_000_000, [500_000_000])
-    target_ps = case.pulse_ps(len(case.epoch_slots)) + MS_SLOTS * SMP_PS
+    case.stop_clock(stop_slot, 600_000_000, [500_000_000])
+    # Millisecond 23 is left short, since it is invalid from the stop alone
+    target_ps = case.pulse_ps(len(case.epoch_slots)) + SHORT_MS * SMP_PS
     slot = stop_slot + 1
     while case.slot_ps(slot) < target_ps:
         slot += 1
@@ -447,6 +482,10 @@ def epoch_faults():
     case.wait_epoch(2, 200)
     case.label("window with a stopped clock and a late epoch")
     wave = case.push_jobs(sixteen_jobs(case, sats, 3, seed=4), "faults")
+    # Millisecond 20 is short, so the flag is cleared before the stopped clock
+    case.wait_epoch(4, 3000)
+    case.read(ERROR, 0x1, 0x1)
+    case.write(ERROR, 0x1)
     # Each flag read covers the millisecond that the epoch just waited for closed
     # The millisecond closed at pulse early_ms is read after the early pulse
     for pulse, expect in ((stop_ms, 0), (stop_ms + 1, 1), (early_ms + 1, 1), (early_ms + 2, 0), (late_ms + 1, 1),
@@ -531,7 +570,10 @@ def reset_cross():
     for offset in range(8):
         case.slot_reset(base + 250 * offset, RESET_CORE, 100 + offset * CLK_PS, RESET_MIN_CORE_PS)
     short_epochs(case, 1, slots=5000)
-    short_epochs(case, 13)
+    short_epochs(case, 2)
+    # The jobs end with the first epoch after the EPOCH_LATE bound
+    case.epochs(1, slots=16_700)
+    short_epochs(case, 1)
 
     case.label("core reset in each cycle of a write")
     for offset in range(14):
@@ -561,76 +603,15 @@ def reset_cross():
     # Records waiting in the peak queue are lost with a core reset, and none comes out after it
     case.label("core reset with records queued")
     void_wave(case, 5, "lost", seed=9)
-    case.wait_epoch(14, 10000)
+    case.wait_epoch(5, 2000)
     case.ready_mode(2)
-    case.wait_epoch(15, 12000)
+    case.wait_epoch(6, 12000)
     case.read_range(LEVELS, 16, 9, 28, 32)
-    case.read(STATUS, 0x00000005, 0xFFFF003F)
+    case.read(STATUS, 0x00000004, 0xFFFF003F)
     case.reset_access(RESET_CORE, RESET_MIN_CORE_PS, LEVELS, 0)
     case.ready_mode(0)
     case.wait_cycles(3000)
     case.read(STATUS, STATUS_IDLE, STATUS_MASK)
-    case.end()
-    return case
-
-
-# ============================================================================
-# Multi-window jobs: code offset across windows, voided first window
-# ============================================================================
-
-# Extra samples in each millisecond of the second wave, in order. The satellites'
-# code runs on through them, so the code offset must follow. The millisecond with
-# 26 samples fewer holds 1,021 on the channels of code Doppler word +18,000 and
-# 1,020 on those of -18,000, which voids only the latter's first window. The next
-# one holds 1,023 on both, so the offset moves inside the voided window too.
-WAVE_EXTRA = [0, 17, 17, 0, 0, 0, 0, 0, -26, 17, 0, 0, 0, 0, 0, -17, 0, 0, 0, 0]
-OFFSET_CODE_DOPPLER = 18_000
-
-
-def multi_window():
-    sats = [
-        satellite(-4, 300.0, 77, 24, data=False),
-        satellite(3, -700.0, 190, 3, code_doppler=-OFFSET_CODE_DOPPLER // 2, data=False),
-        satellite(1, 1500.0, 333, 8, code_doppler=OFFSET_CODE_DOPPLER // 2, data=False),
-    ]
-    case = Case("multi_window", "code offset across windows, voided first window, stale energies",
-                satellites=sats, noise_seed=61)
-    short_epochs(case, 3)
-    first_load = len(case.epoch_slots)
-    case.epochs(11)
-    second_load = len(case.epoch_slots)
-    for extra in WAVE_EXTRA:
-        case.epochs(1, slots=MS_SLOTS + extra)
-    wave_end = len(case.epoch_slots)
-    case.epochs(1)
-
-    setup(case)
-    aid_time(case, 1, 0)
-    case.wait_epoch(2, 200)
-    case.label("strong jobs")
-    strong = case.push_jobs([aimed_job(case, sats[0], first_load, 40, bin_step=25),
-                             aimed_job(case, sats[0], first_load, 12, bin_step=25)], "strong")
-
-    # Both channels are freed in the idle millisecond, and the count jumps to the next window start
-    case.wait_epoch(second_load - 1, 2000)
-    case.read(ERROR, 0)
-    case.wait_records(2, second_load - 1)
-    for pending in strong:
-        case.job_done(pending, second_load - 1)
-    case.label("voided first window and code offset")
-    case.write(TIME, 20)
-    wave = case.push_jobs([
-        aimed_job(case, sats[1], second_load, 20, windows=2),
-        aimed_job(case, sats[1], second_load, 50, windows=1),
-        aimed_job(case, sats[2], second_load, 30, windows=2, shift=2, bin_step=20),
-        aimed_job(case, sats[2], second_load, 5, windows=2, shift=3, doppler_error_hz=30.0, bin_step=6),
-    ], "wave")
-    case.wait_epoch(wave_end)
-    case.wait_records(6, wave_end)
-    for pending in wave:
-        case.job_done(pending, wave_end)
-    case.read(ERROR, 0x1, 0xF)
-    case.read(TIME, 40, 0x7FF)
     case.end()
     return case
 
@@ -641,7 +622,6 @@ CASES = {
     "epoch_faults": epoch_faults,
     "reset_min": reset_min,
     "reset_cross": reset_cross,
-    "multi_window": multi_window,
 }
 
 
