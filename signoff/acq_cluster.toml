@@ -65,10 +65,23 @@ reason = "the scan chains are stitched by location after the first global placem
 # ----------------------------------------------------------------------------
 
 # Of the 7.6 ns shared top-to-cluster path the cluster keeps 2.0 ns, and
-# the minimum delays hold the registers near the pins on both sides
+# the minimum delays hold the registers near the pins on both sides. The
+# minimums and the reset's share were moved once, to what flat timing found.
+[[timing.port]]
+name     = ["rst_n"]
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+input_ns = [-0.1, 5.6]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [-0.2, 5.6]
+
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.3, 5.6]
+input_ns  = [0.1, 5.6]
 output_ns = [0.0, 5.6]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
