@@ -95,3 +95,61 @@ name      = ["trk_*"]
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.75]
 output_ns = [0.0, 2.75]
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another, added by the scan stitching (sg13g2_dllrq_1 with RESET_B tied high)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1 and 0 are not decoded (Topshell-ACQ interface specification, section 2)"
+
+# ----------------------------------------------------------------------------
+# Clock and reset crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.read_running", "u_sample_fifo.write_running"]
+reason = "the sample FIFO's Gray-coded pointers and each side's running level, each bit into a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_sample_fifo.storage"]
+to     = ["scan_out*"]
+reason = "scan chain 0 ends on a FIFO word; in function mode a scan output has no defined value (Topshell-ACQ interface specification, section 1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer, so a word is stable for at least two clk edges before it is read"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n", "smp_rst_n"]
+to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it resets (Topshell-ACQ interface specification, section 3)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+to     = ["u_axi_slave.s_axi_arready", "u_axi_slave.s_axi_awready", "u_axi_slave.s_axi_wready", "u_axi_slave.transfer_intact"]
+reason = "the reset pins clear the AXI ready registers and the transfer flag at once, so no transfer is taken during a reset; after release they load 0 until the synchronized core_alive has risen, so a release near an axi_clk edge cannot change them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_relay_*.reset_register"]
+reason = "each cluster's reset register is cleared by the pin at once and loads the synchronized core reset, which is still low when the pin releases, so every cluster leaves reset on the same clk edge"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["*"]
+reason = "in capture the tester pulses one clock port per cycle and test_mode bypasses the reset synchronizers (Topshell-ACQ specification, section 2.2), so no path between test clocks launches and captures in one cycle"
