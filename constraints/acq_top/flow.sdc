@@ -26,3 +26,12 @@ set test_port_skew 0.5
 foreach {launch capture} {clk axi_clk axi_clk clk} {
     set_clock_uncertainty -hold [expr {0.05 + $test_port_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# ----------------------------------------------------------------------------
+# SRAM outputs
+# ----------------------------------------------------------------------------
+
+# The queues' data outputs may drive 64 fF. The layout holds them to 50 fF,
+# since sign-off reads wire capacitance 12% above the rules at the slow corner
+# and routing adds more to what placement estimated.
+set_max_capacitance 0.050 [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == output"]

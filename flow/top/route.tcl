@@ -55,6 +55,30 @@ foreach inst [$block getInsts] {
 }
 puts "route: $diodes diodes at the cluster edges"
 
+# Port diodes. The rising AXI4-Lite pins reach their buffers through
+# TopMetal1, and sign-off counts no diode behind a port, so one such wire
+# broke the antenna rule at the buffer's gate. Each input gets a diode at its pin.
+set core  [$block getCoreArea]
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    set inst [odb::dbInst_create $block $diode port_diode_[string map {[ _ ] _} [$bterm getName]]]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ports
+}
+puts "route: $ports diodes at the input ports"
+
 global_connect
 detailed_placement
 check_placement
