@@ -300,7 +300,10 @@ xprop-refuses: $(B)/final/$(LEVEL).odb
 # ----------------------------------------------------------------------------
 
 # Each level runs through its last stage so far and its early sign-off. The
-# cluster comes first, since the top reads its views of the final layout.
+# cluster comes first, since the top reads its views of the final layout. The
+# mutant runs of both levels take most of the time and go side by side.
+CI_SIGNOFF_JOBS ?= 7
+
 ci:
 	$(MAKE) LEVEL=acq_cluster all equiv early check-floorplan check-floorplan-refuses
 	tclsh scripts/flow_gate.tcl acq_cluster place cts route eco final
@@ -311,8 +314,13 @@ ci:
 	if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
 	  echo "flow_gate passed its bad case"; exit 1; fi
 	tests/latency/run.sh
-	signoff run signoff/acq_cluster.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_cluster.ci
-	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/acq_top.ci
+	mkdir -p build/signoff
+	for level in acq_cluster acq_top; do \
+	  ( signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/$$level.ci \
+	    > build/signoff/$$level.ci.log 2>&1; echo $$? > build/signoff/$$level.ci.rc ) & \
+	done; wait
+	cat build/signoff/acq_cluster.ci.log build/signoff/acq_top.ci.log
+	test "$$(cat build/signoff/acq_cluster.ci.rc)" = 0 && test "$$(cat build/signoff/acq_top.ci.rc)" = 0
 
 .PHONY: ci
 
