@@ -11,3 +11,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 004,acq_top,final,0.049,0.000,0.066,0,67,713932,extracted ECO rounds; short sign-off fails slack and port buffers
 005,acq_top,flat,-0.511,,-0.198,,,,flat across both levels: every cluster port meets setup budget and flat slack; input hold budget short at fast
 006,acq_cluster,signoff,0.445,0.000,0.095,0,0,506679,whole sign-off: 27 checks pass; mutants fails with no mutant on; 10.9 mW; 0.15% drop
+007,acq_top,bench,,,,,,,running code offset and multi-window jobs; bench in five runs of 8.85 M cycles; mutant bench passes with no mutant on
+008,acq_top,final,0.335,0.000,0.059,0,67,,top_a: LEF via resistance and test-clock hold margin; sign-off fails 3 capacitance limits
+008,acq_top,final,-0.372,,0.101,0,67,729456,top_b: capacitance margin at placement; sign-off setup misses on the far job sender
+008,acq_top,final,0.281,0.000,0.066,0,67,725341,top_e: scaled extraction, ECO setup margin 0.5 ns, port diodes; sign-off slack electrical antenna pass
+009,acq_cluster,final,0.416,0.000,0.037,0,0,506871,frozen RTL; hold and reset budgets moved; short sign-off passes
+009,acq_top,flat,-0.186,,0.066,,,,flat on top_e: func met; shift and capture miss on u_cluster_3 reset; 11 minimum budgets missed

@@ -14,48 +14,57 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-The figures below are from commit 6b4f420 and the runs recorded in `runs/`
-(the table is `runs/runs.csv`). "Sign-off" means the installed `signoff`
-command; the design is **not signed off**.
+The figures below come from the runs recorded in `runs/` (the table is
+`runs/runs.csv`) and were measured on the flow and RTL of the commit that
+adds this table. "Sign-off" means the installed `signoff` command; the design
+is **not signed off**.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.445 ns, hold +0.095 ns in every mode at both corners; top: -0.508 ns setup (2 endpoints), -0.198 ns hold in shift and capture | cluster sign-off (run 006); top short sign-off (run 004) |
-| Flat timing, four instances | every mode | every cluster port positive (setup >= 1.367 ns, hold >= 0.093 ns); input hold budget of 0.3 ns missed by up to 0.13 ns at fast | run 005 |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns in every mode at every corner; top: setup +0.281 ns, hold +0.066 ns in every mode | short sign-offs of the final layouts (runs 008, 009) |
+| Flat timing, four instances | every mode | func meets setup and hold; shift and capture miss setup by 0.186 ns on u_cluster_3's reset; 11 ports miss their minimum budgets by up to 0.155 ns, flat hold >= 0.118 ns | run 009 |
 | Outline | 7 mm2, L-shaped | 6.692 mm2 (3107.52 x 2759.40 um box) | floorplan check |
 | Starting utilization | 62% | top 62.1%, cluster 62.9% of rows | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | 2,044 in the limits | 4,088 at TAPS 16 (tail 41) | bench workload |
-| Cells | cluster 54,000, top 44,000 at most | cluster 23,081, top 30,708 (synthesis) | run 001 |
-| Scan | 8 chains per cluster, 4 at the top | 8 and 4 stitched, 32 cluster chains at the top's ports | floorplan check |
-| Static IR drop | 1.5% per rail per level | cluster 0.15%; top not run | run 006 |
+| Cells | cluster 54,000, top 44,000 at most | cluster 22,145, top 30,717 (synthesis) | sign-off size, synthesis |
+| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 552 and 553 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
+| Static IR drop | 1.5% per rail per level | cluster 0.15% (run 006); top passes | top whole sign-off (run 008) |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, stream-latency |
-| DRC, LVS | no marker | cluster pass; top not run | run 006 |
+| Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
+| DRC, LVS | no marker | cluster pass (run 006, before the last RTL change); top LVS waits for the cluster's sign-off | runs 006, 008 |
 
 ## Status
 
+RTL freeze is declared at commit 661f833 (the running code offset and the
+constant part-selects). Later RTL changes need a reason from a report, a
+review or a failing test.
+
 Closed: the RTL at full size with the reference model and a self-checking
-testbench (five runs, 32 s, passing at both levels), both levels laid out to
-GDS on the designed floorplan, the cluster's whole sign-off except mutants,
-flat timing of all four instances, early sign-off at both levels.
+testbench (five runs, passing at both levels, with the second review's S1
+and S3 jobs in the workload); both levels laid out to GDS on the designed
+floorplan; the top's short sign-off (slack in every mode, electrical limits,
+antennas); the top's whole sign-off on the layout before its last two fixes,
+with 20 checks passing; scan shift, four-state reset and final-netlist
+equivalence checks at both levels in CI; early sign-off at both levels.
 
 Open (each with its figure in `signoff/pending`):
 
 - The limits' throughput goal of 2,044 cycles assumes TAPS 32; first synthesis
   set TAPS 16 (4,088 cycles), which the requirements accept (12 to 36 taps).
-- Mutants: sign-off's mutant run fails its own no-mutant workload run on the
-  RTL as its reader takes it (peak energies below the model's from the first
-  record at 31.6 ms), while bench, coverage, gate simulation and both
-  equivalence checks pass. Keeping the clock gate out of the mutation did not
-  change it; the cause is not found yet.
-- Top: the far job sender's setup (-0.508 ns), register file to AXI read data
-  hold between the separate test clocks (-0.198 ns at fast), buffers on the
-  AXI4-Lite ports, 67 router markers where the trk_ pins meet the notch's edge,
-  and no whole sign-off run yet.
-- Second-review case S1 (a millisecond of 1,021 or 1,023 samples moving the
-  code phase) is open; the rule is proposed in the design review.
-- RTL freeze is not declared.
+- Mutants: the top's draw caught 20 of 30 mutants (85% asked). The survivors
+  need better tests. The cluster's own draw on the final bench has not run to
+  its end.
+- The cluster's whole sign-off has not been run on its final layout, so the
+  top's LVS cannot take the cluster as clean and the levels check is open.
+  The top's whole sign-off has not been run on its final layout either.
+- Flat timing: u_cluster_3's reset in shift and capture (-0.186 ns) and small
+  misses of the minimum port budgets.
+- 67 router markers where the trk_ pins meet the notch's edge; sign-off's
+  routing check passes the layout.
+- The bench's five runs took 45 to 53 s together on the loaded machine, over
+  the 40 s asked; about 36 s is expected on an idle one.
 
 ## Build and test
 
@@ -66,13 +75,14 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: both levels to GDS, the flow gate, early sign-off, the floorplan checks, the latency test, and sign-off's lock, design, bench and mutant checks |
+| `make ci` | the continuous-integration run: both levels to GDS, the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, and sign-off's lock, design, bench and mutant checks |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
 
 `build/` is a link to a folder outside the repository; a clean clone makes it
-on first use. A clean run of `.ci/run` took 9 minutes on 6 threads.
+on first use. Most of a clean run of `.ci/run` is the mutant runs of both
+levels, which go side by side.
 
 ## Layout of the repository
 
