@@ -57,12 +57,12 @@ RTL are checked in every one of them.
 |      |          | in four a bank sees a read and a write in one  |                                            | over many epochs with code       |         |
 |      |          | cycle.                                         |                                            | Doppler                          |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
-| R6   | high     | A 512x64 turned by 90 degrees lays its Metal4  | No SRAM is turned by 90 degrees. The top's | scripts/check_floorplan.tcl      | planned |
+| R6   | high     | A 512x64 turned by 90 degrees lays its Metal4  | No SRAM is turned by 90 degrees. The top's | scripts/check_floorplan.tcl      | covered |
 |      |          | supply pins parallel to the Metal5 straps, and | own rows get vertical TopMetal1 straps.    | (orientations R0, MX, MY and     |         |
 |      |          | the top's rows had only horizontal rails and   |                                            | R180) on both placed levels, the |         |
 |      |          | straps. Macros and rows would get no supply.   |                                            | cluster's sign-off grid, ir and  |         |
-|      |          |                                                |                                            | lvs (run 006). The top's are not |         |
-|      |          |                                                |                                            | run yet.                         |         |
+|      |          |                                                |                                            | lvs (run 006), the top's grid    |         |
+|      |          |                                                |                                            | and ir (run 008).                |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | R7   | high     | Two port windows meeting at a 30 um channel    | A spine of top rows takes the relays,      | global routing of the top on the | covered |
 |      |          | need about 197 wires against 142 tracks, and   | repeaters and sample wires. It is 28 rows  | 28-row spine (run 004),          |         |
@@ -101,13 +101,13 @@ RTL are checked in every one of them.
 |      |          | peak scan after a burst, and reads 2,076 to    | and the dump and scan tail are counted     | (channel_ms_cycles 4,088 and     |         |
 |      |          | 2,140 cycles per channel-millisecond.          | apart.                                     | tail_cycles 41, read apart)      |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
-| R14  | medium   | SRAM input hold is about 1.0 ns at the slow    | Every SRAM clock pin is clocked about 0.5  | run 003 (SRAM clock pins 0.36 to | planned |
+| R14  | medium   | SRAM input hold is about 1.0 ns at the slow    | Every SRAM clock pin is clocked about 0.5  | run 003 (SRAM clock pins 0.36 to | covered |
 |      |          | corner and 0.4 to 0.64 ns at the fast one, so  | ns early, and hold is repaired with both   | 0.63 ns ahead of their           |         |
 |      |          | a delay cell sized at fast leaves about -0.1   | corners loaded.                            | registers), the cluster's        |         |
 |      |          | ns at slow.                                    |                                            | sign-off slack in every mode at  |         |
-|      |          |                                                |                                            | both corners (run 006). The      |         |
-|      |          |                                                |                                            | top's whole sign-off is not run  |         |
-|      |          |                                                |                                            | yet.                             |         |
+|      |          |                                                |                                            | both corners (run 006), the      |         |
+|      |          |                                                |                                            | top's hold in every mode at      |         |
+|      |          |                                                |                                            | every corner (run 008).          |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | R15  | medium   | An asynchronous reset port with only a delay   | The top sends its synchronized reset as a  | +test=workload (all four         | covered |
 |      |          | bound can release the four clusters a cycle    | timed signal on clk, registered once more  | clusters in lockstep), flat      |         |
@@ -120,8 +120,10 @@ The bench does not reach energy saturation, because a dwell long enough to
 fill a 32-bit energy lies beyond its run time. The energy side of R2 is
 therefore not checked in simulation. At TAPS 16 a channel-millisecond takes
 4,088 pass cycles, so the throughput goal of 2,044 cycles, which holds only at
-TAPS 32, stays open among the sign-off's pending items. R6 and R14 wait for
-the top's whole sign-off, which has not been run.
+TAPS 32, stays open among the sign-off's pending items. The top's whole
+sign-off of run 008 was made on the layout before its last two fixes, so R6
+and R14 at the top rest on its grid, ir and slack checks there and on the
+short sign-off of the last layout.
 
 2. Second review
 ================
@@ -141,12 +143,12 @@ bench run or a timing run that shows it.
 |      |          | same phase every millisecond, so a long job    | and the reported phase (interface          | fail, with the peak on the       |         |
 |      |          | spreads its peak over neighbouring phases.     | specification, sections 5 and 6.2).        | neighbouring hypothesis          |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
-| S2   | medium   | clk and axi_clk enter on separate ports and    | The port skew between clk and axi_clk is   | the top's early sign-off with    | planned |
-|      |          | are timed as synchronous. Skew between them    | bounded at 0.15 ns and added to their      | these margins, flat timing (run  |         |
-|      |          | reduces the hold margin of the crossings in    | uncertainty in func. In shift and capture  | 005): func meets hold at both    |         |
-|      |          | func, and in capture the tester pulses both    | 0.5 ns of tester skew is added between     | corners, shift and capture miss  |         |
-|      |          | ports at once.                                 | test clocks, and capture pulses one clock  | it by 0.198 ns between clk and   |         |
-|      |          |                                                | port per cycle (specification, sections    | axi_clk                          |         |
+| S2   | medium   | clk and axi_clk enter on separate ports and    | The port skew between clk and axi_clk is   | the top's sign-off with these    | fixed   |
+|      |          | are timed as synchronous. Skew between them    | bounded at 0.15 ns and added to their      | margins (run 008): hold +0.066   |         |
+|      |          | reduces the hold margin of the crossings in    | uncertainty in func. In shift and capture  | ns in every mode; the layout     |         |
+|      |          | func, and in capture the tester pulses both    | 0.5 ns of tester skew is added between     | repairs hold for the tester skew |         |
+|      |          | ports at once.                                 | test clocks, and capture pulses one clock  | (flow SDC); flat timing (run     |         |
+|      |          |                                                | port per cycle (specification, sections    | 009)                             |         |
 |      |          |                                                | 2.1 and 2.2).                              |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S3   | high     | When a job's first window is voided, its       | The job's first valid window sets the      | +test=workload (a voided         | covered |
