@@ -69,4 +69,18 @@ capacitance, the antenna and the unlisted crossings and latches, which the
 changes above address (crossings and structure pass on the same layout once
 listed). The mutants check caught 20 of 30 drawn mutants (85% asked), and LVS
 could not judge the cluster inside the top before the cluster's own whole
-sign-off passes on the same GDS.
+sign-off passes on the same GDS, which the levels check needs as well. Two of
+the three DRC items passed; the extra-rule deck ran for 2.5 hours beside
+other runs and its klayout was killed (exit -9) with no output. The run took
+about 2.5 hours with 8 jobs and was not recorded (``--record``).
+
+.. code-block:: text
+
+   SIGNOFF FAIL acq_top (not signed off): 20 passed; failed: structure, crossings,
+   antenna, drc, lvs, slack, electrical, levels, record; open: mutants, goals
+
+The slack item in that list failed only on the pending rows of run 004, whose
+misses were gone.
+
+The committed flow rebuilt at 6 threads gives a DEF identical to top_e's
+(built partly at 8), and the cluster's DEF is the same at 4 and 6 threads.
