@@ -63,12 +63,22 @@ proc read_budgets {file} {
     foreach {line name patterns} [regexp -all -inline {set (\w+) \[get_ports \{([^\}]*)\}\]} $text] {
         dict set sets $name $patterns
     }
+    # Lines are read in order, so a later line for one port overrides the set
     set budgets {}
-    foreach {line way side value name} [regexp -all -inline {set_(input|output)_delay [^\n]*-(max|min) ([0-9.]+) \$(\w+)} $text] {
-        if {![dict exists $sets $name]} {
-            error "flat: $file has no port set $name"
+    foreach line [split $text "\n"] {
+        if {![regexp {set_(input|output)_delay [^\n]*-(max|min) (-?[0-9.]+) (.*)$} $line -> way side value target]} {
+            continue
         }
-        foreach pattern [dict get $sets $name] {
+        if {[regexp {^\$(\w+)} $target -> name]} {
+            if {![dict exists $sets $name]} {
+                error "flat: $file has no port set $name"
+            }
+            set patterns [dict get $sets $name]
+        } elseif {[regexp {^\[get_ports \{?([^\}\]]*)\}?\]} $target -> patterns]} {
+        } else {
+            error "flat: unread port budget in $file: $line"
+        }
+        foreach pattern $patterns {
             dict set budgets $pattern $side $value
             dict set budgets $pattern way $way
         }
