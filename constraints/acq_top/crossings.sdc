@@ -22,6 +22,13 @@ set reset_ports [get_ports {rst_n axi_rst_n smp_rst_n}]
 
 # Each reset asserts asynchronously and is released through a synchronizer, so
 # its port has no clock. The bound keeps the assertion within one clk period
-# of the pin, and hold has no edge to refer to.
-set_max_delay 7.843 -ignore_clock_latency -from $reset_ports
+# of the pin, and hold has no edge to refer to. In shift and capture the
+# synchronizers are bypassed and the tester's reset reaches every register
+# through the clusters' reset trees, so the bound is one 25 MHz test period.
+if {$mode eq "func"} {
+    set reset_bound 7.843
+} else {
+    set reset_bound 40.0
+}
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
