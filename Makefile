@@ -310,6 +310,7 @@ ci:
 	$(MAKE) LEVEL=acq_top all early check-floorplan check-floorplan-refuses
 	$(MAKE) LEVEL=acq_cluster equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses
 	$(MAKE) LEVEL=acq_top equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses
+	$(MAKE) LEVEL=acq_top kit-grid kit-grid-refuses
 	tclsh scripts/flow_gate.tcl acq_top place cts route eco final
 	if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
 	  echo "flow_gate passed its bad case"; exit 1; fi

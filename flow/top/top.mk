@@ -106,3 +106,24 @@ stream-latency-refuses:
 	@echo "stream latency refused the bypassed relay, as it must"
 
 .PHONY: flat-timing stream-latency flat-timing-refuses stream-latency-refuses
+
+# The deck's metal1 pin grid markers at the top all lie in the kit's SRAM
+# layouts inside the clusters: show that, and that no other shape is off grid
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+
+kit-grid: build/acq_top/final/acq_top.gds
+	mkdir -p build/acq_top/kit_grid
+	klayout -zz -rd gds=$< -rd kit_gds=$(KIT_GDS) -rd report=build/acq_top/kit_grid/report.txt \
+	  -r scripts/kit_grid_check.py > build/acq_top/kit_grid/check.log 2>&1 || { cat build/acq_top/kit_grid/check.log; exit 1; }
+	cat build/acq_top/kit_grid/report.txt
+
+kit-grid-refuses: build/acq_top/final/acq_top.gds
+	mkdir -p build/acq_top/kit_grid/refused
+	klayout -zz -rd gds=$< -rd out=build/acq_top/kit_grid/refused/bad.gds -r tests/cases/offgrid_pin/make_case.py
+	if klayout -zz -rd gds=build/acq_top/kit_grid/refused/bad.gds -rd kit_gds=$(KIT_GDS) \
+	  -rd report=build/acq_top/kit_grid/refused/report.txt -r scripts/kit_grid_check.py > build/acq_top/kit_grid/refused/check.log 2>&1; then \
+	  echo "the grid check passed an off-grid pin"; exit 1; fi
+	grep FAIL build/acq_top/kit_grid/refused/report.txt
+	@echo "the grid check refused the off-grid pin, as it must"
+
+.PHONY: kit-grid kit-grid-refuses
