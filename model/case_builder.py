@@ -59,6 +59,7 @@ OP_LABEL = 0x0F
 OP_END = 0x10
 OP_READ_RANGE = 0x11
 OP_MARK = 0x12
+OP_PLACE_EPOCH = 0x13
 
 # Slot events
 EV_EPOCH = 1
@@ -110,6 +111,7 @@ class Case:
         self.position = 0           # pulse that the program last waited for
         self.position_cycles = 0
         self.busy_until = {}        # channel -> pulse after which it is free again
+        self.placed_cycles = 0      # program time after the last pulse of the stream
 
     # ------------------------------------------------------------------
     # Epoch schedule
@@ -287,6 +289,16 @@ class Case:
         self._advance(2 * AXI_OP_CYCLES)
         if address == QUANT:
             self.threshold = data & 0x7FF
+
+    def place_epoch(self, cycles, kept=True):
+        """Epoch strobe from the program, `cycles` clk cycles after the last one kept.
+
+        Only after the stream's last epoch and with no job running, since the
+        model's epoch schedule does not hold it."""
+        assert self.position == len(self.epoch_slots) and not self._running()
+        self.emit((OP_PLACE_EPOCH << 24) | cycles, int(kept))
+        if kept:
+            self.placed_cycles += cycles
 
     def end(self):
         self.emit(OP_END << 24)
@@ -509,4 +521,4 @@ class Case:
                              f"{len(alternatives)} alt  {text}\n")
 
     def sim_limit_us(self):
-        return int(self.pulse_ps(len(self.epoch_slots)) / 1e6) + 400
+        return int((self.pulse_ps(len(self.epoch_slots)) + self.placed_cycles * CLK_PS) / 1e6) + 400

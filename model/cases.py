@@ -10,9 +10,9 @@ import sys
 import tempfile
 
 import acq_model as model
-from case_builder import (BIAS0, CTRL, ERROR, ID, ID_VALUE, JOB, LEVELS, MS_SLOTS, QUANT, RESET_AXI,
-                          RESET_CORE, RESET_SMP, SLVERR, SMP_PS, CLK_PS, STATUS, TIME, Case, chms_counter,
-                          pass_counter, tail_counter)
+from case_builder import (BIAS0, CTRL, EARLY_CYCLES, ERROR, ID, ID_VALUE, JOB, LATE_CYCLES, LEVELS, MS_SLOTS,
+                          QUANT, RESET_AXI, RESET_CORE, RESET_SMP, SLVERR, SMP_PS, CLK_PS, STATUS, TIME, Case,
+                          chms_counter, pass_counter, tail_counter)
 from stimulus import Satellite
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -90,8 +90,10 @@ def aid_time(case, pulse, first_count):
 # samples while the channel of code Doppler word -18,000 falls to 1,020 once,
 # which voids only its first window. The second window's extras give 1,021 and
 # 1,023 on the channels of +-18,000, so their code offset moves in both windows.
+# Three long milliseconds in a row then carry a code start of 1,021 over the
+# wrap to 0 and on to 2.
 FIRST_WINDOW_EXTRA = {0: -15, 8: -7, 9: 0}
-SECOND_WINDOW_EXTRA = [0, 17, 17, 0, 0, 0, 0, 0, -17, 0]
+SECOND_WINDOW_EXTRA = [0, 17, 17, 17, 0, 0, 0, 0, -17, 0]
 OFFSET_CODE_DOPPLER = 18_000
 
 
@@ -152,6 +154,7 @@ def workload():
     # Phases that the bias carries below zero and past 4,087
     place_code(case, sats[0], mark_load, 16)
     place_code(case, sats[2], mark_load, 4056)
+    place_code(case, fast, wave_load, 120)
 
     bias = [-100, -3, 0, 17, 127, -128, 45, -45, 1, -1, 99, 64, -64, 23]
     setup(case, quant=0, bias=bias)
@@ -223,16 +226,17 @@ def workload():
     case.read(ERROR, 0x4)
     case.write(ERROR, 0x4)
 
-    # On the channels that found slot 0: a job whose first window is voided, one with no valid window,
-    # two whose code offset runs over two windows, and weak jobs on the rest, through sample resets
+    # On the channels that found slot 0: a job whose first window is voided, two whose code offset runs
+    # over two windows, one from code start 0 across the code's wrap, and one with no valid window, whose
+    # single window follows a two-window job on the same cluster. Weak jobs on the rest, through sample resets.
     case.label("weak and multi-window wave")
     case.write(QUANT, 64)
     case.write(TIME, 50)
     multi = case.push_jobs([
         aimed_job(case, slow, wave_load, 20, windows=2),
-        aimed_job(case, slow, wave_load, 50, windows=1),
-        aimed_job(case, fast, wave_load, 30, windows=2, shift=2, bin_step=20),
+        aimed_job(case, fast, wave_load, 30, windows=2, shift=2, bin_step=20, code_start=0),
         aimed_job(case, fast, wave_load, 5, windows=2, shift=3, doppler_error_hz=30.0, bin_step=6),
+        aimed_job(case, slow, wave_load, 50, windows=1),
     ], "multi")
     weak = case.push_jobs([aimed_job(case, sats[1 + index % 5], wave_load, 20 + index, shift=0, bin_step=20)
                            for index in range(4, 16)], "weak")
@@ -246,14 +250,15 @@ def workload():
     case.label("single-window records")
     case.wait_epoch(single_end)
     case.wait_records(16 + 13, single_end)
-    for pending in weak + multi[1:2]:
+    case.check_order(13)
+    for pending in weak + multi[3:]:
         case.job_done(pending, single_end)
     case.read(ERROR, 0x1, 0xF)
     case.write(ERROR, 0x1)
     case.label("second window")
     case.wait_epoch(wave_end)
     case.wait_records(16 + 16, wave_end)
-    for pending in multi[0:1] + multi[2:]:
+    for pending in multi[:3]:
         case.job_done(pending, wave_end)
     case.read(ERROR, 0)
     case.read(TIME, 70, 0x7FF)
@@ -366,8 +371,37 @@ def registers():
     case.read(CTRL, 0)
     case.read(pass_counter(2), 0)
     case.read(ERROR, 0)
+
+    # One cycle inside each bound of the epoch monitor, timed from the last forwarded epoch
+    case.label("early bound")
+    case.place_epoch(EARLY_CYCLES - 1, kept=False)
+    case.read(ERROR, 0x4)
+    case.write(ERROR, 0x4)
+    case.read(TIME, 47)
+    case.label("reserved addresses")
+    for address in reserved_addresses():
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+    case.label("late bound")
+    case.place_epoch(LATE_CYCLES)
+    case.read(ERROR, 0)
+    case.read(STATUS, 0x1, 0x3)
+    case.read(TIME, 48)
+    case.read(CTRL, 0)
+    case.read(QUANT, 64)
+    case.read(LEVELS, 256)
+    for index in range(14):
+        case.read(BIAS0 + 4 * index, 0x5C if index == 2 else (0x11 * index + 3) & 0xFF)
     case.end()
     return case
+
+
+def reserved_addresses():
+    mapped = {ID, CTRL, STATUS, ERROR, TIME, JOB, LEVELS, QUANT}
+    mapped.update(BIAS0 + 4 * index for index in range(14))
+    for cluster in range(4):
+        mapped.update((pass_counter(cluster), chms_counter(cluster), tail_counter(cluster)))
+    return [address for address in range(0, 0x1000, 4) if address not in mapped]
 
 
 # ============================================================================
@@ -550,6 +584,7 @@ def reset_min():
     wave = void_wave(case, 3, "w", seed=3)
     case.wait_epoch(13)
     case.wait_records(16, 13)
+    case.check_order(16)
     for pending in wave:
         case.job_done(pending, 13)
     case.read(ERROR, 0x1, 0xE)

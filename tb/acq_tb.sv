@@ -399,12 +399,24 @@ module acq_tb;
         end
     end
 
+    // Epochs placed by the program count from the last pulse that is not dropped
+    longint      epoch_cycle;
+    longint      placed_epoch_cycle;
+    logic        placed_epoch_kept;
+
     always @(posedge clk) begin
         trk_epoch <= 1'b0;
         if (epoch_request != epoch_seen) begin
             epoch_seen <= epoch_request;
             trk_epoch <= 1'b1;
             epoch_pulses <= epoch_pulses + 1;
+            epoch_cycle <= cycle;
+        end else if (cycle == placed_epoch_cycle) begin
+            trk_epoch <= 1'b1;
+            epoch_pulses <= epoch_pulses + 1;
+            if (placed_epoch_kept) begin
+                epoch_cycle <= cycle;
+            end
         end
     end
 
@@ -719,12 +731,31 @@ module acq_tb;
         end
     endtask
 
+    // Round robin over the clusters that still have records in the batch
     task automatic check_order(input int count);
+        int remaining [0:3];
+        int previous;
+        int expected;
+        for (int cluster = 0; cluster < 4; cluster++) begin
+            remaining[cluster] = 0;
+        end
         for (int index = received - count; index < received; index++) begin
-            if (index > 0 && received_cluster[index] != (received_cluster[index - 1] + 1) % 4) begin
-                fail($sformatf("record %0d from cluster %0d after cluster %0d, not in round-robin order",
-                               index, received_cluster[index], received_cluster[index - 1]));
+            remaining[received_cluster[index]] = remaining[received_cluster[index]] + 1;
+        end
+        previous = (received - count > 0) ? received_cluster[received - count - 1] : -1;
+        for (int index = received - count; index < received; index++) begin
+            if (previous >= 0) begin
+                expected = (previous + 1) % 4;
+                while (remaining[expected] == 0) begin
+                    expected = (expected + 1) % 4;
+                end
+                if (received_cluster[index] != expected) begin
+                    fail($sformatf("record %0d from cluster %0d after cluster %0d, not in round-robin order",
+                                   index, received_cluster[index], previous));
+                end
             end
+            remaining[received_cluster[index]] = remaining[received_cluster[index]] - 1;
+            previous = received_cluster[index];
         end
     endtask
 
@@ -987,6 +1018,22 @@ module acq_tb;
         end
     endtask
 
+    // Epoch strobe a given number of clk cycles after the last one kept
+    task automatic place_epoch(input int cycles, input logic kept);
+        longint target;
+        target = epoch_cycle + longint'(cycles);
+        if (target <= cycle + 1) begin
+            fail($sformatf("epoch %0d cycles after the last one is already past", cycles));
+            return;
+        end
+        placed_epoch_kept = kept;
+        placed_epoch_cycle = target;
+        while (cycle <= target) begin
+            @(posedge clk);
+        end
+        placed_epoch_cycle = -1;
+    endtask
+
     // ========================================================================
     // Program
     // ========================================================================
@@ -1083,6 +1130,10 @@ module acq_tb;
                     end
                     pc = pc + 1;
                 end
+                8'h13: begin
+                    place_epoch(immediate, case_words[pc + 1][0]);
+                    pc = pc + 2;
+                end
                 8'h11: begin
                     read_range(12'(immediate), int'(case_words[pc + 1][15:8]), int'(case_words[pc + 1][7:0]),
                                case_words[pc + 2], case_words[pc + 3]);
@@ -1113,6 +1164,9 @@ module acq_tb;
         run_token = 32'd0;
         epoch_seen = 1'b0;
         epoch_pulses = 0;
+        epoch_cycle = 0;
+        placed_epoch_cycle = -1;
+        placed_epoch_kept = 1'b1;
         cycle = 0;
         ready_mode = 0;
         ready_lfsr = 16'hACE1;
