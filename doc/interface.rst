@@ -205,7 +205,8 @@ first millisecond.
 
 ``trk_epoch`` is registered at the port. The epoch monitor counts clk cycles
 between epochs. An epoch less than 32,768 cycles after the previous one is
-dropped and sets ERROR.EPOCH_EARLY. When 128,500 cycles pass without an epoch,
+dropped and sets ERROR.EPOCH_EARLY. An epoch up to 128,500 cycles after the
+previous one is on time. When more than 128,500 cycles pass without an epoch,
 ERROR.EPOCH_LATE is set and TIME_VALID is cleared. Every forwarded epoch moves
 the millisecond count on by one, modulo 2,000.
 

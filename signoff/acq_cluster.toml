@@ -5,6 +5,10 @@
 include = "signoff/acq_cluster.limits.toml"
 design  = "designs/acq_cluster.json"
 
+# The gate-level workload for power runs close to 40 minutes, so every time-out
+# is doubled
+patience = 2
+
 [files]
 synth = "build/acq_cluster/synth/acq_cluster.v"
 def   = "build/acq_cluster/final/acq_cluster.def"

@@ -5,6 +5,10 @@
 include = "signoff/acq_top.limits.toml"
 design  = "designs/acq_top.json"
 
+# The gate-level workload for power runs close to 40 minutes, so every time-out
+# is doubled
+patience = 2
+
 # The layout's build folder; -D layout=FOLDER judges a trial run
 [vars]
 layout = "build/acq_top"
