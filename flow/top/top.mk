@@ -107,8 +107,9 @@ stream-latency-refuses:
 
 .PHONY: flat-timing stream-latency flat-timing-refuses stream-latency-refuses
 
-# The deck's metal1 pin grid markers at the top all lie in the kit's SRAM
-# layouts inside the clusters: show that, and that no other shape is off grid
+# Read flat, the merged GDS breaks the deck's metal1 pin grid rule inside the
+# kit's SRAM layouts. Show that every such vertex is the kit's, and that no
+# other shape is off grid
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 
 kit-grid: build/acq_top/final/acq_top.gds
