@@ -112,8 +112,8 @@ RTL are checked in every one of them.
 | R15  | medium   | An asynchronous reset port with only a delay   | The top sends its synchronized reset as a  | +test=workload (all four         | covered |
 |      |          | bound can release the four clusters a cycle    | timed signal on clk, registered once more  | clusters in lockstep), flat      |         |
 |      |          | apart, so they count their milliseconds out of | in each cluster.                           | timing of every cluster's rst_n  |         |
-|      |          | step.                                          |                                            | (run 005, 3.33 ns setup and 0.46 |         |
-|      |          |                                                |                                            | ns hold slack at worst)          |         |
+|      |          | step.                                          |                                            | in every mode (run 010, 4.13 ns  |         |
+|      |          |                                                |                                            | setup, 0.54 ns hold at worst)    |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 
 The bench does not reach energy saturation, because a dwell long enough to

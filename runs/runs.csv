@@ -17,3 +17,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 008,acq_top,final,0.281,0.000,0.066,0,67,725341,top_e: scaled extraction, ECO setup margin 0.5 ns, port diodes; sign-off slack electrical antenna pass
 009,acq_cluster,final,0.416,0.000,0.037,0,0,506871,frozen RTL; hold and reset budgets moved; short sign-off passes
 009,acq_top,flat,-0.186,,0.066,,,,flat on top_e: func met; shift and capture miss on u_cluster_3 reset; 11 minimum budgets missed
+010,acq_top,flat,0.281,,0.066,,,,flat in every mode: setup and hold met; 9 cluster outputs miss the 0.0 ns minimum budget by up to 0.155 ns at slow
+010,acq_cluster,signoff,0.416,0.000,0.037,0,0,506871,whole sign-off PASS on the final layout: 28 checks; mutants 27 of 30; 10.67 mW; 0.081% drop
+010,acq_top,signoff,0.281,0.000,0.066,0,0,726260,whole sign-off OPEN: 28 checks pass incl. drc lvs levels; open mutants 22 of 30 and the throughput goal; 93.48 mW

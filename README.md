@@ -15,25 +15,29 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 ## Targets and results
 
 The figures below come from the runs recorded in `runs/` (the table is
-`runs/runs.csv`) and were measured on the flow and RTL of the commit that
-adds this table. "Sign-off" means the installed `signoff` command; the design
-is **not signed off**.
+`runs/runs.csv`, sign-off figures `runs/signoff.csv`) and were measured on
+the flow and RTL of the commit that adds run 010. "Sign-off" means the
+installed `signoff` command. The cluster is signed off (SIGNOFF PASS); the
+top is **not signed off** (SIGNOFF OPEN, two open items).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns in every mode at every corner; top: setup +0.281 ns, hold +0.066 ns in every mode | short sign-offs of the final layouts (runs 008, 009) |
-| Flat timing, four instances | every mode | func meets setup and hold; shift and capture miss setup by 0.186 ns on u_cluster_3's reset; 11 ports miss their minimum budgets by up to 0.155 ns, flat hold >= 0.118 ns | run 009 |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns; top: setup +0.281 ns, hold +0.066 ns; every mode at every corner | whole sign-offs (run 010) |
+| Flat timing, four instances | every mode | setup and hold met in every mode at both corners; 9 cluster outputs miss their 0.0 ns minimum budget by up to 0.155 ns at the slow corner (flat hold there >= 0.118 ns) | run 010 |
 | Outline | 7 mm2, L-shaped | 6.692 mm2 (3107.52 x 2759.40 um box) | floorplan check |
 | Starting utilization | 62% | top 62.1%, cluster 62.9% of rows | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | 2,044 in the limits | 4,088 at TAPS 16 (tail 41) | bench workload |
-| Cells | cluster 54,000, top 44,000 at most | cluster 22,145, top 30,717 (synthesis) | sign-off size, synthesis |
+| Cells | cluster 54,000, top 44,000 planned | cluster 22,145, top 28,260 (buffers and ties aside) | sign-off size (run 010) |
 | Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 552 and 553 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
-| Static IR drop | 1.5% per rail per level | cluster 0.15% (run 006); top passes | top whole sign-off (run 008) |
+| Power, typical corner, workload | none | cluster 10.67 mW each, top 93.48 mW in all | whole sign-offs (run 010) |
+| Static IR drop | 1.5% per rail per level | cluster 0.078% / 0.081%, top 0.103% / 0.135% (VDD / VSS) | whole sign-offs (run 010) |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, stream-latency |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
-| DRC, LVS | no marker | cluster pass (run 006, before the last RTL change); top LVS waits for the cluster's sign-off | runs 006, 008 |
+| DRC, LVS | no marker | cluster pass with the kit's extra rules; top pass on the main deck, clusters taken as checked blocks | whole sign-offs (run 010) |
+| Mutants | 26 of 30 | cluster 27 of 30; top 22 of 30 | whole sign-offs (run 010) |
+| Bench time | under 40 s | 41 s for the five runs | `signoff run --only bench` (run 010) |
 
 ## Status
 
@@ -42,29 +46,31 @@ constant part-selects). Later RTL changes need a reason from a report, a
 review or a failing test.
 
 Closed: the RTL at full size with the reference model and a self-checking
-testbench (five runs, passing at both levels, with the second review's S1
-and S3 jobs in the workload); both levels laid out to GDS on the designed
-floorplan; the top's short sign-off (slack in every mode, electrical limits,
-antennas); the top's whole sign-off on the layout before its last two fixes,
-with 20 checks passing; scan shift, four-state reset and final-netlist
-equivalence checks at both levels in CI; early sign-off at both levels.
+testbench (five runs, passing at both levels); both levels laid out to GDS on
+the designed floorplan; the cluster's whole sign-off passes on its final
+layout (28 checks); the top's whole sign-off passes 28 checks, among them
+slack in every mode, DRC, LVS, power, IR drop and the levels check against
+the cluster's run; flat timing meets setup and hold in every mode; scan
+shift, four-state reset and final-netlist equivalence checks at both levels in
+CI; early sign-off at both levels.
 
 Open (each with its figure in `signoff/pending`):
 
 - The limits' throughput goal of 2,044 cycles assumes TAPS 32; first synthesis
   set TAPS 16 (4,088 cycles), which the requirements accept (12 to 36 taps).
-- Mutants: the top's draw caught 20 of 30 mutants (85% asked). The survivors
-  need better tests. The cluster's own draw on the final bench has not run to
-  its end.
-- The cluster's whole sign-off has not been run on its final layout, so the
-  top's LVS cannot take the cluster as clean and the levels check is open.
-  The top's whole sign-off has not been run on its final layout either.
-- Flat timing: u_cluster_3's reset in shift and capture (-0.186 ns) and small
-  misses of the minimum port budgets.
+- Mutants at the top: 22 of 30 caught (26 asked). By analysis the eight
+  survivors change nothing that the ports show under the interface
+  specification; none has a test.
+- Flat timing: nine cluster outputs miss their minimum budget at the slow
+  corner by up to 0.155 ns, because the top's registers are clocked 0.34 to
+  0.42 ns after the clusters'. Flat hold at those ports is positive.
 - 67 router markers where the trk_ pins meet the notch's edge; sign-off's
   routing check passes the layout.
-- The bench's five runs took 45 to 53 s together on the loaded machine, over
-  the 40 s asked; about 36 s is expected on an idle one.
+- The bench's five runs take 41 s, over the 40 s asked.
+- The top's DRC runs the main deck only, as a release of this size does;
+  the kit's extra rules run at the cluster level. The merged GDS holds
+  metal1 pin squares 1 nm off grid inside the kit's own SRAM layouts, which
+  `make LEVEL=acq_top kit-grid` accounts for.
 
 ## Build and test
 
@@ -75,8 +81,9 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: both levels to GDS, the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, and sign-off's lock, design, bench and mutant checks |
+| `make ci` | the continuous-integration run: both levels to GDS, the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, and sign-off's lock, design, bench and mutant checks |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
+| `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
 
