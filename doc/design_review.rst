@@ -120,10 +120,9 @@ The bench does not reach energy saturation, because a dwell long enough to
 fill a 32-bit energy lies beyond its run time. The energy side of R2 is
 therefore not checked in simulation. At TAPS 16 a channel-millisecond takes
 4,088 pass cycles, so the throughput goal of 2,044 cycles, which holds only at
-TAPS 32, stays open among the sign-off's pending items. The top's whole
-sign-off of run 008 was made on the layout before its last two fixes, so R6
-and R14 at the top rest on its grid, ir and slack checks there and on the
-short sign-off of the last layout.
+TAPS 32, stays open among the sign-off's pending items. R6 and R14 at the top
+are also shown by the whole sign-off of the final layout in run 010 (grid, ir
+and hold slack in every mode).
 
 2. Second review
 ================
