@@ -82,6 +82,11 @@ belongs to an unchanged kit SRAM and none to the design's own shapes:
 It refuses a copy of the GDS with one off-grid pin square added to the
 cluster (``kit-grid-refuses``).
 
+With the clusters taken as checked blocks, the kit's extra rules were run on
+the top as well (``signoff run --only drc`` with the extra rules on, 37
+minutes): all three items pass. The top's configuration runs them again from
+now on.
+
 Cluster
 =======
 
@@ -129,7 +134,8 @@ signoff/acq_top.toml --record``, 35 minutes at 14 cores):
 .. code-block:: text
 
    PASS  slack        66 of 66 items passed
-   PASS  drc          3 of 3 items passed (main deck)
+   PASS  drc          3 of 3 items passed (main deck; the extra rules passed
+                      in their own run above)
    PASS  lvs          11 of 11 items passed
    PASS  levels       build/signoff/acq_cluster/report.json says PASS
    PASS  power        93.48 mW on the run test=workload, mode func, corner typ_1p20V_25C

@@ -157,13 +157,3 @@ scheme = "other"
 modes  = ["capture"]
 from   = ["*"]
 reason = "in capture the tester pulses one clock port per cycle and test_mode bypasses the reset synchronizers (Topshell-ACQ specification, section 2.2), so no path between test clocks launches and captures in one cycle"
-
-# ----------------------------------------------------------------------------
-# Design rule decks
-# ----------------------------------------------------------------------------
-
-# The main deck runs in full. The kit's extra rules are left out, as a release
-# of over 10,000 cells leaves them out: on the merged top their single-core run
-# had not ended after 2.5 hours. The cluster's own sign-off runs them.
-[decks]
-extra_rules = false

@@ -35,7 +35,7 @@ top is **not signed off** (SIGNOFF OPEN, two open items).
 | Static IR drop | 1.5% per rail per level | cluster 0.078% / 0.081%, top 0.103% / 0.135% (VDD / VSS) | whole sign-offs (run 010) |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, stream-latency |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
-| DRC, LVS | no marker | cluster pass with the kit's extra rules; top pass on the main deck, clusters taken as checked blocks | whole sign-offs (run 010) |
+| DRC, LVS | no marker | pass at both levels with the kit's extra rules; the top takes the clusters as checked blocks | whole sign-offs and the top's DRC run (run 010) |
 | Mutants | 26 of 30 | cluster 27 of 30; top 22 of 30 | whole sign-offs (run 010) |
 | Bench time | under 40 s | 41 s for the five runs | `signoff run --only bench` (run 010) |
 
@@ -52,7 +52,9 @@ layout (28 checks); the top's whole sign-off passes 28 checks, among them
 slack in every mode, DRC, LVS, power, IR drop and the levels check against
 the cluster's run; flat timing meets setup and hold in every mode; scan
 shift, four-state reset and final-netlist equivalence checks at both levels in
-CI; early sign-off at both levels.
+CI; early sign-off at both levels. The merged GDS holds metal1 pin squares
+1 nm off grid inside the kit's own SRAM layouts, which sign-off passes inside
+the checked clusters and `make LEVEL=acq_top kit-grid` accounts for.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -67,10 +69,6 @@ Open (each with its figure in `signoff/pending`):
 - 67 router markers where the trk_ pins meet the notch's edge; sign-off's
   routing check passes the layout.
 - The bench's five runs take 41 s, over the 40 s asked.
-- The top's DRC runs the main deck only, as a release of this size does;
-  the kit's extra rules run at the cluster level. The merged GDS holds
-  metal1 pin squares 1 nm off grid inside the kit's own SRAM layouts, which
-  `make LEVEL=acq_top kit-grid` accounts for.
 
 ## Build and test
 
