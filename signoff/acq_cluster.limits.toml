@@ -26,3 +26,8 @@ name           = ["*"]
 modes          = ["shift", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.235]
+
+# Outline at RTL freeze: the cluster frame that 62% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max    = 1328000

@@ -60,7 +60,15 @@ modes     = ["func"]
 input_ns  = [0.0, 2.75]
 output_ns = [0.0, 2.75]
 
-# Sustained workload: core cycles per channel-millisecond of a 256-hypothesis window
+# Sustained workload: core cycles per channel-millisecond of a 256-hypothesis
+# window. First synthesis set TAPS to 16, so a window takes four code passes of
+# 1,022 cycles (2,044 at 32 taps, 6,132 at 12)
 [[goal]]
 figure = "bench_channel_ms_cycles"
-max    = 2044
+max    = 4088
+
+# Outline at RTL freeze: the L that 62% starting utilization gives, measured
+# by its bounding box
+[[goal]]
+figure = "die_area_um2"
+max    = 8591000
