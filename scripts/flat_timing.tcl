@@ -155,6 +155,33 @@ foreach owner [concat top $instances] {
     puts $record [join [list clock $mode $corner $owner - - mean [format %.4f $mean_arrival($owner)]] \t]
 }
 
+# Mean arrival at the top's registers that launch into each cluster's inputs
+# or capture its outputs, against which the top's tree balances the cluster
+foreach inst $instances {
+    set registers {}
+    foreach pin [get_pins $inst/*] {
+        if {[get_property $pin direction] eq "input"} {
+            set ends [get_fanin -to $pin -startpoints_only -flat]
+        } else {
+            set ends [get_fanout -from $pin -endpoints_only -flat]
+        }
+        foreach end $ends {
+            if {[get_property $end is_port] || [string first "$inst/" [get_full_name $end]] == 0} {
+                continue
+            }
+            set clock_pin [get_pins -quiet [get_full_name [get_property $end instance]]/CLK]
+            if {$clock_pin ne "" && [info exists arrival_of([get_full_name $clock_pin])]} {
+                dict set registers [get_full_name $clock_pin] 1
+            }
+        }
+    }
+    if {![dict size $registers]} {
+        error "flat: no port registers of the top found for $inst"
+    }
+    set arrivals [lmap name [dict keys $registers] {set arrival_of($name)}]
+    puts $record [join [list balance $mode $corner $inst [llength $arrivals] - ports [format %.4f [mean $arrivals]]] \t]
+}
+
 # The register at the other end of a path, by its clock pin
 proc register_clock {pin} {
     set inst [get_property $pin instance]

@@ -42,4 +42,30 @@ if {$view eq "lef"} {
         estimate_parasitics -placement
     }
     write_timing_model -library_name ${top}_$view -cell_name $top $stage_out/${top}_$view.lib
+
+    # Insertion delay to the registers of each clock: earliest, mean and
+    # latest. The view's clock tree path arcs give only the earliest and the
+    # latest, while the port budgets count from the mean, which the top's
+    # tree balances against its own registers.
+    set record [open $stage_out/${top}_${view}_insertion.txt w]
+    puts $record [format "%-10s %8s %8s %8s %8s" clock registers earliest mean latest]
+    foreach clock [all_clocks] {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+            if {[get_property [get_property $pin instance] is_macro]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        if {![llength $arrivals]} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $record [format "%-10s %8d %8.3f %8.3f %8.3f" [get_name $clock] [llength $arrivals] \
+                          [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    }
+    close $record
 }

@@ -68,6 +68,9 @@ for {set step 0} {$step < $balance_buffers} {incr step} {
     estimate_parasitics -placement
 }
 close $balance_log
+
+balance_cluster_clocks $stage_out/cluster_balance.txt -placement
+pad_cluster_inputs $stage_out/cluster_inputs.txt -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $stage_out/latency_before_repair.txt

@@ -114,6 +114,17 @@ set balance_master    sg13g2_buf_2
 set balance_buffers   12
 set balance_tolerance 0.06
 
+# Each cluster's registers within this of the top's registers at its ports
+set cluster_balance_buffers   8
+set cluster_balance_tolerance 0.05
+
+# The cluster's minimum input budget of its data inputs, and the margin kept
+# over it at the fast corner by a delay cell at the pin
+set cluster_hold_budget_ports {rst_n chan_* epoch_* job_* peak_ready}
+set cluster_hold_budget       0.1
+set cluster_hold_margin       0.16
+set cluster_hold_master       sg13g2_dlygate4sd1_1
+
 # Hold repair margin at both corners; the SRAM inputs need it
 set hold_margin       0.1
 set setup_margin      0.1

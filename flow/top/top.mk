@@ -40,7 +40,8 @@ check-floorplan-refuses: build/$(LEVEL)/place/$(LEVEL).odb build/$(LEVEL)/pdn/$(
 # ----------------------------------------------------------------------------
 
 # The stages after placement time both corners, with the cluster's view of each
-acq_top_STAGE_DEPS := $(LIBS_fast) $(wildcard build/acq_cluster/views/acq_cluster_fast.lib)
+acq_top_STAGE_DEPS := $(LIBS_fast) $(wildcard build/acq_cluster/views/acq_cluster_fast.lib) \
+                      $(wildcard build/acq_cluster/views/acq_cluster_*_insertion.txt)
 
 # The cluster's layout is merged four times into the top's GDS
 acq_top_GDS := build/acq_cluster/views/acq_cluster.gds
@@ -106,6 +107,21 @@ stream-latency-refuses:
 	@echo "stream latency refused the bypassed relay, as it must"
 
 .PHONY: flat-timing stream-latency flat-timing-refuses stream-latency-refuses
+
+# Each cluster's mean register arrival against the top's registers at its
+# ports, in every mode at both corners of the flat run
+clock-balance:
+	tclsh scripts/clock_balance.tcl $(FLAT_DIR) | tee $(FLAT_DIR)/clock_balance.txt
+
+# The flat records of the layout of run 010, whose tree left the top's port
+# registers up to 0.55 ns after the clusters, must be refused
+clock-balance-refuses:
+	if tclsh scripts/clock_balance.tcl tests/cases/clock_unbalanced > build/clock_unbalanced.txt; then \
+	  echo "clock balance passed an unbalanced layout"; exit 1; fi
+	grep -m 3 'from the cluster' build/clock_unbalanced.txt
+	@echo "clock balance refused the unbalanced layout, as it must"
+
+.PHONY: clock-balance clock-balance-refuses
 
 # Read flat, the merged GDS breaks the deck's metal1 pin grid rule inside the
 # kit's SRAM layouts. Show that every such vertex is the kit's, and that no
