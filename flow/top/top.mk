@@ -77,6 +77,22 @@ $(FLAT_DIR)/%.tsv: FORCE
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).tsv)
 	tclsh scripts/flat_table.tcl $(FLAT_DIR)
 
+# The worst figures of one flat run, committed under runs/ with the run that made them:
+# make LEVEL=acq_top budget-ports FLAT_DIR=... BUDGET_PORTS=runs/NNN_flat_ports.txt BUDGET_SOURCE='...'
+budget-ports:
+	test -n "$(BUDGET_PORTS)" -a -n "$(BUDGET_SOURCE)"
+	tclsh scripts/budget_record.tcl ports $(FLAT_DIR) $(BUDGET_PORTS) '$(BUDGET_SOURCE)'
+
+# The rebudget's record and the table of budgets against flat slack, from the
+# committed figures of the flat runs before and after the rebudget
+BUDGET_BEFORE ?= runs/005_flat_ports.txt
+BUDGET_AFTER  ?= runs/011_flat_ports.txt
+
+budget-record:
+	tclsh scripts/budget_record.tcl document $(BUDGET_BEFORE) $(BUDGET_AFTER) doc/budgets.rst
+
+.PHONY: budget-ports budget-record
+
 # The stream's register stages from each lane to each cluster's sample buffer
 stream-latency:
 	mkdir -p $(FLAT_DIR)
