@@ -57,6 +57,7 @@ acq_cluster_FLOW        := flow/cluster
 acq_cluster_BLACKBOXES  :=
 acq_cluster_RESETS      := rst_n
 acq_cluster_SCRIPTS     :=
+acq_cluster_LEF_OPEN    := TopMetal1
 
 # The top reads the cluster as a black box with its timing view
 acq_top_TOP             ?= acq_top
@@ -68,6 +69,7 @@ acq_top_RESETS          ?= rst_n axi_rst_n smp_rst_n
 acq_top_SCRIPTS         ?= $(wildcard flow/top/settings.tcl flow/top/load.tcl)
 acq_top_LIBS            ?= $(wildcard build/acq_cluster/views/acq_cluster_slow.lib)
 acq_top_LEFS            ?= $(wildcard build/acq_cluster/views/acq_cluster.lef)
+acq_top_LEF_OPEN        ?=
 
 include tools/tools.mk
 -include flow/top/top.mk
@@ -84,6 +86,7 @@ export FUNC_SDC  := $(CURDIR)/$(CONSTRAINTS)/func.sdc
 export FLOW_SDC  := $(CURDIR)/$(firstword $(wildcard $(CONSTRAINTS)/flow.sdc) $(CONSTRAINTS)/func.sdc)
 export EXTRA_LEFS := $($(LEVEL)_LEFS)
 export EXTRA_LIBS := $($(LEVEL)_LIBS)
+export LEF_OPEN_LAYERS := $($(LEVEL)_LEF_OPEN)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -256,6 +259,80 @@ views: $(V)/$(TOP).lef $(V)/$(TOP)_slow.lib $(V)/$(TOP)_typ.lib $(V)/$(TOP)_fast
        $(if $(filter final,$(VIEWS_FROM)),$(V)/$(TOP).gds)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Every view of the level's final layout in one folder. The layout, abstract,
+# Liberty and insertion delays are copies of the views above. The netlist,
+# each corner's SPEF and each mode's SDC are written from the final database,
+# one session each.
+H := $(B)/handoff
+
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift capture
+HANDOFF_SET     := $(filter-out $(CONSTRAINTS)/flow.sdc,$(SDC_FILES))
+
+HANDOFF_FILES = $(H)/$(TOP).gds $(H)/$(TOP).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(corner).lib $(H)/$(TOP)_$(corner)_insertion.txt) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(TOP)_$(corner).spef) \
+                $(H)/$(TOP).v $(H)/$(TOP)_physical.v \
+                $(foreach mode,$(HANDOFF_MODES),$(H)/$(TOP)_$(mode).sdc) \
+                $(patsubst $(CONSTRAINTS)/%,$(H)/constraints/%,$(HANDOFF_SET))
+
+HANDOFF_DEPS = $(B)/final/$(LEVEL).odb flow/common/handoff.tcl flow/common/design.tcl flow/common/platform.tcl
+
+$(H)/$(TOP).gds: $(B)/final/$(TOP).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(H)/$(TOP).lef: $(V)/$(TOP).lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(H)/$(TOP)_%.lib: $(V)/$(TOP)_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# Each timing view's session records the insertion delay to the registers
+$(H)/$(TOP)_%_insertion.txt: $(V)/$(TOP)_%.lib
+	mkdir -p $(@D)
+	cp $(V)/$(TOP)_$*_insertion.txt $@
+
+$(H)/$(TOP).v $(H)/$(TOP)_physical.v &: $(HANDOFF_DEPS)
+	$(call stage_env,final,handoff) HANDOFF_VIEW=netlist \
+	  $(call layout_run,flow/common/handoff.tcl,$(H)/netlist.log)
+
+$(H)/$(TOP)_%.spef: $(HANDOFF_DEPS)
+	$(call stage_env,final,handoff) HANDOFF_VIEW=spef HANDOFF_CORNER=$* LIBS="$(LIBS_$*)" \
+	  $(call layout_run,flow/common/handoff.tcl,$(H)/spef_$*.log)
+
+$(H)/$(TOP)_%.sdc: $(HANDOFF_DEPS) $(SDC_FILES)
+	$(call stage_env,final,handoff) HANDOFF_VIEW=sdc HANDOFF_SDC=$(CURDIR)/$(CONSTRAINTS)/$*.sdc \
+	  $(call layout_run,flow/common/handoff.tcl,$(H)/sdc_$*.log)
+
+# The constraint set as written, for timing the level in its own environment.
+# Its port budgets source the sign-off command's clock arrival procs.
+$(H)/constraints/%.sdc: $(CONSTRAINTS)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# Size and checksum of every view, and the commit that built them
+$(H)/manifest.txt: $(HANDOFF_FILES)
+	{ echo "$(TOP) hand-off views of commit $$(git describe --always --dirty)"; \
+	  cd $(H) && for file in $(patsubst $(H)/%,%,$(HANDOFF_FILES)); do \
+	    printf '%-40s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done; } > $@
+	cat $@
+
+handoff: views $(H)/manifest.txt
+
+# Both levels in order, since the top reads the cluster's views
+handoff-all:
+	$(MAKE) LEVEL=acq_cluster handoff
+	$(MAKE) LEVEL=acq_top handoff
+
+.PHONY: handoff handoff-all
+
+# ----------------------------------------------------------------------------
 # Picture and early sign-off
 # ----------------------------------------------------------------------------
 
@@ -324,6 +401,79 @@ ci:
 	test "$$(cat build/signoff/acq_cluster.ci.rc)" = 0 && test "$$(cat build/signoff/acq_top.ci.rc)" = 0
 
 .PHONY: ci
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Both levels are rebuilt from nothing to their hand-off views and signed off,
+# cluster first, since the top's levels check reads the cluster's report. The
+# project's own checks follow on those layouts and sign-off's netlists and
+# parasitics. Every step runs whatever the others gave, and the target fails
+# at the end if any failed. SIGNOFF_FLAGS takes --release and --record, and
+# SIGNOFF_CLEAN=0 keeps the builds that are there.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CLEAN ?= 1
+SIGNOFF_LOGS  := build/signoff/make_signoff
+SIGNOFF_TIMES := build/signoff/make_signoff.times
+SIGNOFF_FLAT  := FLAT_TOP_RUN=build/signoff/acq_top FLAT_CLUSTER_RUN=build/signoff/acq_cluster
+
+# The steps call make through a variable, so that make -n lists them and runs none
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+# signoff_rebuild LEVEL: the level from nothing to its hand-off views
+signoff_clean   = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/$(1)/handoff && $(SIGNOFF_MAKE) LEVEL=$(1) clean-level && )
+signoff_rebuild = $(call signoff_clean,$(1))$(SIGNOFF_MAKE) LEVEL=$(1) handoff
+
+# This run's table of budgets against flat slack, beside the rebudget's first
+# run. The committed table is made from figures committed under runs/.
+SIGNOFF_PORTS   := $(SIGNOFF_LOGS)/flat_ports.txt
+signoff_budgets = $(SIGNOFF_MAKE) LEVEL=acq_top budget-ports BUDGET_PORTS=$(SIGNOFF_PORTS) \
+                  BUDGET_SOURCE="make signoff on $$(git describe --always --dirty)" && \
+                  tclsh scripts/budget_record.tcl document $(BUDGET_BEFORE) $(SIGNOFF_PORTS) $(SIGNOFF_LOGS)/budgets.rst
+
+# signoff_step NAME COMMAND: one step with its log, verdict and wall time. A
+# step is open, not failed, where sign-off says OPEN or where signoff/pending
+# lists the step's name as a key of the project's own.
+define signoff_step
+@echo "make signoff: $(1)"; started=$$(date +%s); \
+if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+  if tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF OPEN'; then verdict=OPEN; else verdict=PASS; fi; \
+elif grep -q '^$(1)[[:space:]]' signoff/pending; then verdict=OPEN; else verdict=FAIL; fi; \
+printf '%-20s %-8s %8d\n' $(1) $$verdict $$(( $$(date +%s) - started )) | tee -a $(SIGNOFF_TIMES)
+endef
+
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	@date +%s > $(SIGNOFF_LOGS)/started
+	@{ echo "# make signoff at $(THREADS) threads on $$(git describe --always --dirty) $(SIGNOFF_FLAGS)"; \
+	  printf '%-20s %-8s %8s\n' step verdict seconds; } > $(SIGNOFF_TIMES)
+	$(call signoff_step,build_cluster,$(call signoff_rebuild,acq_cluster))
+	$(call signoff_step,build_top,$(call signoff_rebuild,acq_top))
+	$(call signoff_step,signoff_cluster,signoff run signoff/acq_cluster.toml $(SIGNOFF_FLAGS) -j $(THREADS))
+	$(call signoff_step,signoff_top,signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS) -j $(THREADS))
+	$(call signoff_step,flat_timing,$(SIGNOFF_MAKE) LEVEL=acq_top flat-timing $(SIGNOFF_FLAT))
+	$(call signoff_step,budget_record,$(signoff_budgets))
+	$(call signoff_step,scan_cluster,$(SIGNOFF_MAKE) LEVEL=acq_cluster scan-sim)
+	$(call signoff_step,scan_top,$(SIGNOFF_MAKE) LEVEL=acq_top scan-sim)
+	$(call signoff_step,xprop_cluster,$(SIGNOFF_MAKE) LEVEL=acq_cluster xprop)
+	$(call signoff_step,xprop_top,$(SIGNOFF_MAKE) LEVEL=acq_top xprop)
+	$(call signoff_step,floorplan_cluster,$(SIGNOFF_MAKE) LEVEL=acq_cluster check-floorplan)
+	$(call signoff_step,floorplan_top,$(SIGNOFF_MAKE) LEVEL=acq_top check-floorplan)
+	$(call signoff_step,stream_latency,$(SIGNOFF_MAKE) LEVEL=acq_top stream-latency $(SIGNOFF_FLAT))
+	$(call signoff_step,clock_balance,$(SIGNOFF_MAKE) LEVEL=acq_top clock-balance)
+	$(call signoff_step,kit_grid,$(SIGNOFF_MAKE) LEVEL=acq_top kit-grid)
+	@printf '%-20s %-8s %8d\n' total "" $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/started) )) >> $(SIGNOFF_TIMES)
+	@echo; cat $(SIGNOFF_TIMES); echo
+	@if grep -q ' FAIL ' $(SIGNOFF_TIMES); then \
+	  echo "make signoff: FAIL, logs in $(SIGNOFF_LOGS)/"; exit 1; \
+	elif grep -q ' OPEN ' $(SIGNOFF_TIMES); then \
+	  echo "make signoff: OPEN, not signed off (open items in signoff/pending)"; \
+	else \
+	  echo "make signoff: PASS at every level and in every check of the project"; \
+	fi
+
+.PHONY: signoff
 
 # A script of one's own on a stage's database, outside the flow:
 # make LEVEL=acq_top explore SCRIPT=path.tcl FROM=final

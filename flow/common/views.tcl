@@ -11,17 +11,58 @@ source [file join [file dirname [info script]] platform.tcl]
 set view $::env(VIEW)
 read_stage
 
+# The die's outline as rectangles, one horizontal band at a time
+proc outline_rectangles {} {
+    set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+    set count [llength $points]
+    set levels [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+    set rectangles {}
+    foreach bottom [lrange $levels 0 end-1] top [lrange $levels 1 end] {
+        set middle [expr {($bottom + $top) / 2.0}]
+        set crossings {}
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $points $index] x0 y0
+            lassign [lindex $points [expr {($index + 1) % $count}]] x1 y1
+            if {$x0 == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} {
+                lappend crossings $x0
+            }
+        }
+        foreach {left right} [lsort -integer $crossings] {
+            lappend rectangles [list $left $bottom $right $top]
+        }
+    }
+    return $rectangles
+}
+
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $stage_out/$top.lef
 
-    # The top routes over the block on TopMetal1 between its supply straps,
-    # which the LEF holds as pins, so that layer loses its blanket obstruction
     set file [open $stage_out/$top.lef]
     set text [read $file]
     close $file
     set start [string first "\n  OBS\n" $text]
     set blockage [string range $text $start end]
-    regsub {\n *LAYER TopMetal1 ;\n *RECT [^\n]*;} $blockage {} blockage
+
+    # The level above routes over the cluster on TopMetal1 between its supply
+    # straps, which the LEF holds as pins, so that layer loses its blanket
+    # obstruction
+    set open_layers [expr {[info exists ::env(LEF_OPEN_LAYERS)] ? $::env(LEF_OPEN_LAYERS) : {}}]
+    foreach layer $open_layers {
+        regsub "\n *LAYER $layer ;\n *RECT \[^\n\]*;" $blockage {} blockage
+    }
+
+    # The top's L blocks only its own area and leaves the notch free for the
+    # tracking engine
+    set rectangles [outline_rectangles]
+    if {[llength $rectangles] > 1} {
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set lines {}
+        foreach rectangle $rectangles {
+            lappend lines "     RECT  [join [lmap value $rectangle {expr {double($value) / $units}}] { }] ;"
+        }
+        regsub -all {\n *RECT +0 0 [0-9.]+ [0-9.]+ ;} $blockage "\n[join $lines \n]" blockage
+    }
+
     set text [string range $text 0 [expr {$start - 1}]]$blockage
     set file [open $stage_out/$top.lef w]
     puts -nonewline $file $text
