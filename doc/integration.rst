@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst  notes for integrating Topshell-ACQ into the chip
+.. integration.rst  integration notes for Topshell-ACQ
 .. ===========================================================================
 
 ==============================
@@ -9,110 +9,387 @@ Topshell-ACQ integration notes
 1. Block
 ========
 
-Topshell-ACQ is delivered as one hard block, acq_top, with its four search
-clusters (acq_cluster) hardened inside it. Its outline is an L, and the
-tracking engine fills the notch at the upper-right quarter of the bounding
-box. Ports, registers and protocols are given in the interface specification,
-and the floorplan, clocks and budgets in the design specification.
+Topshell-ACQ is delivered as one hard block, acq_top, which holds four
+instances of the hardened search cluster, acq_cluster. The outline is an L in
+a bounding box of 3113.28 x 2759.40 um. The tracking engine fills the notch
+above y = 1440.18 um and right of x = 1686.72 um, which leaves 6.709 mm2 for
+the block. The cluster is one layout of 1011.84 x 1311.66 um, placed four
+times under one constraint set.
+
+Ports and protocols are given in the interface specification, and the
+floorplan, clocks and budgets in the design specification. The figures below
+come from the cluster's final layout of run 009 and the top's of run 010,
+which passed their whole sign-offs in run 010, unless another run is named.
 
 2. Hand-off views
 =================
 
-The views of each level are built by ``make views LEVEL=<level>`` (acq_top
-or acq_cluster) and are written to ``build/<level>/views/``. They are listed
-below.
+2.1 Views
+---------
 
-===========  =============================================  ==========================================
-View         Files                                          Contents
-===========  =============================================  ==========================================
-layout       acq_top.gds                                    top and clusters merged with the kit's
-                                                            cells and SRAMs
-abstract     acq_top.lef, acq_cluster.lef                   pins, obstructions and supply straps
-timing       <level>_slow.lib, _typ.lib, _fast.lib          one corner each, from the func constraints
-netlist      acq_top.v, acq_cluster.v                       routed netlists with the scan chains
-parasitics   <level>_slow.spef, <level>_fast.spef           maximum RC at slow, minimum RC at fast
-constraints  <level>_func.sdc, _shift.sdc, _capture.sdc     the block's constraint set by mode
-===========  =============================================  ==========================================
+``make handoff-all`` builds both levels from the checkout to their final
+layouts and writes every view into ``build/<level>/handoff/``, the cluster
+first, since the top is laid out on the cluster's views.
+``make LEVEL=<level> handoff`` writes one level. No view is committed. The
+views of each level are listed below.
 
-The cluster's views are needed only for timing the block flat. The timing
-views are written without driving cells, so the chip's drivers apply. Until
-the flow routes, the target writes only the abstract and timing views, from
-the placed database.
+==============  ==============================  ================================================
+View            File                            Contents and use
+==============  ==============================  ================================================
+layout          <level>.gds                     final layout merged with the kit's cells and
+                                                SRAMs, the top with the cluster four times
+abstract        <level>.lef                     pins with antenna figures, supply straps and
+                                                obstructions (section 2.2)
+timing          <level>_<corner>.lib            one session per corner from the func SDC
+                                                without driving cells, on the extracted layout,
+                                                so the chip's drivers apply
+insertion       <level>_<corner>_insertion.txt  earliest, mean and latest arrival at the
+                                                registers of each clock, from the same session
+netlist         <level>.v                       final netlist without fill cells, for timing and
+                                                simulation
+physical        <level>_physical.v              the same with supply connections and fill cells,
+                                                for LVS
+parasitics      <level>_<corner>.spef           extraction with the kit's rules in one session
+                                                per corner
+constraints     <level>_<mode>.sdc              the mode's constraints read on the final layout
+                                                and written back with every sourced file and
+                                                proc resolved
+constraint set  constraints/\*.sdc              the level's constraint set as written, one set
+                                                for all four cluster instances
+manifest        manifest.txt                    size and SHA-256 of every view, and the commit
+==============  ==============================  ================================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C). The SPEF of each corner carries the capacitance unit that sign-off
+reads, 1.12 pF at slow, 1.0 pF at typ and 0.88 pF at fast, so that the slow
+corner is timed with maximum and the fast corner with minimum wire
+capacitance. The top's SPEF holds the top's own nets, except the eight nets
+of the clusters' peak_data[63:62], which are zero and load nothing. For flat
+timing the cluster's netlist and SPEF are read onto each of u_cluster_0 to
+u_cluster_3.
+
+The modes are func, shift and capture. Each resolved SDC names a register
+clock pin as the reference of every port budget, so it is valid only with the
+netlist of the same build. The constraint set as written instead sources the
+sign-off command's clock arrival procs, which find that register in any
+build.
+
+2.2 Abstracts
+-------------
+
+The cluster's pins, as its abstract places them in its own frame (R0), are
+listed below.
+
+======  ==============  =====================================  ===================================
+Edge    Layers          Pins                                   Place
+======  ==============  =====================================  ===================================
+north   Metal2, Metal4  clk, rst_n, chan\_, epoch\_, job\_,    port window, x 879.36 to 1005.12 um
+                        peak\_, stat\_, test_mode, scan_en
+south   Metal2, Metal4  scan_in, scan_out                      x 809.28 to 1007.04 um
+frame   TopMetal1       VDD, VSS                               13 VDD and 14 VSS vertical straps,
+                                                               2.20 um wide, full height, 37.8 um
+                                                               apart in turn
+======  ==============  =====================================  ===================================
+
+The cluster's abstract obstructs Metal1 to Metal5 over its whole frame. On
+TopMetal1 it holds only the supply straps, so the top routes TopMetal1 wires
+between them, and TopMetal2 is free.
+
+The top's pins are listed below. Coordinates are those of the block.
+
+=================  ==============  ===============================  ==================================
+Edge               Layers          Pins                             Place
+=================  ==============  ===============================  ==================================
+bottom             TopMetal1       clk, axi_clk, rst_n, axi_rst_n,  x 1061.84 to 1718.48 um, under
+                                   s_axi\_, test_mode, scan_en,     u_cluster_2
+                                   scan_in[3:0], scan_out[3:0]
+left               Metal3          smp_clk, smp_rst_n, smp_data,    y 1333.50 to 1425.90 um
+                                   smp_valid
+notch, vertical    Metal3          trk_peak_data, trk_peak_valid,   x 1686.72 um, y 2532.18 to
+                                   trk_peak_ready                   2641.38 um
+notch, horizontal  Metal2          trk_epoch                        x 1706.88 um, y 1440.18 um
+bottom, top        Metal2, Metal4  scan_in[35:4], scan_out[35:4]    under each cluster's south edge,
+                                                                    on the top edge for u_cluster_0
+all                TopMetal2       VDD, VSS                         45 VDD and 46 VSS horizontal
+                                                                    straps, 6.0 um wide, 30 um apart
+                                                                    in turn
+=================  ==============  ===============================  ==================================
+
+2.3 Cluster instances
+---------------------
+
+The four instances and their orientations are listed below. Each cluster's
+port window is at the north-east corner of its frame, and the orientations
+put every window on the spine.
+
+===========  ===========  =================  ===============================
+Instance     Orientation  DEF orientation    Place
+===========  ===========  =================  ===============================
+u_cluster_0  MX           FS                 upper left, beside the top logic
+u_cluster_1  R0           N                  lower half, west
+u_cluster_2  MY           FN                 lower half, middle
+u_cluster_3  MY           FN                 lower half, east, under the notch
+===========  ===========  =================  ===============================
 
 3. Clocks
 =========
 
-The chip must deliver the three clocks listed below, each on a separate port.
+3.1 Clock ports
+---------------
 
-=======  ==========  ====================================================================
+The chip must deliver the three clocks listed below, each on its own port.
+
+=======  ==========  =========================================================================
 Port     Frequency   Requirement
-=======  ==========  ====================================================================
+=======  ==========  =========================================================================
 clk      127.5 MHz   core clock
-axi_clk  63.75 MHz   clk divided by two in the chip's clock generator, with its rising
-                     edges aligned with those of clk at the ports
+axi_clk  63.75 MHz   clk divided by two in the chip's clock generator, rising edges aligned
+                     with those of clk and within 0.15 ns of them at the ports
 smp_clk  16.368 MHz  from the RF front end, asynchronous to both
-=======  ==========  ====================================================================
+=======  ==========  =========================================================================
 
-The block times all paths between clk and axi_clk as synchronous paths, so
-both must come from one generator. Their rising edges must reach the two
-ports within 0.15 ns of each other, which the constraints add to the
-uncertainty of every path between them. In capture the tester must pulse one
-clock port per capture cycle, and may skew its clock channels by up to 0.5 ns. The port
-budgets that the chip must meet on each interface are given in the design
-specification, section 8.1. The sample input's budget counts from smp_clk at
-the pin.
+The block times every path between clk and axi_clk as synchronous, so both
+must come from one generator. The 0.15 ns of port skew is part of the
+uncertainty of every path between them. In shift and capture the tester drives
+each clock port at 25 MHz and may skew its channels by up to 0.5 ns.
 
-4. Resets
-=========
+3.2 Cluster insertion delay
+---------------------------
 
-Each clock domain has an active-low reset (rst_n, axi_rst_n, smp_rst_n),
-asserted asynchronously and released through a synchronizer inside the block.
-The minimum length of each, and the effect of each reset alone, are given in
-the interface specification, section 3. The resets may be asserted and
-released in any order. The AXI4-Lite ready signals stay low until axi_rst_n
-and the core are both out of reset, so the host can start as soon as a
-transfer is accepted. A core reset clears TIME_VALID, and the host must then
-aid time again (section 8).
+Inside the cluster the clk tree starts at the clk pin. Its arrival at the
+cluster's 4,436 registers, from the cluster's timing views, is given below in
+ns. The SRAM clock pins are clocked earlier and are left out (section 7).
 
-5. Tracking engine
+======  ========  ======  ======
+Corner  Earliest  Mean    Latest
+======  ========  ======  ======
+slow    0.782     1.453   1.499
+typ     0.493     0.930   0.976
+fast    0.328     0.629   0.672
+======  ========  ======  ======
+
+The clock tree path arcs of the timing views give the earliest and latest
+figures. The port budgets of section 6.2 count from the mean.
+
+3.3 Balance at the top
+----------------------
+
+The top's clk tree drives its own registers and the clk pin of each cluster.
+After the tree is built, buffers are put in front of each cluster's clk pin
+until the cluster's mean insertion delay, read from its insertion record, and
+the mean arrival at the top's registers at that cluster's ports meet at both
+the slow and the fast corner. The port registers on both sides are then
+clocked near the same mean arrival, which the port budgets of section 6.2
+assume. In the flat timing of run 010, before this balance, the top's
+registers at the cluster ports were clocked 0.34 to 0.42 ns after the
+clusters' mean arrival at the slow corner, which caused the open minimum
+budgets of section 9. The top's mean clk arrival was 2.583 ns at slow and
+1.071 ns at fast in the first flat timing (run 005).
+
+The tracking engine's registers at the trk\_ pins must be clocked from the
+same clk tree at the top's mean arrival, which ``acq_top_<corner>_insertion.txt``
+gives for each corner.
+
+4. Power
+========
+
+4.1 Grids and supply pins
+-------------------------
+
+The grid of each level is listed below.
+
+===========  =========================================================================
+Level        Grid
+===========  =========================================================================
+acq_cluster  Metal1 rails of 0.44 um, horizontal Metal5 straps of 1.60 um at 25.2 um
+             pitch over the SRAMs, crossing their vertical Metal4 supply pins (VDD!,
+             VDDARRAY!, VSS!), and vertical TopMetal1 straps of 2.20 um at 75.6 um
+             pitch, which are the block's supply pins
+acq_top      Metal1 rails, vertical TopMetal1 straps of 2.20 um at 75.6 um pitch in the
+             top's rows, Metal5 straps over the two queues, and horizontal TopMetal2
+             straps of 6.0 um at 60 um pitch that cross every cluster's TopMetal1 pins
+===========  =========================================================================
+
+The block's supply pins are its TopMetal2 straps. TopMetal2 is the kit's top
+metal, so the chip's grid must join them in TopMetal2, at the straps' ends on
+the left and right edges or along them. The straps above y = 1440.18 um end at
+the notch.
+
+4.2 Static IR drop
+------------------
+
+A cluster's cells see the drop of both grids in series, so the limit of 3%
+per rail is shared as 1.5% in each level. The limits and the drops of the
+whole sign-offs of run 010 are given below.
+
+=================  =======  ========  ========
+Part               Limit    VDD       VSS
+=================  =======  ========  ========
+acq_cluster        1.5%     0.078%    0.081%
+acq_top            1.5%     0.103%    0.135%
+both in series     3%       0.181%    0.216%
+=================  =======  ========  ========
+
+Both drops are estimates. Sign-off fed each level's grid over all its supply
+pins, since the chip's connection points were not known, and it took the power
+of the testbench's workload at the typical corner (10.67 mW in each cluster,
+93.48 mW in all). The drop in the chip's grid up to the pins lies outside this
+limit.
+
+5. Resets and test
 ==================
 
-The tracking engine fills the notch. trk_peak_data, trk_peak_valid and
-trk_peak_ready are on the notch's vertical inner edge, and trk_epoch is on its
-horizontal inner edge. All four are on clk, with a budget of 2.75 ns in and out
-and a minimum of 0.0 ns, counted from the mean clock arrival at the block's
-port registers. The tracking engine's registers at these pins must therefore
-be clocked from the same clk tree, balanced to the insertion delay that the
-block's timing view gives. The block registers every trk\_ port at the notch
-edge. The hand-off and the epoch are specified in the interface
-specification, sections 4.3 and 5.
+5.1 Resets
+----------
 
-6. Supply
-=========
+Each clock domain has an active-low reset, asserted asynchronously and
+released through a two-stage synchronizer inside the block. The resets may be
+asserted and released in any order. Their minimum lengths at the ports are
+given below.
 
-The block's supply pins are its horizontal TopMetal2 straps. TopMetal2 is the
-kit's top metal, so the chip's grid must join these straps beside the block,
-for example at its edges. The static IR-drop limit of 3% per rail applies from
-those pins to the block's cells and is shared as 1.5% in the top and 1.5% in
-each cluster. The drop in the chip's grid up to the pins lies outside that
-limit and must be budgeted by the chip.
+==========  =====================================  ===================================
+Reset       Minimum length                         Clocks on which it is sampled
+==========  =====================================  ===================================
+rst_n       8 clk cycles and 4 smp_clk cycles      clk, axi_clk, smp_clk
+axi_rst_n   4 axi_clk cycles                       axi_clk, clk
+smp_rst_n   4 smp_clk cycles                       smp_clk, clk
+==========  =====================================  ===================================
 
-7. Scan
-=======
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+ready signals stay low until axi_rst_n and the core are both out of reset,
+trk_peak_valid stays low, and trk_epoch and smp_valid are ignored. The
+clusters leave reset two clk cycles after the top's logic, all in the same
+cycle. A core reset clears TIME_VALID, and the host must aid time again
+(section 8). While smp_clk is stopped, the sample side stays in reset after
+rst_n until smp_clk runs again. What each reset alone does is given in the
+interface specification, section 3.
 
-The block has 36 scan chains on scan_in[35:0] and scan_out[35:0], with
-test_mode and scan_en. Their numbering is given in the interface
-specification, section 1, and the modes in the design specification, section
-2.2. The scan pins lie on the bottom edge under each cluster, and those of
-u_cluster_0 on the top edge. test_mode must be held at 0 in function. The
-chain lengths are fixed when the chains are stitched and are recorded with
-the runs.
+5.2 Test modes and scan
+-----------------------
+
+The modes are selected at the ports as listed below.
+
+=======  =========  =======  =====================================================
+Mode     test_mode  scan_en  Clocks and resets
+=======  =========  =======  =====================================================
+func     0          0        as in section 3.1
+shift    1          1        25 MHz on every clock port, reset synchronizers bypassed
+capture  1          0        25 MHz on every clock port, one clock port pulsed per
+                             capture cycle, reset synchronizers bypassed
+=======  =========  =======  =====================================================
+
+test_mode must be held at 0 in function, where each scan output shows the last
+register of its chain and has no defined value. In shift and capture the
+tester owns the resets. The 36 chains are listed below, with their lengths
+from the chain records of the final layouts.
+
+============================  ==================  ==============================  ==============
+Chains                        Through             Pins                            Flops a chain
+============================  ==================  ==============================  ==============
+0 to 3                        top's own logic     bottom edge, TopMetal1          1,767 or 1,768
+4 + 8c to 11 + 8c             u_cluster_c         bottom edge under the cluster,  553 or 554
+                                                  top edge for u_cluster_0
+============================  ==================  ==============================  ==============
+
+Chain 0 passes two lockup latches and chain 1 one, where they change clock
+domain. The cluster chains pass through the top with no register.
+
+6. Timing budgets
+=================
+
+6.1 Top-level ports
+-------------------
+
+The chip must meet the port budgets below. Each counts from the mean clock
+arrival at the block's registers, except the sample input's, which counts
+from smp_clk at the pin in function mode. Every port is constrained with an
+sg13g2_buf_4 driver and a 10 fF load.
+
+===============  ==========================  =========  =========  =========
+Interface        Ports                       Clock      Maximum    Minimum
+===============  ==========================  =========  =========  =========
+AXI4-Lite        s_axi\_                     axi_clk    7.0 ns     0.0 ns
+sample input     smp_data, smp_valid         smp_clk    27.0 ns    0.0 ns
+tracking engine  trk\_                       clk        2.75 ns    0.0 ns
+scan             scan_in, scan_out           clk        2.0 ns     0.0 ns
+===============  ==========================  =========  =========  =========
+
+The budgets are the same in shift and capture, where the sample input counts
+from the mean arrival of the tester's smp_clk. Each reset input is bounded by
+7.843 ns in function and by one 25 MHz period in the test modes.
+
+6.2 Cluster ports
+-----------------
+
+The top-to-cluster path has 7.6 ns, shared between the two levels. The
+cluster's budgets below are the top's share, counted from the cluster's mean
+clock arrival, after the one rebudget from flat timing.
+
+============  ===========================================  =========  =========
+Group         Ports                                        Maximum    Minimum
+============  ===========================================  =========  =========
+data inputs   chan\_, epoch\_, job_valid, job_data,         5.6 ns     0.1 ns
+              peak_ready
+reset         rst_n                                        3.0 ns     0.1 ns
+scan input    scan_in                                      5.6 ns     -0.1 ns
+data outputs  job_ready, peak_valid, peak_data, stat\_       5.6 ns     0.0 ns
+scan output   scan_out                                     5.6 ns     -0.2 ns
+============  ===========================================  =========  =========
+
+The budget of every cluster port against its flat slack, in all four
+instances, every mode and both corners, is given in the generated document
+Cluster port budgets against flat slack. The worst figures of each instance
+in the flat timing of run 010 are given below in ns.
+
+===========  ==========  ==========  ======  =====
+Instance     Max margin  Min margin  Setup   Hold
+===========  ==========  ==========  ======  =====
+u_cluster_0  1.118       -0.065      2.822   0.178
+u_cluster_1  1.325       -0.030      2.169   0.137
+u_cluster_2  0.467       -0.155      1.515   0.118
+u_cluster_3  0.274       0.041       1.944   0.225
+===========  ==========  ==========  ======  =====
+
+Flat setup and hold are met at every port. The negative minimum margins are
+the open item of section 9.
+
+7. SRAM clocks and hold
+=======================
+
+Every SRAM clock pin is clocked about 0.5 ns ahead of the registers around
+it, which adds margin to the 512x64 read and to input hold at once. The
+advance reached in the layouts is listed below.
+
+===========  ===============================  ===============  ===============================
+Level        Macros                           Advance          Source
+===========  ===============================  ===============  ===============================
+acq_cluster  4 of 256x32, 2 of 512x64         0.37 to 0.54 ns  clock tree record of the run
+                                                               009 layout
+acq_top      2 of 256x32 (job and peak        0.349 ns         run 004
+             queues)
+===========  ===============================  ===============  ===============================
+
+The hold that the SRAM inputs need at each corner is given below.
+
+======  =====================================  ===========================
+Corner  Input hold of the macros               Left after the early clock
+======  =====================================  ===========================
+slow    about 1.0 ns, 1.38 ns at the table's   about 0.3 ns
+        edge
+fast    0.4 to 0.64 ns                         under 0.1 ns
+======  =====================================  ===========================
+
+The remainder is repaired with both corners loaded, in the cluster with
+0.1 ns more hold uncertainty at the SRAM clock pins than elsewhere and at the
+top with 0.1 ns of hold margin. The whole sign-offs of run
+010 gave +0.037 ns of hold in the cluster and +0.066 ns in the top. The SRAMs
+are inside the block and no chip path reaches them.
 
 8. Bring-up
 ===========
 
-The host brings the block up over AXI4-Lite as follows. Register names are
-those of the interface specification, section 2.2.
+The host brings the block up over AXI4-Lite in the steps below. Register names
+are those of the interface specification, section 2.2.
 
 1. Release the resets. Read ID and check its value once the slave accepts
    transfers.
@@ -120,14 +397,52 @@ those of the interface specification, section 2.2.
 3. Aid time. Write TIME with the millisecond count of the millisecond that
    starts at the next epoch, and wait until STATUS.TIME_VALID is set.
 4. Write the bias table, BIAS0 to BIAS13, for slots -7 to +6.
-5. Push jobs, three words each, to JOB. The energy shift of each job should
-   follow its window count as the design specification, section 5.3, derives.
+5. Push jobs, three words each, to JOB, with each job's energy shift chosen
+   from its window count as the design specification, section 5.3, derives.
    Read LEVELS to keep the job queue from overflowing.
 6. Set CTRL.DEAL_EN. Jobs are then dealt at epochs, and each returns one
    record on trk_peak_data.
 
-While the block runs, ERROR and STATUS show invalid milliseconds, epochs out
-of time and queue overflow. After EPOCH_LATE or a core reset, TIME_VALID is
-clear, no job is dealt, and the host must aid time again from step 3. The
-throughput counters PASSc, CHMSc and TAILc give the sustained rate of each
-cluster.
+ERROR and STATUS show invalid milliseconds, epochs out of time and queue
+overflow. After EPOCH_LATE or a core reset, TIME_VALID is clear, no job is
+dealt, and the host must aid time again from step 3. The counters PASSc,
+CHMSc and TAILc give the sustained rate of each cluster.
+
+9. Open items and estimates
+===========================
+
+The block is not signed off. The top's whole sign-off of run 010 ended OPEN,
+and the items below are open.
+
+=====================================  ===============================================  ========
+Item                                   Figure                                           Source
+=====================================  ===============================================  ========
+cluster output minimum budgets         9 outputs (job_ready, peak_data[5], stat\_)      run 010
+                                       miss 0.0 ns by up to 0.155 ns at slow, flat
+                                       hold 0.118 ns or more
+mutants at the top                     22 of 30 caught, 26 asked                        run 010
+testbench time                         41 s for the five runs, 40 s asked               run 010
+router markers at the trk\_ pins       67, where the pins touch the notch's edge,       run 004
+                                       sign-off's routing check passes
+top abstract                           obstructs the whole bounding box, the notch      hand-off
+                                       included, on every layer but TopMetal1, and      views
+                                       leaves TopMetal1 open over the top's own
+                                       TopMetal1 straps and wires
+off-grid pins in the merged GDS        metal1 pin squares 1 nm off grid, all inside     run 010
+                                       the kit's SRAM layouts
+=====================================  ===============================================  ========
+
+Note that the top's abstract must not be used to place the tracking engine or
+to route TopMetal1 over the block until it is rewritten.
+
+The figures below are estimates, because they rest on an abstract or on one
+corner alone.
+
+* The top's sign-off timing reads each cluster through its timing view, so
+  paths inside the clusters are left out. Flat timing reads both levels'
+  netlists and parasitics.
+* The top's DRC and LVS take each cluster as a block checked at its own level.
+* Power is computed at the typical corner only, with the workload's activity,
+  and the IR drops of section 4.2 rest on it.
+* The kit gives the SRAMs' fast view at -55 C and the cells' at -40 C, and
+  both are timed together as the fast corner.

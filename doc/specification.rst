@@ -25,19 +25,29 @@ given in the interface specification.
 1.1 Levels and instances
 ------------------------
 
-The design has two levels, listed below. The cluster is hardened once and
-placed four times under one constraint set, and no instance gets separate
-constraints.
+The design has two levels, listed below with their sizes at first synthesis
+and the plan's estimates. The cluster is hardened once and placed four times
+under one constraint set, and no instance gets separate constraints.
 
-===========  ===========  ==============================  =============  ========================
-Level        Module       Instances                       Planned cells  SRAMs
-===========  ===========  ==============================  =============  ========================
-acq_top      acq_top      1                               22,000 own     2 of 256x32
-acq_cluster  acq_cluster  4 (u_cluster_0 to u_cluster_3)  27,000 each    4 of 256x32, 2 of 512x64
-===========  ===========  ==============================  =============  ========================
+===========  ===========  ==============================  ===========  =========  ========================
+Level        Module       Instances                       Cells        Estimate   SRAMs
+===========  ===========  ==============================  ===========  =========  ========================
+acq_top      acq_top      1                               30,708 own   22,000     2 of 256x32
+acq_cluster  acq_cluster  4 (u_cluster_0 to u_cluster_3)  23,081 each  27,000     4 of 256x32, 2 of 512x64
+===========  ===========  ==============================  ===========  =========  ========================
 
-In all the design holds about 130,000 cells and 26 SRAMs. Cluster c serves
-channels 4c to 4c + 3.
+The cell counts are those of run 001, with the cluster at TAPS 16 (section
+3.4), and they replace the estimates. In all the design holds 30,708 + 4 x
+23,081 = 123,032 cells and 26 SRAMs. Cluster c serves channels 4c to 4c + 3.
+
+The top's own logic came out 40% above its estimate, at 0.659 mm2 of cells
+with scan flops, because most of its 7,068 flops hold 32-bit state for each of
+the 16 channels at once. The channelizer keeps a carrier and a code NCO with
+their rates, the rates of the channel's next job until its epoch, and the
+integrate-and-dump sums. The scheduler's job senders keep words 0 and 2 of
+each dealt job until its cluster takes them. The design is neither padded nor
+cut to meet an estimate, and the floorplan of section 7.1 sizes the top's
+region from the synthesized area.
 
 1.2 Units
 ---------
