@@ -376,31 +376,59 @@ xprop-refuses: $(B)/final/$(LEVEL).odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each level runs through its last stage so far and its early sign-off. The
-# cluster comes first, since the top reads its views of the final layout. The
-# mutant runs of both levels take most of the time and go side by side.
-CI_SIGNOFF_JOBS ?= 7
+# The sign-off checks of the sources (the bench, coverage and the mutant
+# runs) need no layout, so both levels' runs start at once and go on beside
+# the flows and the layout checks, each at a pinned share of the cores. The
+# cluster's flow comes first, since the top reads its views of the final
+# layout. Every step's wall time goes to build/ci.times.
+CI_SIGNOFF_JOBS ?= 5
+CI_THREADS      ?= 4
+CI_TIMES        := build/ci.times
+
+# Called through a variable, so that make -n lists the steps and starts none
+CI_MAKE = $(MAKE) --no-print-directory
+
+# ci_step NAME COMMAND: one step, timed
+ci_step = started=$$(date +%s); $(2); status=$$?; \
+          printf '%-28s %6d s  rc %d\n' $(1) $$(( $$(date +%s) - started )) $$status >> $(CI_TIMES); \
+          test $$status = 0
 
 ci:
-	$(MAKE) LEVEL=acq_cluster all equiv early check-floorplan check-floorplan-refuses
-	tclsh scripts/flow_gate.tcl acq_cluster place cts route eco final
-	$(MAKE) LEVEL=acq_top all early check-floorplan check-floorplan-refuses
-	$(MAKE) LEVEL=acq_cluster equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses
-	$(MAKE) LEVEL=acq_top equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses
-	$(MAKE) LEVEL=acq_top kit-grid kit-grid-refuses
-	tclsh scripts/flow_gate.tcl acq_top place cts route eco final
-	if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
-	  echo "flow_gate passed its bad case"; exit 1; fi
-	tests/latency/run.sh
 	mkdir -p build/signoff
+	@echo "# make ci on $$(git describe --always --dirty)" > $(CI_TIMES)
+	started=$$(date +%s); \
 	for level in acq_cluster acq_top; do \
-	  ( signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_JOBS) --out build/signoff/$$level.ci \
-	    > build/signoff/$$level.ci.log 2>&1; echo $$? > build/signoff/$$level.ci.rc ) & \
-	done; wait
-	cat build/signoff/acq_cluster.ci.log build/signoff/acq_top.ci.log
-	test "$$(cat build/signoff/acq_cluster.ci.rc)" = 0 && test "$$(cat build/signoff/acq_top.ci.rc)" = 0
+	  ( begun=$$(date +%s); \
+	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
+	      --out build/signoff/$$level.ci > build/signoff/$$level.ci.log 2>&1; status=$$?; \
+	    printf '%-28s %6d s  rc %d\n' signoff_$$level $$(( $$(date +%s) - begun )) $$status >> $(CI_TIMES); \
+	    echo $$status > build/signoff/$$level.ci.rc ) & \
+	done; \
+	$(CI_MAKE) THREADS=$(CI_THREADS) ci-layout; layout=$$?; \
+	wait; \
+	printf '%-28s %6d s\n' total $$(( $$(date +%s) - started )) >> $(CI_TIMES); \
+	cat build/signoff/acq_cluster.ci.log build/signoff/acq_top.ci.log $(CI_TIMES); \
+	test $$layout = 0 && test "$$(cat build/signoff/acq_cluster.ci.rc)" = 0 && test "$$(cat build/signoff/acq_top.ci.rc)" = 0
 
-.PHONY: ci
+# Both levels through every stage to GDS, with the flow gate, early sign-off,
+# equivalence, scan shift, four-state reset and the project's checks, each
+# with the bad case that it must refuse
+ci-layout:
+	@$(call ci_step,cluster_flow,$(CI_MAKE) LEVEL=acq_cluster all)
+	@$(call ci_step,cluster_checks,$(CI_MAKE) LEVEL=acq_cluster equiv early check-floorplan check-floorplan-refuses)
+	@$(call ci_step,cluster_gate,tclsh scripts/flow_gate.tcl acq_cluster place cts route eco final)
+	@$(call ci_step,top_flow,$(CI_MAKE) LEVEL=acq_top all)
+	@$(call ci_step,top_checks,$(CI_MAKE) LEVEL=acq_top early check-floorplan check-floorplan-refuses)
+	@$(call ci_step,cluster_netlist,$(CI_MAKE) LEVEL=acq_cluster equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
+	@$(call ci_step,top_netlist,$(CI_MAKE) LEVEL=acq_top equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
+	@$(call ci_step,kit_grid,$(CI_MAKE) LEVEL=acq_top kit-grid kit-grid-refuses)
+	@$(call ci_step,top_gate,tclsh scripts/flow_gate.tcl acq_top place cts route eco final)
+	@$(call ci_step,gate_refuses,if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
+	  echo "flow_gate passed its bad case"; exit 1; fi)
+	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
+	@$(call ci_step,latency,tests/latency/run.sh)
+
+.PHONY: ci ci-layout
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
