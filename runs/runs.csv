@@ -20,3 +20,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 010,acq_top,flat,0.281,,0.066,,,,flat in every mode: setup and hold met; 9 cluster outputs miss the 0.0 ns minimum budget by up to 0.155 ns at slow
 010,acq_cluster,signoff,0.416,0.000,0.037,0,0,506871,whole sign-off PASS on the final layout: 28 checks; mutants 27 of 30; 10.67 mW; 0.081% drop
 010,acq_top,signoff,0.281,0.000,0.066,0,0,726260,whole sign-off OPEN: 28 checks pass incl. drc lvs levels; open mutants 22 of 30 and the throughput goal; 93.48 mW
+011,acq_top,final,0.138,0.000,0.269,,67,728286,tree balances each cluster against its port registers; 84 inputs padded; sign-off slack +0.213 / +0.042
+011,acq_top,flat,0.212,,0.013,,,,flat in every mode: every cluster port within budget in all four instances; clusters within 0.040 ns of the port registers
