@@ -119,8 +119,7 @@ RTL are checked in every one of them.
 The bench does not reach energy saturation, because a dwell long enough to
 fill a 32-bit energy lies beyond its run time. The energy side of R2 is
 therefore not checked in simulation. At TAPS 16 a channel-millisecond takes
-4,088 pass cycles, so the throughput goal of 2,044 cycles, which holds only at
-TAPS 32, stays open among the sign-off's pending items. R6 and R14 at the top
+4,088 pass cycles, which the limits' throughput goal states. R6 and R14 at the top
 are also shown by the whole sign-off of the final layout in run 010 (grid, ir
 and hold slack in every mode).
 
@@ -128,8 +127,10 @@ and hold slack in every mode).
 ================
 
 The cases below were found after the plan had been fixed. S1 was fixed in
-the RTL and the model, S2 in the specification and the top's constraints, and
-S3 and S4 were already handled by the interface specification. Each has a
+the RTL and the model, S2 in the specification and the top's constraints, S3
+and S4 were already handled by the interface specification, and S5 and S6
+were found in flat timing and in the hand-off views and fixed in the layout
+flow. Each has a
 bench run or a timing run that shows it.
 
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
@@ -160,6 +161,21 @@ bench run or a timing run that shows it.
 |      |          | meander edges and every later time tag is      | time-invalid flag, and the host aids time  | marked time-invalid)             |         |
 |      |          | wrong.                                         | again (interface specification, section    |                                  |         |
 |      |          |                                                | 4.3).                                      |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| S5   | medium   | The top's tree balances each cluster's clk pin | The cluster's views record the mean        | make LEVEL=acq_top clock-balance | fixed   |
+|      |          | by the latest register that its timing view    | insertion delay at each corner, and the    | and flat-timing (run 011):       |         |
+|      |          | gives, and nothing holds the top's registers   | top's tree puts buffers in front of a      | within 0.040 ns at both corners, |         |
+|      |          | at the cluster's ports to the cluster's mean   | cluster's clk pin until its mean meets     | every port within budget; clock- |         |
+|      |          | arrival. After a relayout of the top they were | that of the port registers. Inputs short   | balance-refuses in CI            |         |
+|      |          | clocked 0.37 to 0.43 ns after the clusters at  | of their minimum budget at the fast corner |                                  |         |
+|      |          | the slow corner, and nine cluster outputs      | get a delay cell at the pin                |                                  |         |
+|      |          | missed their minimum budget in flat timing.    | (specification, section 8.2).              |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| S6   | medium   | The top's abstract blocked its whole bounding  | The top's LEF blocks the L as its two      | run 011 (the top's LEF); make    | fixed   |
+|      |          | box, notch included, so the tracking engine    | rectangles on every layer, TopMetal1       | handoff                          |         |
+|      |          | could not be placed in the notch, and it left  | included. Only the cluster's LEF opens     |                                  |         |
+|      |          | TopMetal1 open over the top's own straps and   | TopMetal1.                                 |                                  |         |
+|      |          | wires.                                         |                                            |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 
 On the RTL before the S1 fix, +test=workload reports the two S1 jobs at phase

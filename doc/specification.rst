@@ -668,6 +668,25 @@ register beside each port window, while inside the cluster it reaches every
 register through a buffer tree of 15 to 17 stages, which missed the 2.0 ns
 share by up to 0.52 ns after the clock tree.
 
+The per-port figures of the rebudget, before and after, and the table of
+every port's budgets against its flat slack in all four instances are in
+Cluster port budgets against flat slack, a document generated from the flat
+runs.
+
+Both budgets are counted from the cluster's mean register arrival, so the
+top's tree must clock its port registers at that mean. The tree builder
+balances a cluster's clk pin by the latest register that the cluster's
+timing view gives, and on its own it left the port registers 0.37 to 0.43 ns
+after the clusters at the slow corner. The cluster's views therefore record
+the mean insertion delay at each corner (1.453 ns at slow, 0.629 ns at fast),
+and the top's clock stage puts buffers in front of each cluster's clk pin
+until the mean of its port registers lies within 0.05 ns of the cluster's
+mean. A relay register at a cluster input then meets the 0.1 ns input
+minimum with only its clock-to-output, so every budgeted input whose share
+the placement reads less than 0.16 ns over the budget gets a delay cell at
+its pin. Flat timing must show every instance within 0.1 ns of its port
+registers at both corners (make LEVEL=acq_top clock-balance).
+
 9. Test
 =======
 
