@@ -115,6 +115,10 @@ all                TopMetal2       VDD, VSS                         45 VDD and 4
                                                                     in turn
 =================  ==============  ===============================  ==================================
 
+The top's abstract obstructs its L, as the two rectangles of its outline, on
+every layer, TopMetal2 around its supply straps included, and leaves the
+notch free for the tracking engine. Its SIZE is the L's bounding box, 3113.28 by 2759.40 um.
+
 2.3 Cluster instances
 ---------------------
 
@@ -177,14 +181,27 @@ figures. The port budgets of section 6.2 count from the mean.
 The top's clk tree drives its own registers and the clk pin of each cluster.
 After the tree is built, buffers are put in front of each cluster's clk pin
 until the cluster's mean insertion delay, read from its insertion record, and
-the mean arrival at the top's registers at that cluster's ports meet at both
-the slow and the fast corner. The port registers on both sides are then
-clocked near the same mean arrival, which the port budgets of section 6.2
-assume. In the flat timing of run 010, before this balance, the top's
-registers at the cluster ports were clocked 0.34 to 0.42 ns after the
-clusters' mean arrival at the slow corner, which caused the open minimum
-budgets of section 9. The top's mean clk arrival was 2.583 ns at slow and
-1.071 ns at fast in the first flat timing (run 005).
+the mean arrival at the top's registers at that cluster's ports meet within
+0.05 ns at the slow corner. The port registers on both sides are then clocked
+near the same mean arrival, which the port budgets of section 6.2 assume. The
+table below gives the flat timing of run 011, in ns at the func mode.
+
+===========  ======  ============  ==============  ======
+Instance     Corner  Cluster mean  Port registers  Gap
+===========  ======  ============  ==============  ======
+u_cluster_0  slow    2.515         2.506           -0.009
+u_cluster_0  fast    1.063         1.034           -0.029
+u_cluster_1  slow    2.514         2.511           -0.004
+u_cluster_1  fast    1.062         1.038           -0.024
+u_cluster_2  slow    2.493         2.510           +0.017
+u_cluster_2  fast    1.047         1.028           -0.019
+u_cluster_3  slow    2.516         2.495           -0.020
+u_cluster_3  fast    1.058         1.017           -0.040
+===========  ======  ============  ==============  ======
+
+Before this balance (run 010) the port registers were clocked 0.37 to 0.43 ns
+after the clusters at the slow corner. ``make LEVEL=acq_top clock-balance``
+repeats the table from a flat run and fails beyond 0.1 ns.
 
 The tracking engine's registers at the trk\_ pins must be clocked from the
 same clk tree at the top's mean arrival, which ``acq_top_<corner>_insertion.txt``
@@ -339,19 +356,19 @@ scan output   scan_out                                     5.6 ns     -0.2 ns
 The budget of every cluster port against its flat slack, in all four
 instances, every mode and both corners, is given in the generated document
 Cluster port budgets against flat slack. The worst figures of each instance
-in the flat timing of run 010 are given below in ns.
+in the flat timing of run 011 are given below in ns.
 
 ===========  ==========  ==========  ======  =====
 Instance     Max margin  Min margin  Setup   Hold
 ===========  ==========  ==========  ======  =====
-u_cluster_0  1.118       -0.065      2.822   0.178
-u_cluster_1  1.325       -0.030      2.169   0.137
-u_cluster_2  0.467       -0.155      1.515   0.118
-u_cluster_3  0.274       0.041       1.944   0.225
+u_cluster_0  1.676       0.096       2.424   0.160
+u_cluster_1  1.717       0.104       2.371   0.259
+u_cluster_2  1.617       0.086       1.168   0.234
+u_cluster_3  1.015       0.036       1.881   0.213
 ===========  ==========  ==========  ======  =====
 
-Flat setup and hold are met at every port. The negative minimum margins are
-the open item of section 9.
+Every port meets both budgets in all four instances. Of the inputs with a
+0.1 ns minimum, 84 of 224 carry a delay cell at the pin (section 3.3).
 
 7. SRAM clocks and hold
 =======================
@@ -417,23 +434,14 @@ and the items below are open.
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
 =====================================  ===============================================  ========
-cluster output minimum budgets         9 outputs (job_ready, peak_data[5], stat\_)      run 010
-                                       miss 0.0 ns by up to 0.155 ns at slow, flat
-                                       hold 0.118 ns or more
 mutants at the top                     22 of 30 caught, 26 asked                        run 010
 testbench time                         41 s for the five runs, 40 s asked               run 010
-router markers at the trk\_ pins       67, where the pins touch the notch's edge,       run 004
+router markers at the trk\_ pins       67, where the pins touch the notch's edge; a     run 011
+                                       fault of the router, shown by a small case;
                                        sign-off's routing check passes
-top abstract                           obstructs the whole bounding box, the notch      hand-off
-                                       included, on every layer but TopMetal1, and      views
-                                       leaves TopMetal1 open over the top's own
-                                       TopMetal1 straps and wires
 off-grid pins in the merged GDS        metal1 pin squares 1 nm off grid, all inside     run 010
                                        the kit's SRAM layouts
 =====================================  ===============================================  ========
-
-Note that the top's abstract must not be used to place the tracking engine or
-to route TopMetal1 over the block until it is rewritten.
 
 The figures below are estimates, because they rest on an abstract or on one
 corner alone.
