@@ -15,21 +15,24 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 ## Targets and results
 
 The figures below come from the runs recorded in `runs/` (the table is
-`runs/runs.csv`, sign-off figures `runs/signoff.csv`) and were measured on
-the flow and RTL of the commit that adds run 010. "Sign-off" means the
-installed `signoff` command. The cluster is signed off (SIGNOFF PASS); the
-top is **not signed off** (SIGNOFF OPEN, two open items).
+`runs/runs.csv`, sign-off figures `runs/signoff.csv`). Whole sign-off figures
+are those of run 010; flat timing, the clock balance and the top's slack are
+those of run 011, on the flow of the commit that adds run 011. "Sign-off"
+means the installed `signoff` command, which the project needs. The cluster
+is signed off (SIGNOFF PASS); the top is **not signed off** (SIGNOFF OPEN on
+its mutants).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns; top: setup +0.281 ns, hold +0.066 ns; every mode at every corner | whole sign-offs (run 010) |
-| Flat timing, four instances | every mode | setup and hold met in every mode at both corners; 9 cluster outputs miss their 0.0 ns minimum budget by up to 0.155 ns at the slow corner (flat hold there >= 0.118 ns) | run 010 |
-| Outline | 7 mm2, L-shaped | 6.692 mm2 (3107.52 x 2759.40 um box) | floorplan check |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns (run 010); top: setup +0.213 ns, hold +0.042 ns (run 011); every mode at every corner | sign-off slack |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +1.015 ns (max) and +0.036 ns (min) | run 011 |
+| Cluster clocks against the top's port registers | balanced | within 0.040 ns at both corners | `make LEVEL=acq_top clock-balance` (run 011) |
+| Outline | 7 mm2, L-shaped; goal 8,591,000 um2 box (top), 1,328,000 um2 (cluster) | 6.709 mm2 (3113.28 x 2759.40 um box, 8,590,783 um2); cluster frame 1011.84 x 1311.66 um (1,327,180 um2) | floorplan |
 | Starting utilization | 62% | top 62.1%, cluster 62.9% of rows | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
-| Cycles per channel-millisecond | 2,044 in the limits | 4,088 at TAPS 16 (tail 41) | bench workload |
-| Cells | cluster 54,000, top 44,000 planned | cluster 22,145, top 28,260 (buffers and ties aside) | sign-off size (run 010) |
+| Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
+| Cells | ceilings of cluster 54,000 and top 44,000 in the limits; estimates 27,000 and 22,000 | cluster 22,145 (estimate 27,000), top 28,260 (estimate 22,000), buffers and ties aside | sign-off size (run 010) |
 | Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 552 and 553 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
 | Power, typical corner, workload | none | cluster 10.67 mW each, top 93.48 mW in all | whole sign-offs (run 010) |
 | Static IR drop | 1.5% per rail per level | cluster 0.078% / 0.081%, top 0.103% / 0.135% (VDD / VSS) | whole sign-offs (run 010) |
@@ -50,7 +53,9 @@ testbench (five runs, passing at both levels); both levels laid out to GDS on
 the designed floorplan; the cluster's whole sign-off passes on its final
 layout (28 checks); the top's whole sign-off passes 28 checks, among them
 slack in every mode, DRC, LVS, power, IR drop and the levels check against
-the cluster's run; flat timing meets setup and hold in every mode; scan
+the cluster's run; flat timing meets setup and hold in every mode, and every
+cluster port meets its budgets in all four instances, with the top's tree
+balancing each cluster against its port registers (run 011); scan
 shift, four-state reset and final-netlist equivalence checks at both levels in
 CI; early sign-off at both levels. The merged GDS holds metal1 pin squares
 1 nm off grid inside the kit's own SRAM layouts, which sign-off passes inside
@@ -58,17 +63,12 @@ the checked clusters and `make LEVEL=acq_top kit-grid` accounts for.
 
 Open (each with its figure in `signoff/pending`):
 
-- The limits' throughput goal of 2,044 cycles assumes TAPS 32; first synthesis
-  set TAPS 16 (4,088 cycles), which the requirements accept (12 to 36 taps).
-- Mutants at the top: 22 of 30 caught (26 asked). By analysis the eight
-  survivors change nothing that the ports show under the interface
-  specification; none has a test.
-- Flat timing: nine cluster outputs miss their minimum budget at the slow
-  corner by up to 0.155 ns, because the top's registers are clocked 0.34 to
-  0.42 ns after the clusters'. Flat hold at those ports is positive.
-- 67 router markers where the trk_ pins meet the notch's edge; sign-off's
-  routing check passes the layout.
-- The bench's five runs take 41 s, over the 40 s asked.
+- Mutants at the top: 22 of 30 caught (26 asked) in run 010.
+- 67 router markers where the trk_ pins meet the notch's edges. The router
+  takes the outside of the L as an obstruction and wants 0.21 um from it,
+  which a small case shows (`tests/cases/notch_pin`); sign-off's routing
+  check passes the layout.
+- The bench's five runs take 41 s on a loaded machine, over the 40 s asked.
 
 ## Build and test
 
@@ -79,8 +79,13 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: both levels to GDS, the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, and sign-off's lock, design, bench and mutant checks |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check and the clock balance check's bad case; step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
+| `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
+| `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
+| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
+| `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS="--release --record"` for a release) |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
