@@ -378,12 +378,15 @@ xprop-refuses: $(B)/final/$(LEVEL).odb
 
 # The sign-off checks of the sources (the bench, coverage and the mutant
 # runs) need no layout, so both levels' runs start at once and go on beside
-# the flows and the layout checks, each at a pinned share of the cores. The
+# the flows and the layout checks, each at a pinned share of the 15 cores. The
+# cluster's mutant runs take longest (42 minutes at 5 jobs), so it gets one
+# job more. The
 # cluster's flow comes first, since the top reads its views of the final
 # layout. Every step's wall time goes to build/ci.times.
-CI_SIGNOFF_JOBS ?= 5
-CI_THREADS      ?= 4
-CI_TIMES        := build/ci.times
+CI_JOBS_acq_cluster ?= 6
+CI_JOBS_acq_top     ?= 5
+CI_THREADS          ?= 4
+CI_TIMES            := build/ci.times
 
 # Called through a variable, so that make -n lists the steps and starts none
 CI_MAKE = $(MAKE) --no-print-directory
@@ -393,17 +396,18 @@ ci_step = started=$$(date +%s); $(2); status=$$?; \
           printf '%-28s %6d s  rc %d\n' $(1) $$(( $$(date +%s) - started )) $$status >> $(CI_TIMES); \
           test $$status = 0
 
+# ci_signoff LEVEL: sign-off's source checks of one level, in the background
+ci_signoff = ( begun=$$(date +%s); \
+               signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS_$(1)) \
+                 --out build/signoff/$(1).ci > build/signoff/$(1).ci.log 2>&1; status=$$?; \
+               printf '%-28s %6d s  rc %d\n' signoff_$(1) $$(( $$(date +%s) - begun )) $$status >> $(CI_TIMES); \
+               echo $$status > build/signoff/$(1).ci.rc ) &
+
 ci:
 	mkdir -p build/signoff
 	@echo "# make ci on $$(git describe --always --dirty)" > $(CI_TIMES)
 	started=$$(date +%s); \
-	for level in acq_cluster acq_top; do \
-	  ( begun=$$(date +%s); \
-	    signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) \
-	      --out build/signoff/$$level.ci > build/signoff/$$level.ci.log 2>&1; status=$$?; \
-	    printf '%-28s %6d s  rc %d\n' signoff_$$level $$(( $$(date +%s) - begun )) $$status >> $(CI_TIMES); \
-	    echo $$status > build/signoff/$$level.ci.rc ) & \
-	done; \
+	$(foreach level,acq_cluster acq_top,$(call ci_signoff,$(level))) \
 	$(CI_MAKE) THREADS=$(CI_THREADS) ci-layout; layout=$$?; \
 	wait; \
 	printf '%-28s %6d s\n' total $$(( $$(date +%s) - started )) >> $(CI_TIMES); \
