@@ -129,6 +129,14 @@ consistent value.
 edges aligned, so transfers between the two are synchronous. ``smp_clk`` is
 asynchronous to both.
 
+The clock generator may stop ``clk`` and ``axi_clk`` together, low, while
+``smp_clk`` runs, and every register keeps its state. The sample FIFO holds 8
+samples. At the rate of ``clk`` the channelizer takes a sample every 4 cycles,
+faster than samples arrive, so the FIFO never fills. While ``clk`` is stopped
+it takes the first 8 samples that arrive, and a sample that arrives while it
+holds 8 is dropped. Dropped samples are missing from their channel-millisecond
+(section 6.2).
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. In test_mode the synchronizers are bypassed.
 The minimum assertion lengths and the effect of each reset alone are given in
@@ -158,6 +166,12 @@ The sample FIFO's reset is the AND of both resets. Each side resumes only when
 it sees the other out of reset. No port accepts a transfer while the logic
 behind it is in reset: the AXI ready signals stay low, ``trk_peak_valid`` stays
 low, ``trk_epoch`` and ``smp_valid`` are ignored.
+
+In test_mode each reset acts directly for as long as its pin is low, so it has
+no minimum length. A pulse that ends before the next edge of any clock still
+sets every register of section 2.2 to its reset value, the throughput counters
+included. The tester can return test_mode to 0 once every clock has given
+two rising edges after the release, because each synchronizer has then filled.
 
 4. Jobs and scheduling
 ======================
@@ -254,7 +268,11 @@ index in the window and o_t is the code offset of the time tag's millisecond
 
 Records leave in the order in which they entered the peak queue. When two or
 more clusters offer a record in one cycle, the result unit takes them in
-round-robin order, starting after the cluster taken last. Each record uses two
+round-robin order, starting after the cluster taken last. After a core reset
+the order starts at cluster 0, as if cluster 3 had been taken last. A
+cluster's timing depends only on the epochs and on its own jobs, so clusters
+whose channels run the same passes and scans in a millisecond offer their
+first records of it in the same cycle. Each record uses two
 queue words (bits [31:0] first). ``trk_peak_valid`` stays high with the record
 unchanged until ``trk_peak_ready`` is seen high.
 

@@ -67,6 +67,7 @@ EV_INVALID = 2
 EV_STOP = 3
 EV_STOP_EPOCH = 4
 EV_RESET = 5
+EV_CLOCK_STOP = 6
 
 RESET_CORE = 1
 RESET_AXI = 2
@@ -93,6 +94,7 @@ class Case:
     noise_seed: int = 1
     random_start: bool = False
     power_on_ps: tuple = (800_000, 813_000, 842_000)
+    test_mode_power_on: bool = False
 
     def __post_init__(self):
         self.program = []
@@ -100,6 +102,7 @@ class Case:
         self.epoch_slots = []       # slot of every epoch pulse, in order
         self.epoch_stop_ps = []     # for pulses fired while the sample clock stops
         self.stop_spans = []        # (slot, ps) of each sample clock stop
+        self.clock_stops = []       # (slot, ps) of each core clock stop
         self.invalid = set()
         self.uncertain = []         # sent slots that the design may take or drop
         self.dropped = []           # sent slots that the design must drop
@@ -141,6 +144,15 @@ class Case:
         for offset in epoch_offsets_ps:
             self.epoch_slots.append(after_slot)
             self.epoch_stop_ps.append(offset)
+
+    def stop_core_clock(self, slot, duration_ps):
+        """clk and axi_clk held low from the sample edge of a slot."""
+        self.events.append((slot, EV_CLOCK_STOP, duration_ps, 0, 0))
+        self.clock_stops.append((self.slot_ps(slot), duration_ps))
+
+    def stopped_core_ps(self, start_ps, end_ps):
+        return sum(max(0, min(end_ps, begin + duration) - max(start_ps, begin))
+                   for begin, duration in self.clock_stops)
 
     def invalidate(self, first, count):
         for slot in range(first, first + count):
@@ -372,7 +384,7 @@ class Case:
                     pending = write[1] % model.STRING_MS if write[1] >= model.STRING_MS else write[1]
                     writes.remove(write)
             if last_ps is not None:
-                gap = (time_ps - last_ps) / CLK_PS
+                gap = (time_ps - last_ps - self.stopped_core_ps(last_ps, time_ps)) / CLK_PS
                 if gap < EARLY_CYCLES:
                     continue
                 if gap >= LATE_CYCLES:
@@ -397,7 +409,7 @@ class Case:
                 close.append((pulse, int(cycles)))
         return close
 
-    def build(self, directory):
+    def _valid_slots(self):
         slots = self.total_slots()
         valid = np.zeros(slots, dtype=bool)
         valid[FIRST_SLOT - 200:] = True
@@ -406,6 +418,38 @@ class Case:
                 valid[slot] = False
         for slot in self.uncertain + self.dropped:
             valid[slot] = True
+        return valid
+
+    def _epoch_samples(self, chosen):
+        before = []
+        for index, slot in enumerate(self.epoch_slots):
+            limit = slot + 1 if self.epoch_stop_ps[index] is not None else slot
+            before.append(int(np.searchsorted(chosen, limit)))
+        return before
+
+    def output_counts(self, extra_dropped=(), extra_kept=()):
+        """Decimated samples of each job per millisecond count, with the fate of some slots changed.
+
+        Uncertain slots are taken as dropped."""
+        sent = np.nonzero(self._valid_slots())[0]
+        dropped = (set(self.dropped) | set(self.uncertain) | set(extra_dropped)) - set(extra_kept)
+        chosen = sent[np.array([int(slot) not in dropped for slot in sent])]
+        epochs, pulse_of = self.forwarded_epochs(self._epoch_samples(chosen))
+        pulse_index = {pulse: place for place, pulse in enumerate(pulse_of)}
+        boundaries = np.array([epoch.sample for epoch in epochs], dtype=np.int64)
+        counts = {}
+        for pending in self.jobs:
+            load = pulse_index[pending.load_pulse]
+            first = epochs[load].sample
+            silent = np.zeros(len(chosen) - first, dtype=np.int64)
+            _, _, trigger = model.channelize(silent, silent, pending.job, 0)
+            millisecond = np.searchsorted(boundaries, trigger + first, side="right") - 1
+            counts[pending.label] = {epochs[index].count: int(np.sum(millisecond == index))
+                                     for index in range(load, len(epochs) - 1)}
+        return counts
+
+    def build(self, directory):
+        valid = self._valid_slots()
         sent = np.nonzero(valid)[0]
         in_i, in_q = stimulus.generate(self.satellites, self.noise_amplitude, self.noise_seed, len(sent))
         records = self._expected(sent, in_i, in_q)
@@ -424,11 +468,7 @@ class Case:
             for slot, kept in zip(uncertain, variant):
                 keep[position[slot]] = kept
             chosen = sent[keep]
-            before = []
-            for index, slot in enumerate(self.epoch_slots):
-                limit = slot + 1 if self.epoch_stop_ps[index] is not None else slot
-                before.append(int(np.searchsorted(chosen, limit)))
-            epochs, pulse_of = self.forwarded_epochs(before)
+            epochs, pulse_of = self.forwarded_epochs(self._epoch_samples(chosen))
             pulse_index = {pulse: place for place, pulse in enumerate(pulse_of)}
             sample_i = in_i[keep]
             sample_q = in_q[keep]
@@ -482,7 +522,7 @@ class Case:
                 ranges.append([slot, 1])
         for first, count in ranges:
             events.append((first, EV_INVALID, count, 0, 0))
-        order = {EV_INVALID: 0, EV_EPOCH: 1, EV_RESET: 2, EV_STOP: 3, EV_STOP_EPOCH: 4}
+        order = {EV_INVALID: 0, EV_EPOCH: 1, EV_RESET: 2, EV_CLOCK_STOP: 3, EV_STOP: 4, EV_STOP_EPOCH: 5}
         events.sort(key=lambda event: (event[0], order[event[1]], event[2]))
 
         words = []
@@ -495,7 +535,8 @@ class Case:
         header = [
             MAGIC, len(self.satellites), self.noise_amplitude, self.noise_seed,
             FIRST_SLOT - 200, len(events), len(self.program), len(expected_words) // 5,
-            len(checks), int(self.random_start), self.sim_limit_us(), *self.power_on_ps, 0, 0,
+            len(checks), int(self.random_start), self.sim_limit_us(), *self.power_on_ps,
+            int(self.test_mode_power_on), 0,
         ]
         words += header
         for satellite in self.satellites:

@@ -270,23 +270,19 @@ def workload():
 # Register map and transfers
 # ============================================================================
 
+# Every reset pulse of the power-on ends before the first clock edge
+TEST_MODE_POWER_ON_PS = (2000, 2000, 2000)
+
+
 def registers():
-    case = Case("registers", "register map, reset values and SLVERR cases", satellites=[], noise_amplitude=256)
+    case = Case("registers", "register map, reset values and SLVERR cases", satellites=[], noise_amplitude=256,
+                power_on_ps=TEST_MODE_POWER_ON_PS, test_mode_power_on=True)
     case.epochs(5, slots=SHORT_MS, start=3000)
+    case.label("reset values after a test-mode reset")
+    reset_values(case)
+    case.reset(RESET_CORE | RESET_AXI | RESET_SMP, RESET_MIN_CORE_PS)
     case.label("reset values")
-    case.read(ID, ID_VALUE)
-    case.read(CTRL, 0)
-    case.read(STATUS, STATUS_IDLE)
-    case.read(ERROR, 0)
-    case.read(TIME, 0)
-    case.read(LEVELS, 0)
-    case.read(QUANT, 64)
-    for index in range(14):
-        case.read(BIAS0 + 4 * index, 0)
-    for cluster in range(4):
-        case.read(pass_counter(cluster), 0)
-        case.read(chms_counter(cluster), 0)
-        case.read(tail_counter(cluster), 0)
+    reset_values(case)
 
     case.label("fields")
     case.write(CTRL, 0xFFFFFEFE)
@@ -396,6 +392,22 @@ def registers():
     return case
 
 
+def reset_values(case):
+    case.read(ID, ID_VALUE)
+    case.read(CTRL, 0)
+    case.read(STATUS, STATUS_IDLE)
+    case.read(ERROR, 0)
+    case.read(TIME, 0)
+    case.read(LEVELS, 0)
+    case.read(QUANT, 64)
+    for index in range(14):
+        case.read(BIAS0 + 4 * index, 0)
+    for cluster in range(4):
+        case.read(pass_counter(cluster), 0)
+        case.read(chms_counter(cluster), 0)
+        case.read(tail_counter(cluster), 0)
+
+
 def reserved_addresses():
     mapped = {ID, CTRL, STATUS, ERROR, TIME, JOB, LEVELS, QUANT}
     mapped.update(BIAS0 + 4 * index for index in range(14))
@@ -425,6 +437,46 @@ def sixteen_jobs(case, sats, pulse, windows=1, shift=2, seed=0):
                               shift=(shift + index) % 6, doppler_error_hz=((index + seed) % 7 - 3) * 9.0,
                               bin_step=18 + (index + seed) % 9))
     return jobs
+
+
+# Extra slots of the two milliseconds with a core clock stop. They put the first
+# millisecond's count at 1,021 with its last sample on the last input, and the
+# second one's at 1,023 with its next sample on the next input, so one sample
+# fewer through the FIFO at the first stop, or one more at the second, voids it.
+CLOCK_STOP_EXTRA = (-19, 18)
+STOP_SAMPLES = 12
+
+
+def core_clock_stop(case, slot):
+    """Core clock held while STOP_SAMPLES samples arrive: the FIFO keeps the first 8.
+
+    The FIFO is empty when the clock stops and is read empty before the samples
+    resume. Returns the slots that the millisecond loses."""
+    depth = model.SAMPLE_FIFO_DEPTH
+    case.invalidate(slot - 5, 6)
+    first = slot + 1
+    for index in range(depth, STOP_SAMPLES):
+        case.dropped.append(first + index)
+    case.stop_core_clock(slot, (STOP_SAMPLES + 1) * SMP_PS + SMP_PS // 2)
+    case.invalidate(first + STOP_SAMPLES, 12)
+    return 6 + STOP_SAMPLES - depth + 12
+
+
+def check_stop_edges(case, stop_slots, counts, label):
+    """The FIFO depth decides the validity of the milliseconds with a clock stop."""
+    low_count, high_count = counts
+    depth = model.SAMPLE_FIFO_DEPTH
+    jobs = [pending.label for pending in case.jobs if pending.label.startswith(label)]
+    exact = case.output_counts()
+    fewer = case.output_counts(extra_dropped=[stop_slots[0] + depth])
+    more = case.output_counts(extra_kept=[stop_slots[1] + depth + 1])
+    for count, variant in ((low_count, fewer), (high_count, more)):
+        assert all(model.VALID_MIN <= exact[job][count] <= model.VALID_MAX for job in jobs), count
+        assert any(not model.VALID_MIN <= variant[job][count] <= model.VALID_MAX for job in jobs), count
+
+
+def with_windows(job, windows):
+    return model.Job((job.word0 & ~(0xFF << 18)) | ((windows & 0xFF) << 18), job.word1, job.word2)
 
 
 def expect_reset_state(case, time_count=0):
@@ -463,10 +515,13 @@ def short_epochs(case, count, slots=SHORT_MS, start=None):
     case.epochs(count, slots=slots, start=start)
 
 
-def void_wave(case, pulse, label, seed=0):
-    """Sixteen jobs over short, invalid milliseconds: checks every field but the energies."""
-    jobs = [model.job_words((index + seed) % 14 - 7, 1, index % 8, (97 * index + seed) % 1024,
-                            1000 * index - 7000, 3 * index, 5 * index) for index in range(16)]
+def void_wave(case, pulse, label, seed=0, long_jobs=0):
+    """Sixteen jobs over short, invalid milliseconds: checks every field but the energies.
+
+    The first `long_jobs` take two windows."""
+    jobs = [model.job_words((index + seed) % 14 - 7, 2 if index < long_jobs else 1, index % 8,
+                            (97 * index + seed) % 1024, 1000 * index - 7000, 3 * index, 5 * index)
+            for index in range(16)]
     return case.push_jobs(jobs, label)
 
 
@@ -475,11 +530,15 @@ def void_wave(case, pulse, label, seed=0):
 # ============================================================================
 
 def epoch_faults():
+    low_extra, high_extra = CLOCK_STOP_EXTRA
     sats = standard_sats()
     case = Case("epoch_faults", "stopped sample clock, late, early and missing epochs", satellites=sats,
                 noise_seed=53)
     short_epochs(case, 4)
-    case.epochs(1)
+    # Millisecond 21 and later 26 hold the core clock
+    stops = [case.epoch_slots[-1] + 8000]
+    lost = core_clock_stop(case, stops[-1])
+    case.epochs(1, slots=MS_SLOTS + lost + low_extra)
     # Millisecond 22 stops the sample clock; the epoch of 23 is fired inside the stop
     stop_ms = len(case.epoch_slots)
     stop_slot = case.epoch_slots[-1] + 8000
@@ -500,7 +559,9 @@ def epoch_faults():
     # Millisecond 25 ends late, below the EPOCH_LATE bound
     late_ms = len(case.epoch_slots)
     case.epochs(1, slots=MS_SLOTS + 60)
-    case.epochs(1)
+    stops.append(case.epoch_slots[-1] + 8000)
+    lost = core_clock_stop(case, stops[-1])
+    case.epochs(1, slots=MS_SLOTS + lost + high_extra)
     # Milliseconds 27 to 29 are left short, since no flag is read for them
     short_epochs(case, 3)
     records_pulse = len(case.epoch_slots)
@@ -515,7 +576,12 @@ def epoch_faults():
     aid_time(case, 1, 20)
     case.wait_epoch(2, 200)
     case.label("window with a stopped clock and a late epoch")
-    wave = case.push_jobs(sixteen_jobs(case, sats, 3, seed=4), "faults")
+    # Cluster 0's jobs take two windows, so that clusters 1 to 3 alone offer the first batch
+    # of records and cluster 1 leads it
+    jobs = sixteen_jobs(case, sats, 3, seed=4)
+    for index in range(4):
+        jobs[index] = with_windows(jobs[index], 2)
+    wave = case.push_jobs(jobs, "faults")
     # Millisecond 20 is short, so the flag is cleared before the stopped clock
     case.wait_epoch(4, 3000)
     case.read(ERROR, 0x1, 0x1)
@@ -530,23 +596,27 @@ def epoch_faults():
     case.read(ERROR, 0x4, 0xE)
     case.write(ERROR, 0xF)
     case.wait_epoch(records_pulse)
-    case.wait_records(16, records_pulse)
-    for pending in wave:
+    case.wait_records(12, records_pulse)
+    case.check_order(12)
+    for pending in wave[4:]:
         case.job_done(pending, records_pulse)
     case.read(ERROR, 0x1)
     case.write(ERROR, 0x1)
     case.read(STATUS, 0x1, 0x3)
 
+    # Cluster 0's jobs end here too, in their second window
     case.label("missing epoch")
     case.write(TIME, 40)
-    wave = case.push_jobs(sixteen_jobs(case, sats, load_pulse, seed=5), "missing")
+    missing = case.push_jobs(sixteen_jobs(case, sats, load_pulse, seed=5)[4:], "missing")
     case.wait_epoch(load_pulse + 1)
-    case.wait_records(32, load_pulse + 1)
-    for pending in wave:
+    case.wait_records(28, load_pulse + 1)
+    case.check_order(16)
+    for pending in wave[:4] + missing:
         case.job_done(pending, load_pulse + 1)
     case.read(ERROR, 0x2, 0x2)
     case.read(STATUS, 0x0, 0x3)
     case.end()
+    check_stop_edges(case, stops, (21, 26), "faults")
     return case
 
 
@@ -581,13 +651,17 @@ def reset_min():
     aid_time(case, 1, 20)
     case.wait_epoch(2, 200)
     case.label("jobs after minimum resets")
-    wave = void_wave(case, 3, "w", seed=3)
+    # Cluster 0's jobs take two windows, so cluster 1 leads the batch after the reset
+    wave = void_wave(case, 3, "w", seed=3, long_jobs=4)
     case.wait_epoch(13)
-    case.wait_records(16, 13)
-    case.check_order(16)
-    for pending in wave:
+    case.wait_records(12, 13)
+    case.check_order(12)
+    for pending in wave[4:]:
         case.job_done(pending, 13)
     case.read(ERROR, 0x1, 0xE)
+    case.label("core reset with jobs running")
+    case.reset(RESET_CORE, RESET_MIN_CORE_PS)
+    expect_reset_state(case)
     case.end()
     return case
 

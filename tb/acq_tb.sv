@@ -137,11 +137,14 @@ module acq_tb;
     real clk_low_ns;
     real period_ns;
     longint cycle;
+    logic clock_held;
 
-    // clk and axi_clk rise in the same time step, as the divided clock does
+    // clk and axi_clk rise in the same time step, as the divided clock does. A held clock
+    // stops low after its current period, and axi_clk stops with it.
     initial begin
         clk = 1'b0;
         axi_clk = 1'b0;
+        clock_held = 1'b0;
         period_ns = 7.843;
         if ($value$plusargs("period_ns=%f", period_ns)) begin
         end
@@ -149,6 +152,7 @@ module acq_tb;
         clk_low_ns = period_ns - clk_high_ns;
         #(3.0);
         forever begin
+            wait (!clock_held);
             clk = 1'b1;
             axi_clk = ~axi_clk;
             #(clk_high_ns);
@@ -278,6 +282,7 @@ module acq_tb;
     localparam int EV_STOP = 3;
     localparam int EV_STOP_EPOCH = 4;
     localparam int EV_RESET = 5;
+    localparam int EV_CLOCK_STOP = 6;
 
     // A 32-bit token rather than a flag, since a random start state may set any flag
     localparam logic [31:0] RUN_TOKEN = 32'h5A17_C0DE;
@@ -312,6 +317,16 @@ module acq_tb;
         slot_valid_count = 0;
         slot_checksum = 32'd0;
         epoch_request = ~epoch_request;
+    endtask
+
+    task automatic hold_clock(input int length_ps);
+        fork
+            begin
+                clock_held = 1'b1;
+                #(real'(length_ps) / 1000.0);
+                clock_held = 1'b0;
+            end
+        join_none
     endtask
 
     task automatic stream_reset(input int delay_ps, input int length_ps, input int mask);
@@ -372,6 +387,7 @@ module acq_tb;
                 case (event_word(next_event, 1))
                     EV_EPOCH: request_epoch();
                     EV_RESET: stream_reset(event_word(next_event, 2), event_word(next_event, 3), event_word(next_event, 4));
+                    EV_CLOCK_STOP: hold_clock(event_word(next_event, 2));
                     EV_STOP: stop_ps = event_word(next_event, 2);
                     default: ;
                 endcase
@@ -636,6 +652,8 @@ module acq_tb;
     logic [15:0] ready_lfsr;
     int          received;
     int          received_cluster [0:MAX_GROUPS-1];
+    int          received_previous [0:MAX_GROUPS-1];
+    int          last_cluster;
     int          group_first [0:MAX_GROUPS-1];
     int          group_channel [0:MAX_GROUPS-1];
     logic        group_done [0:MAX_GROUPS-1];
@@ -669,7 +687,9 @@ module acq_tb;
         end
         if (received < MAX_GROUPS) begin
             received_cluster[received] = channel / 4;
+            received_previous[received] = last_cluster;
         end
+        last_cluster = channel / 4;
         received = received + 1;
         if (group < 0) begin
             fail($sformatf("unexpected record %s", decode(word)));
@@ -695,7 +715,11 @@ module acq_tb;
         end
     endtask
 
+    // The round robin restarts after a core reset as if cluster 3 had been taken last
     always @(posedge clk) begin
+        if (!rst_n) begin
+            last_cluster = 3;
+        end
         if (stream_start) begin
             if (!rst_n && trk_peak_valid) begin
                 fail("trk_peak_valid high while rst_n is asserted");
@@ -742,17 +766,15 @@ module acq_tb;
         for (int index = received - count; index < received; index++) begin
             remaining[received_cluster[index]] = remaining[received_cluster[index]] + 1;
         end
-        previous = (received - count > 0) ? received_cluster[received - count - 1] : -1;
+        previous = received_previous[received - count];
         for (int index = received - count; index < received; index++) begin
-            if (previous >= 0) begin
-                expected = (previous + 1) % 4;
-                while (remaining[expected] == 0) begin
-                    expected = (expected + 1) % 4;
-                end
-                if (received_cluster[index] != expected) begin
-                    fail($sformatf("record %0d from cluster %0d after cluster %0d, not in round-robin order",
-                                   index, received_cluster[index], previous));
-                end
+            expected = (previous + 1) % 4;
+            while (remaining[expected] == 0) begin
+                expected = (expected + 1) % 4;
+            end
+            if (received_cluster[index] != expected) begin
+                fail($sformatf("record %0d from cluster %0d after cluster %0d, not in round-robin order",
+                               index, received_cluster[index], previous));
             end
             remaining[received_cluster[index]] = remaining[received_cluster[index]] - 1;
             previous = received_cluster[index];
@@ -1171,6 +1193,7 @@ module acq_tb;
         ready_mode = 0;
         ready_lfsr = 16'hACE1;
         received = 0;
+        last_cluster = 3;
         held_valid = 1'b0;
         write_outstanding = 1'b0;
         read_outstanding = 1'b0;
@@ -1248,6 +1271,9 @@ module acq_tb;
 
         // Power-on reset of every domain, each released after its own length. The resets
         // rise for a moment first, so that a random start state still sees their falling edge.
+        // A case may take the power-on reset in test mode, with pulses that end before the
+        // first clock edge, and return to function mode once every synchronizer has filled.
+        test_mode = case_words[14][0];
         rst_n = 1'b1;
         axi_rst_n = 1'b1;
         smp_rst_n = 1'b1;
@@ -1271,6 +1297,13 @@ module acq_tb;
             end
         join
         repeat (16) @(posedge clk);
+        if (test_mode) begin
+            repeat (3) @(posedge smp_clk);
+            @(posedge clk);
+            #(DRIVE_NS);
+            test_mode = 1'b0;
+            repeat (16) @(posedge clk);
+        end
 
         run_program();
 
