@@ -442,7 +442,8 @@ ci-layout:
 # cluster first, since the top's levels check reads the cluster's report. The
 # project's own checks follow on those layouts and sign-off's netlists and
 # parasitics. Every step runs whatever the others gave, and the target fails
-# at the end if any failed. SIGNOFF_FLAGS takes --release and --record, and
+# at the end if any failed. SIGNOFF_FLAGS takes --release or --record (sign-off
+# records figures only in a run that is not a release), and
 # SIGNOFF_CLEAN=0 keeps the builds that are there.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CLEAN ?= 1

@@ -85,7 +85,7 @@ equivalence tools described in `tools/README.rst`.
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
 | `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS="--release --record"` for a release) |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
