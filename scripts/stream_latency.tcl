@@ -37,6 +37,11 @@ proc cell_kind {master} {
     if {[string match sg13g2_*df* $name]} {
         return flop
     }
+
+    # Delay cells at the cluster inputs pass their signal like buffers
+    if {[string match sg13g2_dlygate* $name]} {
+        return gate
+    }
     if {[string match sg13g2_dl* $name] || [string match sg13g2_*lgcp* $name] ||
             [string match sg13g2_antenna* $name] || [string match sg13g2_fill* $name] ||
             [string match sg13g2_decap* $name]} {
