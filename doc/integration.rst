@@ -434,8 +434,9 @@ and the items below are open.
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
 =====================================  ===============================================  ========
-mutants at the top                     22 of 30 caught, 26 asked                        run 010
-testbench time                         41 s for the five runs, 40 s asked               run 010
+mutants at the top                     25 of 30 caught, 26 asked; the five survivors    run 012
+                                       show nothing at the ports by analysis
+testbench time                         45 to 56 s for the five runs, 40 s asked         run 012
 router markers at the trk\_ pins       67, where the pins touch the notch's edge; a     run 011
                                        fault of the router, shown by a small case;
                                        sign-off's routing check passes

@@ -22,3 +22,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 010,acq_top,signoff,0.281,0.000,0.066,0,0,726260,whole sign-off OPEN: 28 checks pass incl. drc lvs levels; open mutants 22 of 30 and the throughput goal; 93.48 mW
 011,acq_top,final,0.138,0.000,0.269,,67,728286,tree balances each cluster against its port registers; 84 inputs padded; sign-off slack +0.213 / +0.042
 011,acq_top,flat,0.212,,0.013,,,,flat in every mode: every cluster port within budget in all four instances; clusters within 0.040 ns of the port registers
+012,acq_cluster,signoff,0.416,0.000,0.037,,0,506871,release run on a clean clone of 3de8557: SIGNOFF PASS at the release bars (30 checks); mutants 27 of 30; 10.67 mW
+012,acq_top,signoff,0.213,0.000,0.042,,0,728286,release run: SIGNOFF FAIL on mutants (25 of 30) and the record of run 010; 29 checks pass incl. drc lvs levels goals; 93.25 mW
+012,acq_top,flat,0.212,,0.013,,,,release run: every cluster port within budget in all four instances; clusters within 0.040 ns of the port registers
