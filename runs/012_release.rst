@@ -78,6 +78,23 @@ The record held run 010's figures, and the balanced layout of run 011 has 5%
 less wire. A whole run with ``--record`` on the same layout followed the
 release and renewed runs/signoff.csv (below).
 
+Record run
+==========
+
+A whole run of the top with ``--record`` on the same layout followed
+(``signoff run signoff/acq_top.toml --record -j 14``, 32.7 minutes). It runs
+the kit's extra DRC rules as well, and renewed the top's rows of
+runs/signoff.csv (setup +0.213 ns, hold +0.042 ns, 93.25 mW, wire 2.722e+06
+um):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1512 s (main and extra rules)
+   PASS  lvs          11 of 11 items passed
+   OPEN  mutants      1 of 2 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN acq_top (not signed off): 29 passed; open: mutants
+
 Project checks
 ==============
 

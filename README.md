@@ -14,61 +14,66 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-The figures below come from the runs recorded in `runs/` (the table is
-`runs/runs.csv`, sign-off figures `runs/signoff.csv`). Whole sign-off figures
-are those of run 010; flat timing, the clock balance and the top's slack are
-those of run 011, on the flow of the commit that adds run 011. "Sign-off"
-means the installed `signoff` command, which the project needs. The cluster
-is signed off (SIGNOFF PASS); the top is **not signed off** (SIGNOFF OPEN on
-its mutants).
+Release 1.0 is commit 3de8557. Its figures come from the release run (run
+012: `make signoff THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone of
+that commit, 92.5 minutes), except where the source column names another run.
+"Sign-off" means the installed `signoff` command, which the project needs.
+The cluster is signed off (SIGNOFF PASS at the release bars). The top is
+**not signed off**: its release run passed 29 checks and failed on its
+mutants (25 of 30 caught, 26 asked) and on the record of run 010's figures,
+since renewed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns (run 010); top: setup +0.213 ns, hold +0.042 ns (run 011); every mode at every corner | sign-off slack |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +1.015 ns (max) and +0.036 ns (min) | run 011 |
-| Cluster clocks against the top's port registers | balanced | within 0.040 ns at both corners | `make LEVEL=acq_top clock-balance` (run 011) |
-| Outline | 7 mm2, L-shaped; goal 8,591,000 um2 box (top), 1,328,000 um2 (cluster) | 6.709 mm2 (3113.28 x 2759.40 um box, 8,590,783 um2); cluster frame 1011.84 x 1311.66 um (1,327,180 um2) | floorplan |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns; top: setup +0.213 ns, hold +0.042 ns; every mode at every corner | sign-off slack |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +1.015 ns (max) and +0.036 ns (min) | `make LEVEL=acq_top flat-timing`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced | within 0.040 ns at both corners | `make LEVEL=acq_top clock-balance` |
+| Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster | 6.709 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2) | sign-off goals |
 | Starting utilization | 62% | top 62.1%, cluster 62.9% of rows | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
-| Cells | ceilings of cluster 54,000 and top 44,000 in the limits; estimates 27,000 and 22,000 | cluster 22,145 (estimate 27,000), top 28,260 (estimate 22,000), buffers and ties aside | sign-off size (run 010) |
-| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 552 and 553 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
-| Power, typical corner, workload | none | cluster 10.67 mW each, top 93.48 mW in all | whole sign-offs (run 010) |
-| Static IR drop | 1.5% per rail per level | cluster 0.078% / 0.081%, top 0.103% / 0.135% (VDD / VSS) | whole sign-offs (run 010) |
-| Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, stream-latency |
+| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits; estimates 27,000 and 22,000 | cluster 22,145 against 27,000, top 28,260 against 22,000, buffers and ties aside | sign-off size |
+| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
+| Power, typical corner, workload | none | cluster 10.67 mW each, top 93.25 mW in all | sign-off power |
+| Static IR drop | 1.5% per rail per level | cluster 0.078% / 0.081%, top 0.182% / 0.176% (VDD / VSS) | sign-off ir |
+| Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` (after the fix of run 012) |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
-| DRC, LVS | no marker | pass at both levels with the kit's extra rules; the top takes the clusters as checked blocks | whole sign-offs and the top's DRC run (run 010) |
-| Mutants | 26 of 30 | cluster 27 of 30; top 22 of 30 | whole sign-offs (run 010) |
-| Bench time | under 40 s | 41 s for the five runs | `signoff run --only bench` (run 010) |
+| DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the cluster (run 010) and on the top (run 012, record run); the top takes the clusters as checked blocks | sign-off drc, lvs |
+| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
+| Bench time | under 40 s | 47 to 51 s for the five runs, 49 s on an idle machine | sign-off bench |
+| CI time | about 30 minutes | 42 minutes for a clean `.ci/run`, the mutant runs 36 and 42 of them | run 012 |
 
-## Status
+## Release 1.0
 
-RTL freeze is declared at commit 661f833 (the running code offset and the
-constant part-selects). Later RTL changes need a reason from a report, a
-review or a failing test.
+Closed at 1.0: the RTL at full size with its reference model and a
+self-checking testbench of five runs; both levels laid out to GDS on the
+designed floorplan and built from a clean checkout by `make signoff`; the
+cluster's release sign-off (30 checks); at the top, slack in every mode, DRC,
+LVS, power, IR drop, the levels check and 25 further checks; flat timing in
+every mode with every cluster port within its budgets in all four instances;
+the top's clock tree balancing each cluster against its port registers; the
+rebudget's per-port record and the budget table (`doc/budgets.rst`); scan
+shift, four-state reset, floorplan targets, stream latency and the GDS grid
+check; the hand-off views from `make handoff-all` and the integration notes
+(`doc/integration.rst`).
 
-Closed: the RTL at full size with the reference model and a self-checking
-testbench (five runs, passing at both levels); both levels laid out to GDS on
-the designed floorplan; the cluster's whole sign-off passes on its final
-layout (28 checks); the top's whole sign-off passes 28 checks, among them
-slack in every mode, DRC, LVS, power, IR drop and the levels check against
-the cluster's run; flat timing meets setup and hold in every mode, and every
-cluster port meets its budgets in all four instances, with the top's tree
-balancing each cluster against its port registers (run 011); scan
-shift, four-state reset and final-netlist equivalence checks at both levels in
-CI; early sign-off at both levels. The merged GDS holds metal1 pin squares
-1 nm off grid inside the kit's own SRAM layouts, which sign-off passes inside
-the checked clusters and `make LEVEL=acq_top kit-grid` accounts for.
+Open at 1.0 (each with its figure and cause in `signoff/pending`):
 
-Open (each with its figure in `signoff/pending`):
-
-- Mutants at the top: 22 of 30 caught (26 asked) in run 010.
+- Mutants at the top: 25 of 30 caught, 26 asked. By analysis none of the five
+  survivors changes what the ports show (run 012).
+- The bench's five runs take 47 to 51 s, over the 40 s asked. The workload's
+  windows need about 50 ms of simulated time to keep every check.
 - 67 router markers where the trk_ pins meet the notch's edges. The router
-  takes the outside of the L as an obstruction and wants 0.21 um from it,
-  which a small case shows (`tests/cases/notch_pin`); sign-off's routing
-  check passes the layout.
-- The bench's five runs take 41 s on a loaded machine, over the 40 s asked.
+  takes the outside of the L as an obstruction and wants 0.21 um from it, as
+  a small case shows (`tests/cases/notch_pin`); sign-off's routing check
+  passes the layout.
+- The top's route stage reads -0.426 ns on one scan output path on
+  global-route estimates; the ECO and final stages meet it on extracted wires.
+- CI takes 42 minutes against the 30 aimed at, most of it the mutant runs.
+
+RTL freeze is declared at commit 661f833. Later RTL changes need a reason
+from a report, a review or a failing test; none was made for 1.0.
 
 ## Build and test
 
