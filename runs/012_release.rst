@@ -95,6 +95,16 @@ um):
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN acq_top (not signed off): 29 passed; open: mutants
 
+The top's release bars were then run again on the same layout with the
+renewed record (``signoff run signoff/acq_top.toml --release -j 14``, 27
+minutes). Only the open mutants fail:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   FAIL  mutants      1 of 2 items passed
+   SIGNOFF FAIL acq_top (not signed off): 30 passed; failed: mutants
+
 Project checks
 ==============
 

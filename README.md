@@ -20,8 +20,9 @@ that commit, 92.5 minutes), except where the source column names another run.
 "Sign-off" means the installed `signoff` command, which the project needs.
 The cluster is signed off (SIGNOFF PASS at the release bars). The top is
 **not signed off**: its release run passed 29 checks and failed on its
-mutants (25 of 30 caught, 26 asked) and on the record of run 010's figures,
-since renewed.
+mutants (25 of 30 caught, 26 asked) and on the record of run 010's figures.
+With the record renewed on the same layout, the top's release bars pass 30
+checks and fail on the mutants alone (run 012).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
