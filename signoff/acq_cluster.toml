@@ -5,8 +5,8 @@
 include = "signoff/acq_cluster.limits.toml"
 design  = "designs/acq_cluster.json"
 
-# The gate-level workload for power runs close to 40 minutes, so every time-out
-# is doubled
+# Time-outs stay doubled, as set when the gate-level power run took most of an
+# hour, so that a loaded machine does not decide a verdict
 patience = 2
 
 [files]
@@ -44,6 +44,18 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power comes from the first 5 ms of the workload's sustained stretch, in which
+# every cluster runs its passes through the 30 ms time-mark window. The bench's
+# own workload run keeps every check and the throughput figure.
+[power]
+workload = "+test=workload +power_ms=5"
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
 
 # ----------------------------------------------------------------------------
 # Netlist structure

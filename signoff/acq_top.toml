@@ -5,9 +5,9 @@
 include = "signoff/acq_top.limits.toml"
 design  = "designs/acq_top.json"
 
-# The gate-level workload for power runs close to 40 minutes, so every time-out
-# is doubled
-patience = 2
+# Time-outs are four times the standard. At twice, the proof that sets aside a
+# cluster's idle SRAM reads was cut at its CPU limit of 39 s while still running.
+patience = 4
 
 # The layout's build folder; -D layout=FOLDER judges a trial run
 [vars]
@@ -99,6 +99,18 @@ name      = ["trk_*"]
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.75]
 output_ns = [0.0, 2.75]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power comes from the first 5 ms of the workload's sustained stretch, in which
+# every cluster runs its passes through the 30 ms time-mark window. The bench's
+# own workload run keeps every check and the throughput figure.
+[power]
+workload = "+test=workload +power_ms=5"
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
 
 # ----------------------------------------------------------------------------
 # Netlist structure

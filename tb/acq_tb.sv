@@ -108,6 +108,8 @@ module acq_tb;
     string       step_label;
     int          failures;
     int          failure_limit;
+    int          power_ms;
+    logic        sustained_ended;
     int          satellite_count;
     int          event_count;
     int          program_length;
@@ -1060,6 +1062,25 @@ module acq_tb;
     // Program
     // ========================================================================
 
+    // Power window. With +power_ms=N the workload ends N ms into its sustained
+    // stretch, so that a gate-level power run covers full load and no more. What
+    // was read and received by then has been checked; records still due are not awaited.
+    task automatic power_stop();
+        #(real'(power_ms) * 1.0e6);
+        if (!sustained_ended) begin
+            sustained_ended = 1'b1;
+            $display("FIGURE sustained_to_ns %0d", longint'($realtime));
+        end
+        $display("%s: power window of %0d ms ends the run, %0d records checked, %0d epochs, %0d cycles",
+                 test_name, power_ms, received, epoch_pulses, cycle);
+        if (failures == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %s: %0d failures", test_name, failures);
+        end
+        $finish;
+    endtask
+
     task automatic run_program();
         int pc;
         logic [7:0] op;
@@ -1147,7 +1168,13 @@ module acq_tb;
                 8'h12: begin
                     if (immediate == 0) begin
                         $display("FIGURE sustained_from_ns %0d", longint'($realtime));
-                    end else begin
+                        if (power_ms > 0) begin
+                            fork
+                                power_stop();
+                            join_none
+                        end
+                    end else if (!sustained_ended) begin
+                        sustained_ended = 1'b1;
                         $display("FIGURE sustained_to_ns %0d", longint'($realtime));
                     end
                     pc = pc + 1;
@@ -1181,6 +1208,10 @@ module acq_tb;
         failures = 0;
         failure_limit = 20;
         if ($value$plusargs("failure_limit=%d", failure_limit)) begin
+        end
+        power_ms = 0;
+        sustained_ended = 1'b0;
+        if ($value$plusargs("power_ms=%d", power_ms)) begin
         end
         step_label = "start";
         run_token = 32'd0;
