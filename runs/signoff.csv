@@ -10,7 +10,7 @@ acq_cluster,excepted_endpoints,0
 acq_cluster,exceptions,6
 acq_cluster,hold_slack_ns,0.036796
 acq_cluster,period_ns,7.843
-acq_cluster,power_mw,10.6669
+acq_cluster,power_mw,10.9328
 acq_cluster,setup_slack_ns,0.416118
 acq_cluster,synth_cells,23318
 acq_cluster,timed_endpoints,30924
