@@ -236,22 +236,22 @@ the notch.
 ------------------
 
 A cluster's cells see the drop of both grids in series, so the limit of 3%
-per rail is shared as 1.5% in each level. The limits and the drops of the
-whole sign-offs of run 010 are given below.
+per rail is shared as 1.5% in each level. The limits and the drops of release
+1.1's sign-offs (run 013) are given below.
 
 =================  =======  ========  ========
 Part               Limit    VDD       VSS
 =================  =======  ========  ========
-acq_cluster        1.5%     0.078%    0.081%
-acq_top            1.5%     0.103%    0.135%
-both in series     3%       0.181%    0.216%
+acq_cluster        1.5%     0.081%    0.081%
+acq_top            1.5%     0.182%    0.179%
+both in series     3%       0.263%    0.260%
 =================  =======  ========  ========
 
 Both drops are estimates. Sign-off fed each level's grid over all its supply
 pins, since the chip's connection points were not known, and it took the power
-of the testbench's workload at the typical corner (10.67 mW in each cluster,
-93.48 mW in all). The drop in the chip's grid up to the pins lies outside this
-limit.
+of the first 5 ms of the testbench's sustained workload at the typical corner
+(10.93 mW in each cluster in release 1.1). The drop in the chip's grid up to
+the pins lies outside this limit.
 
 5. Resets and test
 ==================

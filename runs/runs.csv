@@ -25,3 +25,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 012,acq_cluster,signoff,0.416,0.000,0.037,,0,506871,release run on a clean clone of 3de8557: SIGNOFF PASS at the release bars (30 checks); mutants 27 of 30; 10.67 mW
 012,acq_top,signoff,0.213,0.000,0.042,,0,728286,release run: SIGNOFF FAIL on mutants (25 of 30) and the record of run 010; 29 checks pass incl. drc lvs levels goals; 93.25 mW
 012,acq_top,flat,0.212,,0.013,,,,release run: every cluster port within budget in all four instances; clusters within 0.040 ns of the port registers
+013,acq_cluster,signoff,0.416,0.000,0.037,,0,506871,release 1.1 run on a clean clone of 26ec881: SIGNOFF PASS at the release bars (30 checks); power over the first 5 ms of sustained load 10.93 mW; power run 486 s
+013,acq_top,signoff,0.213,0.000,0.042,,0,728286,release 1.1 run: SIGNOFF FAIL on mutants (25 of 30) and the power record; 29 checks pass; 96.44 mW; power run 169 s
+013,acq_top,flat,0.212,,0.013,,,,release 1.1 run: every cluster port within budget in all four instances; clusters within 0.040 ns of the port registers

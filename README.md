@@ -14,15 +14,15 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.0 is commit 3de8557. Its figures come from the release run (run
-012: `make signoff THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone of
-that commit, 92.5 minutes), except where the source column names another run.
-"Sign-off" means the installed `signoff` command, which the project needs.
-The cluster is signed off (SIGNOFF PASS at the release bars). The top is
-**not signed off**: its release run passed 29 checks and failed on its
-mutants (25 of 30 caught, 26 asked) and on the record of run 010's figures.
-With the record renewed on the same layout, the top's release bars pass 30
-checks and fail on the mutants alone (run 012).
+Release 1.1 is commit 26ec881, the design of release 1.0 with no RTL or
+layout change. Its figures come from its release run (run 013: `make signoff
+THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone of that commit, 71.9
+minutes), except where the source column names another run. "Sign-off" means
+the installed `signoff` command, which the project needs. The cluster is
+signed off (SIGNOFF PASS at the release bars). The top is **not signed
+off**: it passed 29 checks and failed on its mutants (25 of 30 caught, 26
+asked) and on the record of its power, which the new power window moved and
+which was renewed after the run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,14 +36,45 @@ checks and fail on the mutants alone (run 012).
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
 | Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits; estimates 27,000 and 22,000 | cluster 22,145 against 27,000, top 28,260 against 22,000, buffers and ties aside | sign-off size |
 | Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
-| Power, typical corner, workload | none | cluster 10.67 mW each, top 93.25 mW in all | sign-off power |
-| Static IR drop | 1.5% per rail per level | cluster 0.078% / 0.081%, top 0.182% / 0.176% (VDD / VSS) | sign-off ir |
-| Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` (after the fix of run 012) |
+| Power, typical corner, first 5 ms of sustained workload | none | cluster 10.93 mW each, top 96.44 mW in all | sign-off power |
+| Static IR drop | 1.5% per rail per level | cluster 0.081% / 0.081%, top 0.182% / 0.179% (VDD / VSS) | sign-off ir |
+| Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
 | DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the cluster (run 010) and on the top (run 012, record run); the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
-| Bench time | under 40 s | 47 to 51 s for the five runs, 49 s on an idle machine | sign-off bench |
+| Bench time | under 40 s | 62 s for the five runs in the release run, 49 s on an idle machine (run 012) | sign-off bench |
 | CI time | about 30 minutes | 42 minutes for a clean `.ci/run`, the mutant runs 36 and 42 of them | run 012 |
+
+## Release 1.1
+
+Release 1.0 (commit 3de8557) failed the stream latency step in its own
+release run, whose netlist walk stopped at the new delay cells at the
+cluster inputs. That was fixed afterwards. Its cluster power check then did
+not repeat from a clean checkout, because the gate-level workload, 54 ms of
+simulated time, had no verdict within its 40-minute limit beside the mutant
+runs. Release 1.1 takes power over the first 5 ms of the sustained workload
+(the bench's `+power_ms`), and the power runs took 486 s at the cluster and
+169 s at the top in the release run. The cluster's figure is 10.93 mW against
+10.67 mW over the whole run, since the window holds only full load. In
+release 1.1's run every project step passed and the cluster passed its
+release bars. The top failed on its mutants and on the record of its power.
+The record was renewed after the run on the release's builds, and the top's
+release bars were not run again.
+
+Open at 1.1 (each with its figure and cause in `signoff/pending`):
+
+- Mutants at the top: 25 of 30 caught, 26 asked. Survivor 27 only adds idle
+  SRAM reads, the class that sign-off sets aside, but its set-aside proof
+  stops at a fixed CPU limit of 39 s that patience does not lengthen. By
+  analysis none of the five survivors changes what the ports show.
+- The top's route stage reads -0.426 ns on global-route estimates against
+  +0.851 ns extracted. The causes are the platform's layer resistances and
+  the global route's TopMetal1 reserve. A fix at the top's route stage was
+  measured (19 of the 20 worst paths within 0.15 ns of extraction, sign-off
+  slack +0.274/+0.080 ns) but changes the layout and is not in 1.1.
+- The bench's five runs take 49 to 62 s, over the 40 s asked.
+- 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
+- CI takes about 31 to 42 minutes against the 30 aimed at.
 
 ## Release 1.0
 
