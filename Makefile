@@ -521,3 +521,5 @@ clean-level:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/scan $(B)/pdn $(B)/place $(B)/cts $(B)/route $(B)/eco $(B)/final $(B)/views
 
 .PHONY: clean-level
+
+-include eco/epoch_late_bound/eco.mk

@@ -105,6 +105,7 @@ module acq_tb;
 
     logic [31:0] case_words [0:CASE_WORDS-1];
     string       test_name;
+    string       case_folder;
     string       step_label;
     int          failures;
     int          failure_limit;
@@ -1248,7 +1249,10 @@ module acq_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        path = $sformatf("tests/cases/%s/case.hex", test_name);
+        if (!$value$plusargs("cases=%s", case_folder)) begin
+            case_folder = "tests/cases";
+        end
+        path = $sformatf("%s/%s/case.hex", case_folder, test_name);
         for (int index = 0; index < CASE_WORDS; index++) begin
             case_words[index] = 32'd0;
         end

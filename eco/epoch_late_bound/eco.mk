@@ -1,0 +1,186 @@
+# ============================================================================
+# eco.mk  late-epoch bound ECO on the released top
+# ============================================================================
+
+ECO_TARGETS := eco-src eco-synth eco-layout eco-gate eco-equiv eco-bench eco-all
+
+# The ECO works on the top's released layout, so its steps run at that level.
+# The layout target is eco-layout, since eco is the flow's own stage.
+ifneq ($(LEVEL),acq_top)
+
+$(ECO_TARGETS):
+	$(MAKE) --no-print-directory LEVEL=acq_top $@
+
+.PHONY: $(ECO_TARGETS)
+
+else
+
+ECO_DIR     := eco/epoch_late_bound
+ECO_B       := build/epoch_late_bound
+ECO_SRC     := $(ECO_B)/src
+ECO_START   := build/acq_top/final
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# The copy holds the sources that the patches touch and all that synthesis and
+# the bench read. The patched case files must be those that the patched model writes.
+ECO_COPIED := rtl tb model tests/cases doc/interface.rst
+ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+
+$(ECO_B)/src.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_COPIED_FILES),$(ECO_COPIED))
+
+$(ECO_B)/src.done: $(ECO_B)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && python3 model/cases.py --check
+	touch $@
+
+eco-src: $(ECO_B)/src.done
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ECO_RTL = $(subst rtl/,$(ECO_SRC)/rtl/,$(acq_top_RTL))
+
+# The patched top, for equivalence and sign-off
+$(ECO_B)/synth/inputs.sha: $(ECO_B)/src.done FORCE
+	$(call stamp,$(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(SYNTH_LEFS),$(TOP) $(SYNTH_BLACKBOXES) $(SYNTH_RESETS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(ECO_B)/synth/$(TOP).v: SYNTH_RTL = $(ECO_RTL)
+$(ECO_B)/synth/$(TOP).v: $(ECO_B)/synth/inputs.sha
+	$(call synth_run,$(ECO_B)/synth)
+	@cat $(ECO_B)/synth/counts.txt
+
+# The epoch monitor alone, released and patched. Its patched register cones
+# are the new logic, and the two give the size of the change.
+ECO_MODULE_SDC := $(ECO_DIR)/epoch_monitor.sdc
+ECO_MODULE_released := rtl/top/epoch_monitor.sv
+ECO_MODULE_patched  := $(ECO_SRC)/rtl/top/epoch_monitor.sv
+
+$(ECO_B)/module_%/inputs.sha: $(ECO_B)/src.done FORCE
+	$(call stamp,$(ECO_MODULE_$*) $(ECO_MODULE_SDC) tools/synth.tcl tools/tools.mk $(LIBS_slow),$(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+$(ECO_B)/module_%/epoch_monitor.v: SYNTH_TOP = epoch_monitor
+$(ECO_B)/module_%/epoch_monitor.v: SYNTH_SDC = $(ECO_MODULE_SDC)
+$(ECO_B)/module_%/epoch_monitor.v: SYNTH_BLACKBOXES =
+$(ECO_B)/module_%/epoch_monitor.v: SYNTH_RESETS = rst_n
+$(ECO_B)/module_%/epoch_monitor.v: SYNTH_LIBS = $(LIBS_slow)
+$(ECO_B)/module_%/epoch_monitor.v: SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF)
+$(ECO_B)/module_%/epoch_monitor.v: $(ECO_B)/module_%/inputs.sha
+	$(call synth_run,$(ECO_B)/module_$*)
+
+$(ECO_B)/module_released/epoch_monitor.v: SYNTH_RTL = $(ECO_MODULE_released)
+$(ECO_B)/module_patched/epoch_monitor.v: SYNTH_RTL = $(ECO_MODULE_patched)
+
+.PRECIOUS: $(ECO_B)/module_%/inputs.sha
+
+$(ECO_B)/size.txt: $(ECO_B)/module_released/epoch_monitor.v $(ECO_B)/module_patched/epoch_monitor.v $(ECO_DIR)/size.tcl $(ECO_DIR)/cone.tcl
+	tclsh $(ECO_DIR)/size.tcl $(call cell_lib,slow) $(filter %.v,$^) $@
+	cat $@
+
+eco-synth: $(ECO_B)/synth/$(TOP).v $(ECO_B)/size.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The script reads the released final database and writes the ECO's own
+ECO_FINAL := $(ECO_B)/final
+eco_env = STAGE_IN=$(ECO_START) STAGE_OUT=$(ECO_FINAL) STAGE_INPUT=$(ECO_START)/$(LEVEL).odb STAGE_DIR=$(ECO_FINAL) \
+          ECO_NETLIST=$(ECO_B)/module_patched/epoch_monitor.v
+
+$(ECO_FINAL)/inputs.sha: $(ECO_B)/module_patched/epoch_monitor.v FORCE
+	$(call stamp,$(ECO_START)/$(LEVEL).odb $(ECO_B)/module_patched/epoch_monitor.v $(COMMON) $(STAGE_DEPS) \
+	  $(ECO_DIR)/eco.tcl $(ECO_DIR)/cone.tcl,)
+
+$(ECO_FINAL)/$(LEVEL).odb: $(ECO_FINAL)/inputs.sha
+	$(eco_env) $(call layout_run,$(ECO_DIR)/eco.tcl,$(ECO_FINAL)/eco.log)
+	@cat $(ECO_FINAL)/summary.txt
+
+# The same merge as the released layout's, on the ECO's DEF
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(LEVEL).odb flow/common/gds_merge.py
+	DEF=$(ECO_FINAL)/$(LEVEL).def GDS_OUT=$@ GDS_IN='$(GDS_MERGE_FILES)' \
+	  LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(EXTRA_LEFS)' LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  klayout -zz -r flow/common/gds_merge.py > $(ECO_FINAL)/gds.log 2>&1 || { tail -20 $(ECO_FINAL)/gds.log; exit 1; }
+	@grep -i 'merged' $(ECO_FINAL)/gds.log
+
+eco-layout: $(ECO_FINAL)/$(LEVEL).odb $(ECO_FINAL)/$(TOP).gds
+
+eco-gate: $(ECO_FINAL)/$(LEVEL).odb
+	tclsh $(ECO_DIR)/gate.tcl $(ECO_FINAL) $(ECO_START)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The ECO's netlist must equal the patched RTL, and a copy with one gate of
+# the patched cone changed must not. The gate feeds TIME_VALID, whose wrong
+# value shows a few cycles after a TIME write and an epoch; a change in the
+# late bound itself shows only 128,500 cycles after reset, which no search reaches.
+ECO_EQUIV  := $(ECO_B)/equiv
+ECO_REFUSE := eco_late_bound323 sg13g2_nor2_1 sg13g2_nand2_1
+
+# eco_equiv NETLIST OUT EXPECT
+eco_equiv = EQUIV_NETLIST=$(1) EQUIV_SCAN=1 EQUIV_EXPECT=$(3) EQUIV_CLOCKS='$(equiv_clocks)' EQUIV_BUDGET_S=600 \
+            EQUIV_RTL='$(ECO_RTL)' EQUIV_BLACKBOXES='$(SYNTH_BLACKBOXES)' EQUIV_THREADS='$(THREADS)' \
+            tools/equiv.sh $(ECO_B)/synth $(TOP) $(2) $(SYNTH_LIBS)
+
+$(ECO_EQUIV)/patched/verdict.txt: $(ECO_FINAL)/$(LEVEL).odb $(ECO_B)/synth/$(TOP).v
+	$(call eco_equiv,$(ECO_FINAL)/$(LEVEL).v,$(ECO_EQUIV)/patched,equivalent)
+
+$(ECO_EQUIV)/edited/verdict.txt: $(ECO_EQUIV)/patched/verdict.txt
+	mkdir -p $(@D)
+	sed 's/^\( *\)$(word 2,$(ECO_REFUSE))\( \+$(word 1,$(ECO_REFUSE)) \)/\1$(word 3,$(ECO_REFUSE))\2/' \
+	  $(ECO_FINAL)/$(LEVEL).v > $(ECO_EQUIV)/edited.v
+	test "$$(diff $(ECO_FINAL)/$(LEVEL).v $(ECO_EQUIV)/edited.v | grep -c '^>')" = 1
+	$(call eco_equiv,$(ECO_EQUIV)/edited.v,$(ECO_EQUIV)/edited,different)
+
+eco-equiv: $(ECO_EQUIV)/patched/verdict.txt $(ECO_EQUIV)/edited/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+# The patched cases on the patched RTL and on the ECO's netlist must pass, and
+# the patched late-bound case must fail on the released netlist
+ECO_SIM     := $(ECO_B)/sim
+ECO_CASES   ?= registers epoch_faults
+ECO_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_MODELS  := +define+FUNCTIONAL -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist $(SRAMS),-v $(ECO_KIT)/sg13g2_sram/verilog/$(model).v)
+ECO_BENCH    = +incdir+$(ECO_SRC)/tb $(ECO_SRC)/tb/acq_tb.sv +cases=$(ECO_SRC)/tests/cases +period_ns=7.843
+
+eco_sources_rtl      = $(subst rtl/,$(ECO_SRC)/rtl/,$(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv)))
+eco_sources_eco      = build/acq_cluster/final/acq_cluster.v $(ECO_FINAL)/$(LEVEL).v
+eco_sources_released = build/acq_cluster/final/acq_cluster.v $(ECO_START)/$(LEVEL).v
+
+# eco_sim DESIGN CASE: one bench run, whose verdict is its last line
+eco_sim = mkdir -p $(ECO_SIM) && GATESIM_THREADS=$(THREADS) tools/gatesim.sh $(ECO_SIM)/$(1)_$(2).log acq_tb 1 \
+          $(ECO_MODELS) $(eco_sources_$(1)) $(ECO_BENCH) +test=$(2); \
+          tail -n 1 $(ECO_SIM)/$(1)_$(2).log
+
+# eco_passed DESIGN CASE: the run ended in BENCH PASS with no failure before it
+eco_passed = test "$$(tail -n 1 $(ECO_SIM)/$(1)_$(2).log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(ECO_SIM)/$(1)_$(2).log
+
+eco-bench: $(ECO_B)/src.done $(ECO_FINAL)/$(LEVEL).odb
+	$(foreach case,$(ECO_CASES),$(call eco_sim,rtl,$(case)); $(call eco_passed,rtl,$(case)) || exit 1;)
+	$(foreach case,$(ECO_CASES),$(call eco_sim,eco,$(case)); $(call eco_passed,eco,$(case)) || exit 1;)
+	$(call eco_sim,released,registers); grep -q 'BENCH FAIL registers \[late bound' $(ECO_SIM)/released_registers.log
+	@echo "eco bench: patched cases pass on the patched RTL and the ECO netlist, and fail on the released netlist"
+
+eco-all: eco-layout eco-gate eco-equiv eco-bench
+
+.PHONY: $(ECO_TARGETS)
+
+endif
