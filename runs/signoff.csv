@@ -27,7 +27,7 @@ acq_top,exceptions,12
 acq_top,hold_slack_ns,0.04219
 acq_top,max_delays_ns,47.843
 acq_top,period_ns,7.843
-acq_top,power_mw,93.2461
+acq_top,power_mw,96.4441
 acq_top,setup_slack_ns,0.212711
 acq_top,synth_cells,30724
 acq_top,timed_endpoints,64951
