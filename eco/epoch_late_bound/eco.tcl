@@ -224,12 +224,9 @@ dict for {register inst} $targets {
     $iterm connect [dict get $net_map [dict get $flops $register]]
 }
 
-# The released cone goes, with the nets that only it used. Its sites are
-# kept for the new cells.
+# The released cone goes, with the nets that only it used
 set emptied {}
-set freed   {}
 dict for {name inst} $removed {
-    lappend freed [list {*}[center $inst] [$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend emptied [$iterm getNet]
@@ -263,7 +260,7 @@ set location [dict create]
 dict for {name inst} $added {
     dict set location $name $seed
 }
-for {set pass 0} {$pass < 20} {incr pass} {
+for {set pass 0} {$pass < 200} {incr pass} {
     dict for {name inst} $added {
         set sum_x 0
         set sum_y 0
@@ -293,27 +290,14 @@ for {set pass 0} {$pass < 20} {incr pass} {
         }
     }
 }
-# Each new cell then takes the nearest site that the released cone left,
-# since the placer put that logic where rows had room for it
-foreach name [lsort -dictionary [dict keys $added]] {
+# Each new cell goes to its mean position, and legalization takes it to
+# the nearest free site in a row
+dict for {name inst} $added {
     lassign [dict get $location $name] x y
-    set nearest -1
-    set distance 0
-    for {set index 0} {$index < [llength $freed]} {incr index} {
-        lassign [lindex $freed $index] site_x site_y
-        set gap [expr {abs($site_x - $x) + abs($site_y - $y)}]
-        if {$nearest < 0 || $gap < $distance} {
-            set nearest $index
-            set distance $gap
-        }
-    }
-    lassign [lindex $freed $nearest] site_x site_y origin orient
-    set freed [lreplace $freed $nearest $nearest]
-    set inst [dict get $added $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$origin
+    set master [$inst getMaster]
+    $inst setOrient R0
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    dict set location $name [center $inst]
 }
 
 # Every released cell is locked while the new ones are legalized, and gets
@@ -328,7 +312,38 @@ foreach inst [$block getInsts] {
     dict set origin $inst [$inst getLocation]
     $inst setPlacementStatus LOCKED
 }
+
+# Clock wires stay as they are, so no new cell may sit where a clock wire on
+# Metal1 or Metal2 would shut its pins in: those stretches are blocked for
+# placement while the new cells are legalized
+set blocked {}
+set shape  [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+set keep_out [um 0.5]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} {
+        continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni {Metal1 Metal2}} {
+            continue
+        }
+        set box [$shape getBox]
+        lappend blocked [odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+                            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+}
+puts "eco: [llength $blocked] clock wire stretches kept free of new cells"
 detailed_placement
+foreach blockage $blocked {
+    odb::dbBlockage_destroy $blockage
+}
 dict for {inst placement} $status {
     $inst setPlacementStatus $placement
 }
@@ -366,10 +381,114 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# The router also moves wires of nearby nets, clock nets among them, to make
-# way for the new ones. Holding them as special wiring left pins of the new
-# cells without access, or new wires inside the clock rule's spacing.
+# The router takes up wires beside its new ones to make way for them. Every
+# other net near the change is held as special wiring of the same shapes
+# while it routes, with its own wire set aside, and gets that wire back
+# after. A signal net with wire over a new cell stays free, since the router
+# may need its tracks to reach the cell's pins; clock nets are always held,
+# as no new cell stands under their Metal1 and Metal2 wires.
+set reach [um 30]
+set window {}
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        if {![llength $window]} {
+            set window [list $x $y $x $y]
+        }
+        lassign $window x0 y0 x1 y1
+        set window [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+}
+lassign $window x0 y0 x1 y1
+set window [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+
+# New cells by tile, grown by a margin
+set tile   [um 20]
+set margin [um 1]
+set tiles  [dict create]
+dict for {name inst} $added {
+    set box [$inst getBBox]
+    set grown [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $grown gx0 gy0 gx1 gy1
+    for {set tx [expr {$gx0 / $tile}]} {$tx <= $gx1 / $tile} {incr tx} {
+        for {set ty [expr {$gy0 / $tile}]} {$ty <= $gy1 / $tile} {incr ty} {
+            dict lappend tiles "$tx $ty" $grown
+        }
+    }
+}
+
+proc over_new_cell {x0 y0 x1 y1} {
+    for {set tx [expr {$x0 / $::tile}]} {$tx <= $x1 / $::tile} {incr tx} {
+        for {set ty [expr {$y0 / $::tile}]} {$ty <= $y1 / $::tile} {incr ty} {
+            if {![dict exists $::tiles "$tx $ty"]} {
+                continue
+            }
+            foreach box [dict get $::tiles "$tx $ty"] {
+                lassign $box bx0 by0 bx1 by1
+                if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set held   {}
+set free   0
+set shape  [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set box [$wire getBBox]
+    if {[$box xMax] < [lindex $window 0] || [$box xMin] > [lindex $window 2]
+        || [$box yMax] < [lindex $window 1] || [$box yMin] > [lindex $window 3]} {
+        continue
+    }
+    set boxes {}
+    set over 0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        set over [expr {$over || [over_new_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend boxes [list $via {*}[$shape getViaXY]]
+        } else {
+            lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$over && [$net getSigType] ne "CLOCK"} {
+        incr free
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+        odb::dbSBox_create $swire {*}$box NONE
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+}
+puts "eco: [llength $held] nets held while routing, $free over new cells left free"
+
 detailed_route -output_drc $stage_out/route_drc.rpt -verbose 1
+
+foreach pair $held {
+    lassign $pair net wire
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+}
 
 # Rerouted nets can break the antenna rule again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
