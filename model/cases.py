@@ -392,6 +392,34 @@ def registers():
     return case
 
 
+def late_bound():
+    """An epoch exactly at the late bound and one a cycle past it, timed from the last epoch."""
+    case = Case("late_bound", "epochs at the late bound and one cycle past it", satellites=[], noise_amplitude=256)
+    case.epochs(3, slots=SHORT_MS, start=3000)
+    case.label("time")
+    case.wait_epoch(1, 500)
+    case.write(TIME, 1234)
+    case.wait_epoch(2, 500)
+    case.read(STATUS, 0x1, 0x3)
+    case.read(TIME, 1234)
+    case.wait_epoch(3, 500)
+    case.read(TIME, 1235)
+    case.label("at the late bound")
+    case.place_epoch(LATE_CYCLES)
+    case.read(ERROR, 0)
+    case.read(STATUS, 0x1, 0x3)
+    case.read(TIME, 1236)
+    case.label("one cycle past the late bound")
+    case.place_epoch(LATE_CYCLES + 1)
+    case.read(ERROR, 0x2)
+    case.read(STATUS, 0x0, 0x3)
+    case.read(TIME, 1237)
+    case.write(ERROR, 0x2)
+    case.read(ERROR, 0)
+    case.end()
+    return case
+
+
 def reset_values(case):
     case.read(ID, ID_VALUE)
     case.read(CTRL, 0)
@@ -731,6 +759,7 @@ CASES = {
     "epoch_faults": epoch_faults,
     "reset_min": reset_min,
     "reset_cross": reset_cross,
+    "late_bound": late_bound,
 }
 
 

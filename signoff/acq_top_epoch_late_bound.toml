@@ -5,9 +5,10 @@
 include = "signoff/acq_top.limits.toml"
 design  = "designs/acq_top_epoch_late_bound.json"
 
-# Time-outs are four times the standard. At twice, the proof that sets aside a
-# cluster's idle SRAM reads was cut at its CPU limit of 39 s while still running.
-patience = 4
+# Time-outs are twice the standard, as for the released top. At four times,
+# the proof that sets aside a cluster's idle SRAM reads was still cut at its
+# fixed CPU limit of 39 s, so patience does not lengthen it.
+patience = 2
 
 [vars]
 layout = "build/epoch_late_bound"

@@ -107,3 +107,32 @@
  04000004
  00000000
  ffffffff
+--- a/tests/cases/late_bound/case.hex
++++ b/tests/cases/late_bound/case.hex
+@@ -9,7 +9,7 @@
+ 00000000
+ 00000003
+ 00000000
+-00000c4c
++00000c51
+ 000c3500
+ 000c67c8
+ 000cd910
+@@ -74,7 +74,7 @@
+ 61746520
+ 626f756e
+ 64202020
+-1301f5f4
++1301f707
+ 00000001
+ 0400000c
+ 00000000
+@@ -97,7 +97,7 @@
+ 61746520
+ 626f756e
+ 64202020
+-1301f5f5
++1301f708
+ 00000001
+ 0400000c
+ 00000002

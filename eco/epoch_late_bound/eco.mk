@@ -151,33 +151,44 @@ eco-equiv: $(ECO_EQUIV)/patched/verdict.txt $(ECO_EQUIV)/edited/verdict.txt
 # Bench
 # ----------------------------------------------------------------------------
 
-# The patched cases on the patched RTL and on the ECO's netlist must pass, and
-# the patched late-bound case must fail on the released netlist
+# The patched cases on the patched RTL and on the ECO's netlist must pass; the
+# patched registers case must fail on the released netlist, and the released
+# late_bound case, which passes on the released netlist, must fail on the ECO's
 ECO_SIM     := $(ECO_B)/sim
-ECO_CASES   ?= registers epoch_faults
+ECO_CASES   ?= registers epoch_faults late_bound
 ECO_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_MODELS  := +define+FUNCTIONAL -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                -v $(ECO_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist $(SRAMS),-v $(ECO_KIT)/sg13g2_sram/verilog/$(model).v)
-ECO_BENCH    = +incdir+$(ECO_SRC)/tb $(ECO_SRC)/tb/acq_tb.sv +cases=$(ECO_SRC)/tests/cases +period_ns=7.843
+
+# The patched bench and cases, and the released ones
+ECO_BENCH_patched  = +incdir+$(ECO_SRC)/tb $(ECO_SRC)/tb/acq_tb.sv +cases=$(ECO_SRC)/tests/cases +period_ns=7.843
+ECO_BENCH_released = +incdir+tb tb/acq_tb.sv +cases=tests/cases +period_ns=7.843
 
 eco_sources_rtl      = $(subst rtl/,$(ECO_SRC)/rtl/,$(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv)))
 eco_sources_eco      = build/acq_cluster/final/acq_cluster.v $(ECO_FINAL)/$(LEVEL).v
 eco_sources_released = build/acq_cluster/final/acq_cluster.v $(ECO_START)/$(LEVEL).v
 
-# eco_sim DESIGN CASE: one bench run, whose verdict is its last line
-eco_sim = mkdir -p $(ECO_SIM) && GATESIM_THREADS=$(THREADS) tools/gatesim.sh $(ECO_SIM)/$(1)_$(2).log acq_tb 1 \
-          $(ECO_MODELS) $(eco_sources_$(1)) $(ECO_BENCH) +test=$(2); \
-          tail -n 1 $(ECO_SIM)/$(1)_$(2).log
+# eco_sim DESIGN BENCH CASE: one bench run, whose verdict is its last line
+eco_sim = mkdir -p $(ECO_SIM) && GATESIM_THREADS=$(THREADS) tools/gatesim.sh $(ECO_SIM)/$(1)_$(2)_$(3).log acq_tb 1 \
+          $(ECO_MODELS) $(eco_sources_$(1)) $(ECO_BENCH_$(2)) +test=$(3); \
+          tail -n 1 $(ECO_SIM)/$(1)_$(2)_$(3).log
 
-# eco_passed DESIGN CASE: the run ended in BENCH PASS with no failure before it
-eco_passed = test "$$(tail -n 1 $(ECO_SIM)/$(1)_$(2).log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(ECO_SIM)/$(1)_$(2).log
+# eco_passed DESIGN BENCH CASE: the run ended in BENCH PASS with no failure before it
+eco_passed = test "$$(tail -n 1 $(ECO_SIM)/$(1)_$(2)_$(3).log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(ECO_SIM)/$(1)_$(2)_$(3).log
+
+# eco_failed DESIGN BENCH CASE LABEL: the run failed, first at the step LABEL
+eco_failed = grep -q 'BENCH FAIL $(3): ' $(ECO_SIM)/$(1)_$(2)_$(3).log && \
+             grep -m 1 'BENCH FAIL' $(ECO_SIM)/$(1)_$(2)_$(3).log | grep -q '^BENCH FAIL $(3) \[$(4) *\]'
 
 eco-bench: $(ECO_B)/src.done $(ECO_FINAL)/$(LEVEL).odb
-	$(foreach case,$(ECO_CASES),$(call eco_sim,rtl,$(case)); $(call eco_passed,rtl,$(case)) || exit 1;)
-	$(foreach case,$(ECO_CASES),$(call eco_sim,eco,$(case)); $(call eco_passed,eco,$(case)) || exit 1;)
-	$(call eco_sim,released,registers); grep -q 'BENCH FAIL registers \[late bound' $(ECO_SIM)/released_registers.log
-	@echo "eco bench: patched cases pass on the patched RTL and the ECO netlist, and fail on the released netlist"
+	$(foreach case,$(ECO_CASES),$(call eco_sim,rtl,patched,$(case)); $(call eco_passed,rtl,patched,$(case)) || exit 1;)
+	$(foreach case,$(ECO_CASES),$(call eco_sim,eco,patched,$(case)); $(call eco_passed,eco,patched,$(case)) || exit 1;)
+	$(call eco_sim,released,patched,registers); $(call eco_failed,released,patched,registers,late bound)
+	$(call eco_sim,released,released,late_bound); $(call eco_passed,released,released,late_bound)
+	$(call eco_sim,eco,released,late_bound); $(call eco_failed,eco,released,late_bound,one cycle past the late bound)
+	@echo "eco bench: the patched cases pass on the patched RTL and the ECO's netlist and fail on the released netlist;"
+	@echo "eco bench: the released late_bound case passes on the released netlist and fails on the ECO's"
 
 eco-all: eco-layout eco-gate eco-equiv eco-bench
 
