@@ -2,11 +2,18 @@
 # eco.mk  late-epoch bound ECO on the released top
 # ============================================================================
 
-ECO_TARGETS := eco-src eco-synth eco-layout eco-gate eco-equiv eco-bench eco-all
+ECO_TARGETS := eco-src eco-synth eco-layout eco-gate eco-equiv eco-bench eco-all eco-flat eco-stream-latency \
+               eco-clock-balance eco-scan eco-xprop eco-floorplan eco-kit-grid eco-handoff eco-gate-refuses
 
 # The ECO works on the top's released layout, so its steps run at that level.
 # The layout target is eco-layout, since eco is the flow's own stage.
-ifneq ($(LEVEL),acq_top)
+ifeq ($(B),build/epoch_late_bound)
+
+# The ECO's hand-off runs the flow's own view rules with B set to the ECO's
+# folder, where the ECO's database stands for the final stage's: no rule of
+# the ECO's own then applies
+
+else ifneq ($(LEVEL),acq_top)
 
 $(ECO_TARGETS):
 	$(MAKE) --no-print-directory LEVEL=acq_top $@
@@ -27,7 +34,7 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 
 # The copy holds the sources that the patches touch and all that synthesis and
 # the bench read. The patched case files must be those that the patched model writes.
-ECO_COPIED := rtl tb model tests/cases doc/interface.rst
+ECO_COPIED := rtl tb model tests/cases
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
 $(ECO_B)/src.sha: FORCE
@@ -119,6 +126,15 @@ eco-layout: $(ECO_FINAL)/$(LEVEL).odb $(ECO_FINAL)/$(TOP).gds
 eco-gate: $(ECO_FINAL)/$(LEVEL).odb
 	tclsh $(ECO_DIR)/gate.tcl $(ECO_FINAL) $(ECO_START)
 
+# The gate must refuse a bad ECO's reports on each of its four counts
+eco-gate-refuses:
+	mkdir -p $(ECO_B)/gate_refused
+	if tclsh $(ECO_DIR)/gate.tcl tests/cases/eco_gate_bad $(ECO_START) > $(ECO_B)/gate_refused/verdict.txt; then \
+	  echo "the ECO gate passed its bad case"; exit 1; fi
+	for count in '^FAIL setup_slow_ns_after' '^FAIL cells_moved' '^new marker' '^FAIL antenna'; do \
+	  grep "$$count" $(ECO_B)/gate_refused/verdict.txt || { echo "the ECO gate did not fail on $$count"; exit 1; }; done
+	@echo "the ECO gate refused its bad case, as it must"
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -189,6 +205,52 @@ eco-bench: $(ECO_B)/src.done $(ECO_FINAL)/$(LEVEL).odb
 	$(call eco_sim,eco,released,late_bound); $(call eco_failed,eco,released,late_bound,one cycle past the late bound)
 	@echo "eco bench: the patched cases pass on the patched RTL and the ECO's netlist and fail on the released netlist;"
 	@echo "eco bench: the released late_bound case passes on the released netlist and fails on the ECO's"
+
+# ----------------------------------------------------------------------------
+# The project's checks on the ECO's layout
+# ----------------------------------------------------------------------------
+
+# Flat timing reads the ECO's sign-off run beside the cluster's, as make
+# signoff reads the released ones
+ECO_SIGNOFF     ?= build/signoff/acq_top_epoch_late_bound
+ECO_CLUSTER_RUN ?= build/signoff/acq_cluster
+ECO_FLAT        := FLAT_TOP_RUN=$(ECO_SIGNOFF) FLAT_CLUSTER_RUN=$(ECO_CLUSTER_RUN) FLAT_DIR=$(ECO_B)/flat
+
+eco-flat:
+	$(MAKE) --no-print-directory LEVEL=acq_top flat-timing $(ECO_FLAT)
+
+eco-stream-latency:
+	$(MAKE) --no-print-directory LEVEL=acq_top stream-latency $(ECO_FLAT)
+
+eco-clock-balance:
+	$(MAKE) --no-print-directory LEVEL=acq_top clock-balance $(ECO_FLAT)
+
+eco-scan: $(ECO_FINAL)/$(LEVEL).odb
+	SCAN_NETLIST=$(ECO_FINAL)/$(LEVEL).v SCAN_OUT=$(ECO_B)/scan_sim tests/scan/run.sh acq_top
+
+eco-xprop: $(ECO_B)/src.done $(ECO_FINAL)/$(LEVEL).odb
+	XPROP_NETLIST=$(ECO_FINAL)/$(LEVEL).v XPROP_RTL=$(ECO_SRC)/rtl XPROP_OUT=$(ECO_B)/xprop tests/xprop/run.sh acq_top
+
+# The floorplan's targets, held against the ECO's final DEF
+eco-floorplan: $(ECO_FINAL)/$(LEVEL).odb build/$(LEVEL)/pdn/$(LEVEL).def
+	mkdir -p $(ECO_B)/check
+	$(call check_floorplan,$(ECO_FINAL)/$(LEVEL).def) 2>&1 | grep -v '^\[INFO ODB' | tee $(ECO_B)/check/final.txt
+
+eco-kit-grid: $(ECO_FINAL)/$(TOP).gds
+	mkdir -p $(ECO_B)/kit_grid
+	klayout -zz -rd gds=$< -rd kit_gds=$(KIT_GDS) -rd report=$(ECO_B)/kit_grid/report.txt \
+	  -r scripts/kit_grid_check.py > $(ECO_B)/kit_grid/check.log 2>&1 || { cat $(ECO_B)/kit_grid/check.log; exit 1; }
+	cat $(ECO_B)/kit_grid/report.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The flow's view and hand-off rules on the ECO's database, written to
+# build/epoch_late_bound/handoff beside the released build/acq_top/handoff.
+# The ECO's database and GDS are taken as they are (make -o).
+eco-handoff: $(ECO_FINAL)/$(LEVEL).odb $(ECO_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory LEVEL=acq_top B=$(ECO_B) -o $(ECO_FINAL)/$(LEVEL).odb -o $(ECO_FINAL)/$(TOP).gds handoff
 
 eco-all: eco-layout eco-gate eco-equiv eco-bench
 

@@ -70,7 +70,8 @@ case $level in
     acq_top)     blocks=build/acq_cluster/final/acq_cluster.v ;;
     *)           fail "usage: tests/scan/run.sh acq_cluster|acq_top [--case DIR | --bad]" ;;
 esac
-netlist=build/$level/final/$level.v
+# SCAN_NETLIST and SCAN_OUT take another final netlist of the level, such as an ECO's
+netlist=${SCAN_NETLIST:-build/$level/final/$level.v}
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -78,10 +79,10 @@ for file in $netlist $blocks $cells/sg13g2_stdcell.v $srams/RM_IHPSG13_1P_512x64
     [ -f "$file" ] || fail "scan: missing $file"
 done
 
-out=build/scan_sim/$level
+out=${SCAN_OUT:-build/scan_sim/$level}
 if [ -n "$case_dir" ]; then
     [ -f "$case_dir/$level.edit" ] || unusable "scan: no $case_dir/$level.edit"
-    out=build/scan_sim/$level/case_$(basename "$case_dir")
+    out=$out/case_$(basename "$case_dir")
 fi
 rm -rf "$out/sim" "$out/chains.txt" "$out/lengths.mem" "$out/intact_chains.txt" "$out/intact_lengths.mem"
 mkdir -p "$out/sim" || fail "scan: cannot write $out"

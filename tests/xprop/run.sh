@@ -71,7 +71,11 @@ case $level in
                  rtl="rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv" ;;
     *)           fail "usage: tests/xprop/run.sh acq_cluster|acq_top [--case DIR | --bad]" ;;
 esac
-netlist=build/$level/final/$level.v
+# XPROP_NETLIST, XPROP_RTL and XPROP_OUT take another final netlist of the
+# level with its RTL folder, such as an ECO's and its patched copy
+netlist=${XPROP_NETLIST:-build/$level/final/$level.v}
+rtl_dir=${XPROP_RTL:-rtl}
+rtl=$(echo "$rtl" | sed "s#rtl/#$rtl_dir/#g")
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -79,7 +83,7 @@ for file in $netlist $blocks $cells/sg13g2_stdcell.v $srams/RM_IHPSG13_1P_512x64
     [ -f "$file" ] || fail "xprop: missing $file"
 done
 
-out=build/scan_sim/xprop/$level
+out=${XPROP_OUT:-build/scan_sim/xprop/$level}
 if [ -n "$case_dir" ]; then
     [ -f "$case_dir/$level.edit" ] || unusable "xprop: no $case_dir/$level.edit"
     out=$out/case_$(basename "$case_dir")
