@@ -21,6 +21,27 @@ floorplan, clocks and budgets in the design specification. The figures below
 come from the cluster's final layout of run 009 and the top's of run 010,
 which passed their whole sign-offs in run 010, unless another run is named.
 
+1.1 Releases
+------------
+
+==========  ===========================================================
+Release     Layout
+==========  ===========================================================
+1.1         the top's final layout, rebuilt by ``make handoff-all``
+1.2         release 1.1's final layout with the late-bound ECO, which
+            moves the late-epoch bound from 128,500 to 128,775 cycles
+            (interface specification, section 4.3)
+==========  ===========================================================
+
+Release 1.2 changes only the epoch monitor's logic inside the top: no cell of
+release 1.1 moves, and the clock tree, pins, outline, supply grid and the four
+clusters are those of release 1.1, so its abstract is release 1.1's (the two
+LEF files are equal) and every figure below holds for both. Only the late
+bound differs (section 8).
+``make LEVEL=acq_top eco-handoff`` writes release 1.2's views, the same
+set as in section 2.1, into ``build/epoch_late_bound/handoff/``, beside
+release 1.1's in ``build/acq_top/handoff/``.
+
 2. Hand-off views
 =================
 
@@ -421,9 +442,11 @@ are those of the interface specification, section 2.2.
    record on trk_peak_data.
 
 ERROR and STATUS show invalid milliseconds, epochs out of time and queue
-overflow. After EPOCH_LATE or a core reset, TIME_VALID is clear, no job is
-dealt, and the host must aid time again from step 3. The counters PASSc,
-CHMSc and TAILc give the sustained rate of each cluster.
+overflow. EPOCH_LATE is set when more than 128,500 cycles (release 1.1) or
+128,775 cycles (release 1.2) pass without an epoch. After EPOCH_LATE or a
+core reset, TIME_VALID is clear, no job is dealt, and the host must aid time
+again from step 3. The counters PASSc, CHMSc and TAILc give the sustained
+rate of each cluster.
 
 9. Open items and estimates
 ===========================

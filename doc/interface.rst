@@ -219,10 +219,21 @@ first millisecond.
 
 ``trk_epoch`` is registered at the port. The epoch monitor counts clk cycles
 between epochs. An epoch less than 32,768 cycles after the previous one is
-dropped and sets ERROR.EPOCH_EARLY. An epoch up to 128,500 cycles after the
-previous one is on time. When more than 128,500 cycles pass without an epoch,
-ERROR.EPOCH_LATE is set and TIME_VALID is cleared. Every forwarded epoch moves
-the millisecond count on by one, modulo 2,000.
+dropped and sets ERROR.EPOCH_EARLY. An epoch up to the late bound after the
+previous one is on time. When more than the late bound passes without an
+epoch, ERROR.EPOCH_LATE is set and TIME_VALID is cleared. Every forwarded
+epoch moves the millisecond count on by one, modulo 2,000.
+
+=========  ==========================================  =====================
+Release    Late bound                                  Layout
+=========  ==========================================  =====================
+1.1        128,500 cycles                              the released top
+1.2        128,775 cycles (1 ms and 10 us at 127.5     the late-bound ECO on
+           MHz)                                        1.1's final layout
+=========  ==========================================  =====================
+
+Nothing else differs between the two releases: the early bound, the
+millisecond count, the clusters and every port are the same.
 
 A write to TIME sets TIME_PENDING. A value of 2,000 or more is reduced by
 2,000. At the next forwarded epoch the written
