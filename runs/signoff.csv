@@ -32,3 +32,20 @@ acq_top,setup_slack_ns,0.212711
 acq_top,synth_cells,30724
 acq_top,timed_endpoints,64951
 acq_top,wire_length_um,2.72201e+06
+acq_top_epoch_late_bound,bench_channel_ms_cycles,4088
+acq_top_epoch_late_bound,bench_sustained_from_ns,3.17449e+06
+acq_top_epoch_late_bound,bench_sustained_to_ns,3.31968e+07
+acq_top_epoch_late_bound,bench_tail_cycles,41
+acq_top_epoch_late_bound,cell_area_um2,728182
+acq_top_epoch_late_bound,core_area_um2,4.40788e+06
+acq_top_epoch_late_bound,die_area_um2,8.59078e+06
+acq_top_epoch_late_bound,excepted_endpoints,28378
+acq_top_epoch_late_bound,exceptions,12
+acq_top_epoch_late_bound,hold_slack_ns,0.042906
+acq_top_epoch_late_bound,max_delays_ns,47.843
+acq_top_epoch_late_bound,period_ns,7.843
+acq_top_epoch_late_bound,power_mw,96.449
+acq_top_epoch_late_bound,setup_slack_ns,0.256728
+acq_top_epoch_late_bound,synth_cells,30811
+acq_top_epoch_late_bound,timed_endpoints,64951
+acq_top_epoch_late_bound,wire_length_um,2.71897e+06
