@@ -116,13 +116,14 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check and the clock balance check's bad case; step times in `build/ci.times` |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, and release 1.2's ECO to GDS with its gate, equivalence and bench; step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
 | `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; then release 1.2's ECO built, signed off (`signoff/acq_top_epoch_late_bound.toml`) and checked in the same way; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make LEVEL=acq_top eco-all` | release 1.2: the late-bound ECO on the released top's final layout (patched copy in `build/epoch_late_bound/src`, synthesis of the change, the ECO script, its flow gate, equivalence with the patched RTL and the bench cases); `eco-handoff` writes its views to `build/epoch_late_bound/handoff/`, and `eco-flat`, `eco-scan`, `eco-xprop`, `eco-floorplan`, `eco-stream-latency`, `eco-clock-balance` and `eco-kit-grid` run the project's checks on it |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
@@ -142,4 +143,5 @@ levels, which go side by side.
 | `tools/` | everything that names the team's tools |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
+| `eco/` | changes after release, each an ECO on a released layout: `epoch_late_bound/` moves the late-epoch bound (release 1.2) |
 | `runs/` | the runs table and run records |
