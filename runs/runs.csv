@@ -31,3 +31,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 014,acq_top_epoch_late_bound,eco,0.182,0.000,0.030,,67,728182,late-bound ECO on 1.1's final top (659c49f): 75 cells added, 85 removed, 0 moved or resized, 102 nets routed with the others held; flow figures; the 67 markers are the released notch markers
 014,acq_top_epoch_late_bound,signoff,0.257,0.000,0.043,,0,728182,ECO sign-off --record: 29 pass; mutants 25 of 30 (1.1's open item); goals within the derived size (202 nets rerouted of 217); 96.45 mW
 014,acq_top_epoch_late_bound,flat,0.256,,0.013,,,,ECO flat timing: every cluster port within budget in all four instances; clusters within 0.036 ns of the port registers
+015,acq_cluster,signoff,0.416,0.000,0.037,,0,506871,release 1.2 run on a clean clone of 24dca3b: SIGNOFF PASS at the release bars (30 checks); 10.93 mW; power run 479 s
+015,acq_top,signoff,0.213,0.000,0.042,,0,728286,release 1.2 run, release 1.1's top rebuilt unchanged: 30 checks pass at the release bars, the renewed power record included; FAIL on mutants alone (25 of 30)
+015,acq_top_epoch_late_bound,signoff,0.257,0.000,0.043,,0,728182,release 1.2 run: the ECO's sign-off, 31 checks pass; FAIL on mutants alone (25 of 30, release 1.1's open item); frozen and goals within the derived size

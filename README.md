@@ -14,15 +14,19 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.1 is commit 26ec881, the design of release 1.0 with no RTL or
-layout change. Its figures come from its release run (run 013: `make signoff
-THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone of that commit, 71.9
-minutes), except where the source column names another run. "Sign-off" means
-the installed `signoff` command, which the project needs. The cluster is
-signed off (SIGNOFF PASS at the release bars). The top is **not signed
-off**: it passed 29 checks and failed on its mutants (25 of 30 caught, 26
-asked) and on the record of its power, which the new power window moved and
-which was renewed after the run.
+Release 1.2 is commit 24dca3b: release 1.1's design with one functional ECO
+on its final top layout, which moves the late-epoch bound from 128,500 to
+128,775 cycles (section "Release 1.2" below). Release 1.1 is commit 26ec881,
+the design of release 1.0 with no RTL or layout change, and make still
+rebuilds it exactly (release 1.2's run rebuilt the same final DEF files).
+The table gives release 1.1's figures from its release run (run 013: `make
+signoff THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone, 71.9 minutes),
+except where the source column names another run; release 1.2's are in its
+own section. "Sign-off" means the installed `signoff` command, which the
+project needs. The cluster is signed off (SIGNOFF PASS at the release bars,
+runs 013 and 015). The top is **not signed off**, in either release: at the
+release bars it passes every other check (30 at 1.1's top in run 015, on the
+renewed power record) and fails on its mutants (25 of 30 caught, 26 asked).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,6 +49,35 @@ which was renewed after the run.
 | Bench time | under 40 s | 62 s for the five runs in the release run, 49 s on an idle machine (run 012) | sign-off bench |
 | CI time | about 30 minutes | 42 minutes for a clean `.ci/run`, the mutant runs 36 and 42 of them | run 012 |
 
+## Release 1.2
+
+Release 1.2 (commit 24dca3b) moves the late-epoch bound: an epoch up to
+128,775 cycles (1 ms and 10 us) after the previous one is on time, where
+release 1.1 allows 128,500. The change is a functional ECO on release 1.1's
+final top layout (`eco/epoch_late_bound/`, run 014): 85 cells of the epoch
+monitor's late cone removed, 75 added from the patched RTL's synthesis, no
+cell moved or resized, 202 nets rerouted, within the size derived from that
+synthesis before the layout (94, 97 and 217). Clock tree, pins, outline,
+grid and clusters are release 1.1's; so are the LEF and every figure in the
+table above but those of the ECO's own sign-off: setup +0.257 ns and hold
++0.043 ns in every mode (1.1: +0.213/+0.042), flat timing with every cluster
+port within budget (worst min margin +0.043 ns), power 96.45 mW. The ECO's
+netlist is proved equal to the patched RTL; the released RTL against it is
+not decided by the proof, whose search does not reach the 128,501 cycles
+where they part, and simulation shows the difference instead (run 014).
+
+Its release run (run 015, `make signoff THREADS=14 SIGNOFF_FLAGS=--release`
+on a clean clone, 104.4 minutes) rebuilt release 1.1 byte for byte and
+passed every project step on both tops. The cluster passed its release bars.
+Release 1.1's top and the ECO's configuration each passed every check but
+the mutants (30 and 31 checks); the mutants are release 1.1's open item
+(25 of 30 caught, 26 asked, the same five survivors), so **neither top is
+signed off**. The power runs took 479 s (cluster) and 166 s (each top) of
+their 40-minute limit.
+
+Open at 1.2: release 1.1's items below, and the proof of the released RTL
+against the ECO's netlist (undecided; shown different in simulation).
+
 ## Release 1.1
 
 Release 1.0 (commit 3de8557) failed the stream latency step in its own
@@ -58,8 +91,9 @@ runs. Release 1.1 takes power over the first 5 ms of the sustained workload
 10.67 mW over the whole run, since the window holds only full load. In
 release 1.1's run every project step passed and the cluster passed its
 release bars. The top failed on its mutants and on the record of its power.
-The record was renewed after the run on the release's builds, and the top's
-release bars were not run again.
+The record was renewed after the run on the release's builds; release 1.2's
+run (run 015) rebuilt release 1.1 unchanged and ran the top's release bars on
+it again, and it then failed on its mutants alone.
 
 Open at 1.1 (each with its figure and cause in `signoff/pending`):
 
