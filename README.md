@@ -47,7 +47,7 @@ renewed power record) and fails on its mutants (25 of 30 caught, 26 asked).
 | DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the cluster (run 010) and on the top (run 012, record run); the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
 | Bench time | under 40 s | 62 s for the five runs in the release run, 49 s on an idle machine (run 012) | sign-off bench |
-| CI time | about 30 minutes | 42 minutes for a clean `.ci/run`, the mutant runs 36 and 42 of them | run 012 |
+| CI time | about 30 minutes | 35.6 minutes for a clean `.ci/run` of 24dca3b (the ECO's step 7 of them), the mutant runs 31 and 36 | clean clone, release 1.2 |
 
 ## Release 1.2
 
@@ -108,7 +108,7 @@ Open at 1.1 (each with its figure and cause in `signoff/pending`):
   slack +0.274/+0.080 ns) but changes the layout and is not in 1.1.
 - The bench's five runs take 49 to 62 s, over the 40 s asked.
 - 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
-- CI takes about 31 to 42 minutes against the 30 aimed at.
+- CI takes about 31 to 42 minutes against the 30 aimed at (35.6 at release 1.2).
 
 ## Release 1.0
 
