@@ -373,6 +373,21 @@ xprop-refuses: $(B)/final/$(LEVEL).odb
 .PHONY: scan-sim scan-sim-refuses xprop xprop-refuses
 
 # ----------------------------------------------------------------------------
+# Clock gate activity
+# ----------------------------------------------------------------------------
+
+# Open share of every clock gate of the top over the workload, on the RTL, in
+# build/gating. A gate of the top's own logic that never opens or never closes
+# fails the run, and so must both bad cases.
+gating:
+	tests/gating/run.sh
+
+gating-refuses:
+	tests/gating/run.sh --bad
+
+.PHONY: gating gating-refuses
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -427,7 +442,6 @@ ci-layout:
 	@$(call ci_step,top_netlist,$(CI_MAKE) LEVEL=acq_top equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
 	@$(call ci_step,kit_grid,$(CI_MAKE) LEVEL=acq_top kit-grid kit-grid-refuses)
 	@$(call ci_step,top_gate,tclsh scripts/flow_gate.tcl acq_top place cts route eco final)
-	@$(call ci_step,eco_late_bound,$(CI_MAKE) LEVEL=acq_top eco-all eco-gate-refuses)
 	@$(call ci_step,gate_refuses,if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
 	  echo "flow_gate passed its bad case"; exit 1; fi)
 	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
@@ -442,9 +456,7 @@ ci-layout:
 # Both levels are rebuilt from nothing to their hand-off views and signed off,
 # cluster first, since the top's levels check reads the cluster's report. The
 # project's own checks follow on those layouts and sign-off's netlists and
-# parasitics. Release 1.2, the late-bound ECO on the top's final layout, is
-# then built, signed off and checked in the same way. Every step runs
-# whatever the others gave, and the target fails
+# parasitics. Every step runs whatever the others gave, and the target fails
 # at the end if any failed. SIGNOFF_FLAGS takes --release or --record (sign-off
 # records figures only in a run that is not a release), and
 # SIGNOFF_CLEAN=0 keeps the builds that are there.
@@ -460,11 +472,6 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 # signoff_rebuild LEVEL: the level from nothing to its hand-off views
 signoff_clean   = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/$(1)/handoff && $(SIGNOFF_MAKE) LEVEL=$(1) clean-level && )
 signoff_rebuild = $(call signoff_clean,$(1))$(SIGNOFF_MAKE) LEVEL=$(1) handoff
-
-# Release 1.2 is the late-bound ECO on the top's final layout just rebuilt,
-# signed off with its own configuration and checked as the released top is
-SIGNOFF_ECO       := build/signoff/acq_top_epoch_late_bound
-signoff_eco_clean  = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/epoch_late_bound && )
 
 # This run's table of budgets against flat slack, beside the rebudget's first
 # run. The committed table is made from figures committed under runs/.
@@ -504,15 +511,6 @@ signoff:
 	$(call signoff_step,stream_latency,$(SIGNOFF_MAKE) LEVEL=acq_top stream-latency $(SIGNOFF_FLAT))
 	$(call signoff_step,clock_balance,$(SIGNOFF_MAKE) LEVEL=acq_top clock-balance)
 	$(call signoff_step,kit_grid,$(SIGNOFF_MAKE) LEVEL=acq_top kit-grid)
-	$(call signoff_step,build_eco,$(call signoff_eco_clean)$(SIGNOFF_MAKE) LEVEL=acq_top eco-all eco-handoff)
-	$(call signoff_step,signoff_eco,signoff run signoff/acq_top_epoch_late_bound.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_ECO))
-	$(call signoff_step,flat_timing_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-flat ECO_SIGNOFF=$(SIGNOFF_ECO))
-	$(call signoff_step,scan_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-scan)
-	$(call signoff_step,xprop_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-xprop)
-	$(call signoff_step,floorplan_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-floorplan)
-	$(call signoff_step,stream_latency_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-stream-latency ECO_SIGNOFF=$(SIGNOFF_ECO))
-	$(call signoff_step,clock_balance_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-clock-balance ECO_SIGNOFF=$(SIGNOFF_ECO))
-	$(call signoff_step,kit_grid_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-kit-grid)
 	@printf '%-20s %-8s %8d\n' total "" $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/started) )) >> $(SIGNOFF_TIMES)
 	@echo; cat $(SIGNOFF_TIMES); echo
 	@if grep -q ' FAIL ' $(SIGNOFF_TIMES); then \
@@ -539,4 +537,3 @@ clean-level:
 
 .PHONY: clean-level
 
--include eco/epoch_late_bound/eco.mk

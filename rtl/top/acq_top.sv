@@ -91,6 +91,7 @@ module acq_top (
         .axi_pin_rst_n   (axi_rst_n),
         .core_pin_rst_n  (rst_n),
         .core_running    (core_running),
+        .scan_en         (scan_en),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
@@ -133,6 +134,7 @@ module acq_top (
     register_file u_register_file (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .request          (request),
         .request_write    (request_write),
         .request_address  (request_address),
@@ -191,6 +193,7 @@ module acq_top (
     epoch_monitor u_epoch_monitor (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .trk_epoch        (trk_epoch),
         .time_write       (time_write),
         .time_write_value (time_write_value),
@@ -218,6 +221,7 @@ module acq_top (
     channelizer u_channelizer (
         .clk                     (clk),
         .rst_n                   (core_rst_n),
+        .scan_en                 (scan_en),
         .sample_available        (sample_available),
         .sample_data             (sample_data),
         .sample_pop              (sample_pop),
@@ -254,6 +258,7 @@ module acq_top (
     scheduler u_scheduler (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .push_valid      (job_push),
         .push_data       (job_push_data),
         .queue_level     (job_level),
@@ -303,6 +308,7 @@ module acq_top (
         cluster_counters u_counters (
             .clk              (clk),
             .rst_n            (core_rst_n),
+            .scan_en          (scan_en),
             .clear            (counter_clear),
             .stat_pass        (stat_pass[cluster]),
             .stat_chan_ms     (stat_chan_ms[cluster]),
@@ -322,6 +328,7 @@ module acq_top (
     result_unit u_result_unit (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .record_valid    (record_valid),
         .record          (record),
         .record_take     (record_take),
@@ -337,6 +344,7 @@ module acq_top (
     peak_handoff u_peak_handoff (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .push_valid     (handoff_push),
         .push_data      (handoff_data),
         .room           (handoff_room),

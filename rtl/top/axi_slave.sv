@@ -8,6 +8,7 @@ module axi_slave (
     input  logic        axi_pin_rst_n,
     input  logic        core_pin_rst_n,
     input  logic        core_running,
+    input  logic        scan_en,
 
     input  logic [11:0] s_axi_awaddr,
     input  logic        s_axi_awvalid,
@@ -130,6 +131,52 @@ module axi_slave (
     end
 
     // ------------------------------------------------------------------------
+    // Request and read data
+    // ------------------------------------------------------------------------
+
+    // The data registers load only while a transfer is in progress
+    logic data_enable;
+    logic data_clk;
+
+    assign data_enable = (state == SLAVE_ACCEPT_WRITE) | (state == SLAVE_ACCEPT_READ) | (state == SLAVE_BUSY);
+
+    clock_gate u_data_gate (
+        .clk         (axi_clk),
+        .enable      (data_enable),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            request_address <= 10'd0;
+            request_data    <= 32'd0;
+            s_axi_rdata     <= 32'd0;
+        end else begin
+            case (state)
+                SLAVE_ACCEPT_WRITE: begin
+                    if (s_axi_awready) begin
+                        request_address <= s_axi_awaddr[11:2];
+                        request_data    <= s_axi_wdata;
+                    end
+                end
+                SLAVE_ACCEPT_READ: begin
+                    if (s_axi_arready) begin
+                        request_address <= s_axi_araddr[11:2];
+                    end
+                end
+                SLAVE_BUSY: begin
+                    if ((!core_alive || acknowledge_seen) && !request_write) begin
+                        s_axi_rdata <= response_bad ? 32'd0 : response_data;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Transfers
     // ------------------------------------------------------------------------
 
@@ -140,11 +187,8 @@ module axi_slave (
             s_axi_bresp     <= RESPONSE_OKAY;
             s_axi_rvalid    <= 1'b0;
             s_axi_rresp     <= RESPONSE_OKAY;
-            s_axi_rdata     <= 32'd0;
             request         <= 1'b0;
             request_write   <= 1'b0;
-            request_address <= 10'd0;
-            request_data    <= 32'd0;
         end else begin
             case (state)
                 SLAVE_IDLE: begin
@@ -161,8 +205,6 @@ module axi_slave (
                         state <= SLAVE_IDLE;
                     end else begin
                         request_write   <= 1'b1;
-                        request_address <= s_axi_awaddr[11:2];
-                        request_data    <= s_axi_wdata;
                         if (s_axi_wstrb != 4'hF) begin
                             state        <= SLAVE_RESPOND;
                             s_axi_bvalid <= 1'b1;
@@ -181,7 +223,6 @@ module axi_slave (
                         state           <= SLAVE_BUSY;
                         request         <= 1'b1;
                         request_write   <= 1'b0;
-                        request_address <= s_axi_araddr[11:2];
                     end
                 end
 
@@ -195,7 +236,6 @@ module axi_slave (
                         end else begin
                             s_axi_rvalid <= 1'b1;
                             s_axi_rresp  <= (response_bad || response_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-                            s_axi_rdata  <= response_bad ? 32'd0 : response_data;
                         end
                     end
                 end

@@ -5,6 +5,7 @@
 module channelizer (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             sample_available,
     input  logic [7:0]       sample_data,
@@ -58,16 +59,12 @@ module channelizer (
         if (!rst_n) begin
             feeding   <= 1'b0;
             slot      <= 2'd0;
-            sample_i  <= 4'd0;
-            sample_q  <= 4'd0;
             occupancy <= 3'd0;
         end else begin
             occupancy <= {occupancy[1:0], feeding};
             if (sample_pop) begin
                 feeding  <= 1'b1;
                 slot     <= 2'd0;
-                sample_i <= sample_data[7:4];
-                sample_q <= sample_data[3:0];
             end else if (last_slot) begin
                 feeding  <= 1'b0;
                 slot     <= 2'd0;
@@ -79,16 +76,43 @@ module channelizer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            epoch_pending      <= 1'b0;
+            epoch_pending <= 1'b0;
+        end else begin
+            if (epoch_event) begin
+                epoch_pending <= 1'b1;
+            end else if (apply) begin
+                epoch_pending <= 1'b0;
+            end
+        end
+    end
+
+    // Sample and epoch time registers
+    logic input_enable;
+    logic input_clk;
+
+    assign input_enable = sample_pop | epoch_event;
+
+    clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (input_enable),
+        .test_enable (scan_en),
+        .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_i           <= 4'd0;
+            sample_q           <= 4'd0;
             pending_ms         <= 11'd0;
             pending_time_valid <= 1'b0;
         end else begin
+            if (sample_pop) begin
+                sample_i <= sample_data[7:4];
+                sample_q <= sample_data[3:0];
+            end
             if (epoch_event) begin
-                epoch_pending      <= 1'b1;
                 pending_ms         <= epoch_ms;
                 pending_time_valid <= epoch_time_valid;
-            end else if (apply) begin
-                epoch_pending      <= 1'b0;
             end
         end
     end
@@ -107,6 +131,7 @@ module channelizer (
         channelizer_lane u_lane (
             .clk                  (clk),
             .rst_n                (rst_n),
+            .scan_en              (scan_en),
             .slot_valid           (feeding),
             .slot_channel         (slot),
             .sample_i             (sample_i),

@@ -5,6 +5,7 @@
 module channelizer_lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        slot_valid,
     input  logic [1:0]  slot_channel,
@@ -47,8 +48,6 @@ module channelizer_lane (
     logic [3:0][11:0] sum_q;
     logic [3:0]       first_pending;
 
-    logic [3:0][31:0] pending_carrier;
-    logic [3:0][31:0] pending_code;
     logic [3:0]       pending_valid;
 
     assign loaded = epoch_apply ? pending_valid : 4'b0000;
@@ -218,13 +217,32 @@ module channelizer_lane (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage3_valid   <= 1'b0;
+            stage3_valid <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_emit;
+        end
+    end
+
+    // Output clock gate
+    logic output_enable;
+    logic output_clk;
+
+    assign output_enable = stage2_emit | stage3_valid | epoch_apply;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_enable),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage3_channel <= 2'd0;
             stage3_total_i <= '0;
             stage3_total_q <= '0;
             stage3_first   <= 1'b0;
-        end else begin
-            stage3_valid   <= stage2_emit;
+        end else if (stage2_emit) begin
             stage3_channel <= stage2_channel;
             stage3_total_i <= total_i;
             stage3_total_q <= total_q;
@@ -236,30 +254,10 @@ module channelizer_lane (
     // State updates
     // ------------------------------------------------------------------------
 
-    // The epoch is applied only with the pipeline empty, so it never meets a
-    // write-back from stage 1 or stage 2.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            carrier_phase <= '0;
-            code_phase    <= '0;
-        end else begin
-            for (int channel = 0; channel < 4; channel++) begin
-                if (epoch_apply && pending_valid[channel]) begin
-                    carrier_phase[channel] <= '0;
-                    code_phase[channel]    <= '0;
-                end else if (stage1_select[channel]) begin
-                    carrier_phase[channel] <= {carrier_high, stage1_carrier_low[15:0]};
-                    code_phase[channel]    <= {code_high[15:0], stage1_code_low[15:0]};
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sum_i         <= '0;
-            sum_q         <= '0;
             first_pending <= '0;
+            pending_valid <= '0;
         end else begin
             for (int channel = 0; channel < 4; channel++) begin
                 if (epoch_apply) begin
@@ -268,41 +266,118 @@ module channelizer_lane (
                     first_pending[channel] <= 1'b0;
                 end
 
-                if (epoch_apply && pending_valid[channel]) begin
-                    sum_i[channel] <= '0;
-                    sum_q[channel] <= '0;
-                end else if (stage2_select[channel]) begin
-                    sum_i[channel] <= stage2_emit ? 12'd0 : total_i;
-                    sum_q[channel] <= stage2_emit ? 12'd0 : total_q;
+                if (commit_valid && commit_channel == 2'(channel)) begin
+                    pending_valid[channel] <= 1'b1;
+                end else if (epoch_apply) begin
+                    pending_valid[channel] <= 1'b0;
                 end
             end
         end
     end
 
-    // Settings of dealt jobs, loaded at the next epoch
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            carrier_rate    <= '0;
-            code_rate       <= {4{CODE_RATE}};
-            pending_carrier <= '0;
-            pending_code    <= '0;
-            pending_valid   <= '0;
-        end else begin
-            for (int channel = 0; channel < 4; channel++) begin
-                if (epoch_apply && pending_valid[channel]) begin
-                    carrier_rate[channel] <= pending_carrier[channel];
-                    code_rate[channel]    <= pending_code[channel];
-                end
+    // Each channel's registers sit behind three clock gates: the NCO phases
+    // and the sums open once per input sample, the job settings once per job.
+    // The epoch is applied only with the pipeline empty, so it never meets a
+    // write-back from stage 1 or stage 2.
+    for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+        logic reload;
+        logic commit;
+        logic phase_enable;
+        logic sum_enable;
+        logic job_enable;
+        logic phase_clk;
+        logic sum_clk;
+        logic job_clk;
 
-                if (commit_valid && commit_channel == 2'(channel)) begin
-                    pending_carrier[channel] <= commit_carrier;
-                    pending_code[channel]    <= commit_code;
-                    pending_valid[channel]   <= 1'b1;
-                end else if (epoch_apply) begin
-                    pending_valid[channel]   <= 1'b0;
+        logic [31:0] carrier_phase_register;
+        logic [31:0] code_phase_register;
+        logic [11:0] sum_i_register;
+        logic [11:0] sum_q_register;
+        logic [31:0] carrier_rate_register;
+        logic [31:0] code_rate_register;
+        logic [31:0] pending_carrier_register;
+        logic [31:0] pending_code_register;
+
+        assign reload       = epoch_apply & pending_valid[channel];
+        assign commit       = commit_valid & (commit_channel == 2'(channel));
+        assign phase_enable = stage1_select[channel] | reload;
+        assign sum_enable   = stage2_select[channel] | reload;
+        assign job_enable   = commit | reload;
+
+        clock_gate u_phase_gate (
+            .clk         (clk),
+            .enable      (phase_enable),
+            .test_enable (scan_en),
+            .gated_clk   (phase_clk)
+        );
+
+        clock_gate u_sum_gate (
+            .clk         (clk),
+            .enable      (sum_enable),
+            .test_enable (scan_en),
+            .gated_clk   (sum_clk)
+        );
+
+        clock_gate u_job_gate (
+            .clk         (clk),
+            .enable      (job_enable),
+            .test_enable (scan_en),
+            .gated_clk   (job_clk)
+        );
+
+        // NCO phases
+        always_ff @(posedge phase_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                carrier_phase_register <= '0;
+                code_phase_register    <= '0;
+            end else if (reload) begin
+                carrier_phase_register <= '0;
+                code_phase_register    <= '0;
+            end else if (stage1_select[channel]) begin
+                carrier_phase_register <= {carrier_high, stage1_carrier_low[15:0]};
+                code_phase_register    <= {code_high[15:0], stage1_code_low[15:0]};
+            end
+        end
+
+        // Integrate-and-dump sums
+        always_ff @(posedge sum_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                sum_i_register <= '0;
+                sum_q_register <= '0;
+            end else if (reload) begin
+                sum_i_register <= '0;
+                sum_q_register <= '0;
+            end else if (stage2_select[channel]) begin
+                sum_i_register <= stage2_emit ? 12'd0 : total_i;
+                sum_q_register <= stage2_emit ? 12'd0 : total_q;
+            end
+        end
+
+        // Settings of dealt jobs, loaded at the next epoch
+        always_ff @(posedge job_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                carrier_rate_register    <= '0;
+                code_rate_register       <= CODE_RATE;
+                pending_carrier_register <= '0;
+                pending_code_register    <= '0;
+            end else begin
+                if (reload) begin
+                    carrier_rate_register <= pending_carrier_register;
+                    code_rate_register    <= pending_code_register;
+                end
+                if (commit) begin
+                    pending_carrier_register <= commit_carrier;
+                    pending_code_register    <= commit_code;
                 end
             end
         end
+
+        assign carrier_phase[channel] = carrier_phase_register;
+        assign code_phase[channel]    = code_phase_register;
+        assign sum_i[channel]         = sum_i_register;
+        assign sum_q[channel]         = sum_q_register;
+        assign carrier_rate[channel]  = carrier_rate_register;
+        assign code_rate[channel]     = code_rate_register;
     end
 
     // ------------------------------------------------------------------------
@@ -318,17 +393,23 @@ module channelizer_lane (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid            <= 1'b0;
+            out_valid <= 1'b0;
+            out_epoch <= 1'b0;
+        end else begin
+            out_valid <= stage3_valid;
+            out_epoch <= epoch_apply;
+        end
+    end
+
+    always_ff @(posedge output_clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_index            <= 2'd0;
             out_i                <= 2'd0;
             out_q                <= 2'd0;
             out_first            <= 1'b0;
-            out_epoch            <= 1'b0;
             out_epoch_ms         <= 11'd0;
             out_epoch_time_valid <= 1'b0;
         end else begin
-            out_valid <= stage3_valid;
-            out_epoch <= epoch_apply;
             if (stage3_valid) begin
                 out_index <= stage3_channel;
                 out_i     <= {stage3_total_i[11], i_magnitude};

@@ -5,6 +5,7 @@
 module epoch_monitor (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        trk_epoch,
 
     input  logic        time_write,
@@ -19,7 +20,7 @@ module epoch_monitor (
 );
 
     localparam logic [16:0] EARLY_LIMIT = 17'd32768;
-    localparam logic [16:0] LATE_LIMIT  = 17'd128500;
+    localparam logic [16:0] LATE_LIMIT  = 17'd128775;
 
     // ------------------------------------------------------------------------
     // Epoch spacing
@@ -69,17 +70,10 @@ module epoch_monitor (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            millisecond   <= 11'd0;
-            time_valid    <= 1'b0;
-            time_pending  <= 1'b0;
-            pending_value <= 11'd0;
+            time_valid   <= 1'b0;
+            time_pending <= 1'b0;
         end else begin
-            if (time_write) begin
-                pending_value <= written_value;
-            end
-
             if (forward) begin
-                millisecond  <= time_pending ? pending_value : count_next;
                 time_valid   <= time_pending | time_valid;
                 time_pending <= time_write;
             end else begin
@@ -89,6 +83,33 @@ module epoch_monitor (
                 if (time_write) begin
                     time_pending <= 1'b1;
                 end
+            end
+        end
+    end
+
+    // The count and the written time load only on an epoch or a time write
+    logic time_enable;
+    logic time_clk;
+
+    assign time_enable = forward | time_write;
+
+    clock_gate u_time_gate (
+        .clk         (clk),
+        .enable      (time_enable),
+        .test_enable (scan_en),
+        .gated_clk   (time_clk)
+    );
+
+    always_ff @(posedge time_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            millisecond   <= 11'd0;
+            pending_value <= 11'd0;
+        end else begin
+            if (time_write) begin
+                pending_value <= written_value;
+            end
+            if (forward) begin
+                millisecond <= time_pending ? pending_value : count_next;
             end
         end
     end

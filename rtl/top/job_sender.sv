@@ -5,6 +5,7 @@
 module job_sender (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        store_valid,
     input  logic [1:0]  store_channel,
@@ -26,7 +27,16 @@ module job_sender (
     logic [3:0][31:0] word0;
     logic [3:0][31:0] word2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic store_clk;
+
+    clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_valid),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             word0 <= '0;
             word2 <= '0;

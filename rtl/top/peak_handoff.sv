@@ -5,6 +5,7 @@
 module peak_handoff (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        push_valid,
     input  logic [63:0] push_data,
@@ -26,24 +27,47 @@ module peak_handoff (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             trk_peak_valid <= 1'b0;
-            trk_peak_data  <= 64'd0;
             skid_valid     <= 1'b0;
-            skid_data      <= 64'd0;
         end else begin
             if (output_free) begin
                 if (skid_valid) begin
                     trk_peak_valid <= 1'b1;
-                    trk_peak_data  <= skid_data;
                     skid_valid     <= 1'b0;
                 end else begin
                     trk_peak_valid <= push_valid;
-                    if (push_valid) begin
-                        trk_peak_data <= push_data;
-                    end
                 end
             end else if (push_valid) begin
                 skid_valid <= 1'b1;
-                skid_data  <= push_data;
+            end
+        end
+    end
+
+    // Record clock gate, open on a push or a move out of the skid register
+    logic record_enable;
+    logic record_clk;
+
+    assign record_enable = push_valid | (output_free & skid_valid);
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trk_peak_data <= 64'd0;
+            skid_data     <= 64'd0;
+        end else begin
+            if (output_free) begin
+                if (skid_valid) begin
+                    trk_peak_data <= skid_data;
+                end else if (push_valid) begin
+                    trk_peak_data <= push_data;
+                end
+            end else if (push_valid) begin
+                skid_data <= push_data;
             end
         end
     end

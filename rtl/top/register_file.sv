@@ -5,6 +5,7 @@
 module register_file (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             request,
     input  logic             request_write,
@@ -103,19 +104,34 @@ module register_file (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            deal_enable      <= 1'b0;
-            counter_clear    <= 1'b0;
-            threshold        <= 11'd64;
-            bias             <= '0;
-            time_write       <= 1'b0;
-            time_write_value <= 11'd0;
-            job_push         <= 1'b0;
-            job_push_data    <= 32'd0;
+            counter_clear <= 1'b0;
+            time_write    <= 1'b0;
+            job_push      <= 1'b0;
         end else begin
             counter_clear <= write_access & (request_address == ADDRESS_CTRL) & request_data[8];
             time_write    <= write_access & (request_address == ADDRESS_TIME);
             job_push      <= job_write & ~job_full;
+        end
+    end
 
+    // Settings load only on a host write, so their clock runs only then
+    logic settings_clk;
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (write_access),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            deal_enable      <= 1'b0;
+            threshold        <= 11'd64;
+            bias             <= '0;
+            time_write_value <= 11'd0;
+            job_push_data    <= 32'd0;
+        end else begin
             if (write_access && request_address == ADDRESS_CTRL) begin
                 deal_enable <= request_data[0];
             end
@@ -200,7 +216,16 @@ module register_file (
 
     // The response has no reset, so a core reset never changes it while
     // axi_clk logic may be sampling it. It is read only after acknowledge.
-    always_ff @(posedge clk) begin
+    logic response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk) begin
         if (start) begin
             response_error <= job_overflow;
             response_data  <= read_access ? read_value : 32'd0;

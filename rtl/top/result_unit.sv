@@ -5,6 +5,7 @@
 module result_unit (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic [3:0]       record_valid,
     input  logic [3:0][63:0] record,
@@ -102,20 +103,56 @@ module result_unit (
         if (!rst_n) begin
             write_state <= WRITE_IDLE;
             last_taken  <= 2'd3;
-            selected    <= 64'd0;
-            slot_bias   <= 8'd0;
         end else begin
             case (write_state)
                 WRITE_IDLE: begin
                     if (choose) begin
-                        write_state     <= WRITE_BIAS;
-                        last_taken      <= chosen;
+                        write_state <= WRITE_BIAS;
+                        last_taken  <= chosen;
+                    end
+                end
+                WRITE_BIAS: begin
+                    write_state <= WRITE_PHASE;
+                end
+                WRITE_PHASE: begin
+                    write_state <= WRITE_LOW;
+                end
+                WRITE_LOW: begin
+                    write_state <= WRITE_HIGH;
+                end
+                default: begin
+                    write_state <= WRITE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Record clock gate, open from the choice to the corrected phase
+    logic record_enable;
+    logic record_clk;
+
+    assign record_enable = choose | (write_state == WRITE_BIAS) | (write_state == WRITE_PHASE);
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_enable),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            selected  <= 64'd0;
+            slot_bias <= 8'd0;
+        end else begin
+            case (write_state)
+                WRITE_IDLE: begin
+                    if (choose) begin
                         selected        <= record[chosen];
                         selected[63:62] <= chosen;
                     end
                 end
                 WRITE_BIAS: begin
-                    write_state <= WRITE_PHASE;
                     if (slot_in_range && !selected[29]) begin
                         slot_bias <= bias[bias_index];
                     end else begin
@@ -123,14 +160,9 @@ module result_unit (
                     end
                 end
                 WRITE_PHASE: begin
-                    write_state      <= WRITE_LOW;
-                    selected[55:44]  <= phase_corrected;
-                end
-                WRITE_LOW: begin
-                    write_state <= WRITE_HIGH;
+                    selected[55:44] <= phase_corrected;
                 end
                 default: begin
-                    write_state <= WRITE_IDLE;
                 end
             endcase
         end
@@ -199,19 +231,9 @@ module result_unit (
             read_state    <= READ_IDLE;
             read_returned <= 1'b0;
             returned_high <= 1'b0;
-            read_low      <= 32'd0;
-            handoff_data  <= 64'd0;
         end else begin
             read_returned <= queue_read;
             returned_high <= (read_state == READ_HIGH);
-
-            if (read_returned && !returned_high) begin
-                read_low <= queue_read_data;
-            end
-            if (read_returned && returned_high) begin
-                handoff_data <= {queue_read_data, read_low};
-            end
-
             case (read_state)
                 READ_IDLE: begin
                     if (queue_level >= 9'd2 && handoff_room) begin
@@ -235,6 +257,30 @@ module result_unit (
                     read_state <= READ_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Read word clock gate, open as each queue word returns
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_returned),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_low     <= 32'd0;
+            handoff_data <= 64'd0;
+        end else begin
+            if (read_returned && !returned_high) begin
+                read_low <= queue_read_data;
+            end
+            if (read_returned && returned_high) begin
+                handoff_data <= {queue_read_data, read_low};
+            end
         end
     end
 

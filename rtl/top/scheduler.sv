@@ -5,6 +5,7 @@
 module scheduler (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             push_valid,
     input  logic [31:0]      push_data,
@@ -191,8 +192,29 @@ module scheduler (
         end
     end
 
+    // Job word and rate clock gates
+    logic word_clk;
+    logic rate_enable;
+    logic rate_clk;
+
+    assign rate_enable = (state == DEAL_BASE) | (state == DEAL_ADD);
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (read_returned),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      (rate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk)
+    );
+
     // Queue words are registered as they leave the macro
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n) begin
             word0 <= 30'd0;
             word1 <= 32'd0;
@@ -207,7 +229,7 @@ module scheduler (
     end
 
     // Carrier and code rates of the job
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge rate_clk or negedge rst_n) begin
         if (!rst_n) begin
             base_rate      <= 32'd0;
             commit_carrier <= 32'd0;
@@ -278,6 +300,7 @@ module scheduler (
         job_sender u_job_sender (
             .clk           (clk),
             .rst_n         (rst_n),
+            .scan_en       (scan_en),
             .store_valid   (cluster_commit),
             .store_channel (lowest_free[1:0]),
             .store_word0   ({lowest_free[1:0], word0[29:0]}),
