@@ -112,6 +112,55 @@ global_route -congestion_iterations 100 -congestion_report_file $stage_out/conge
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# The platform's layer values are a fit on small designs, with up to six
+# times the extraction rules' resistance and none for TopMetal1. The top's
+# long wires are estimated with the rules' own values for a minimum-width
+# wire over the substrate with one neighbour at minimum spacing. A lone wire's
+# capacitance left the estimate 0.3 ns optimistic on the worst paths.
+proc rules_layer_rc {rules} {
+    set file [open $rules]
+    set lines [split [read $file] "\n"]
+    close $file
+    set values {}
+    foreach {number layer} {2 Metal2 3 Metal3 4 Metal4 5 Metal5 6 TopMetal1} {
+        set resistance ""
+        set capacitance ""
+        set table ""
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "Metal $number RESOVER 0" || $line eq "Metal $number OVER 0"} {
+                set table [lindex $line 2]
+                set rows {}
+                continue
+            }
+            if {$table eq ""} {
+                continue
+            }
+            if {$line eq "END DIST"} {
+                if {$table eq "RESOVER"} {
+                    set resistance [lindex [lindex $rows 0] 3]
+                } else {
+                    set capacitance [expr {[lindex [lindex $rows 0] 1] + [lindex [lindex $rows 0] 2]}]
+                }
+                set table ""
+            } elseif {[regexp {^[0-9.e+-]+( [0-9.e+-]+){3}$} $line]} {
+                lappend rows $line
+            }
+        }
+        if {$resistance eq "" || $capacitance eq ""} {
+            error "route: no resistance or capacitance for $layer in $rules"
+        }
+        dict set values $layer [list $resistance $capacitance]
+    }
+    return $values
+}
+
+dict for {layer rc} [rules_layer_rc $::env(RCX_RULES)] {
+    lassign $rc resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    puts [format "route: %-9s %.4g kohm/um %.4g pF/um from the extraction rules" $layer $resistance $capacitance]
+}
+
 # No repair_design here: on global routes it splits the reset and other long
 # nets against crosstalk into chains of dozens of buffers, which cost the
 # reset's recovery 4 ns. Limits that routing breaks are repaired in the ECO stage.
@@ -139,5 +188,36 @@ check_antennas -report_file $stage_out/antenna.txt
 
 estimate_parasitics -global_routing
 source [file join [file dirname [info script]] .. common report.tcl]
+
+# Estimate against extraction at the 20 worst endpoints
+set estimated {}
+set worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+    lappend worst [list [get_full_name [$path endpoint]] [sta::time_sta_ui [$path slack]]]
+}
+foreach item [lrange [lsort -real -index 1 $worst] 0 19] {
+    lappend estimated {*}$item
+}
+extract_level_parasitics
+set record [open $stage_out/estimate_check.txt w]
+puts $record [format "%9s %9s %9s  %s" estimate extracted error endpoint]
+set within 0
+foreach {endpoint estimate} $estimated {
+    set to [get_ports -quiet $endpoint]
+    if {[llength $to] == 0} {
+        set to [get_pins $endpoint]
+    }
+    set extracted [sta::time_sta_ui [[lindex [find_timing_paths -to $to -path_delay max] 0] slack]]
+    set error [expr {$estimate - $extracted}]
+    if {abs($error) <= 0.15} {
+        incr within
+    }
+    puts $record [format "%9.3f %9.3f %+9.3f  %s" $estimate $extracted $error $endpoint]
+}
+close $record
+set summary [open $stage_out/summary.txt a]
+puts $summary [format "%-24s %d" estimate_within_count $within]
+close $summary
+puts "route: $within of [expr {[llength $estimated] / 2}] worst endpoints estimated within 0.15 ns of extraction"
 
 save_stage

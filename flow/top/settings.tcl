@@ -137,8 +137,10 @@ set setup_margin      0.1
 set diode_master      sg13g2_antennanp
 
 # Share of each layer's tracks kept from the global router; Metal2 carries
-# the cells' pin access, so it is kept emptiest
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# the cells' pin access, so it is kept emptiest. TopMetal1 keeps no share,
+# since its straps already take their tracks and a further share sent the
+# clusters' outputs round the spine.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 
 # The spine's horizontal layers carry the wires along it, not pin access
 set spine_adjustments {Metal3 0.1 Metal5 0.05}
