@@ -5,7 +5,8 @@
 
 # Usage: equiv.sh SYNTH TOP OUT LIBS...
 # A netlist with scan chains (EQUIV_NETLIST, EQUIV_SCAN=1) is proved against a
-# reference written again from EQUIV_RTL without the scan outputs.
+# reference written again from EQUIV_RTL without the scan outputs, with the
+# inputs of EQUIV_HELD (name=value, scan_en=0 unless set) held.
 
 set -euo pipefail
 
@@ -19,6 +20,7 @@ scan=${EQUIV_SCAN:-0}
 clocks=${EQUIV_CLOCKS-clk}
 expect=${EQUIV_EXPECT:-equivalent}
 budget=${EQUIV_BUDGET_S:-900}
+held=${EQUIV_HELD:-scan_en=0}
 threads=${EQUIV_THREADS:-${THREADS:-2}}
 scan_outputs=scan_out
 
@@ -60,7 +62,10 @@ if [ "$scan" = 1 ]; then
     done
     gatesyn ref "${options[@]}" -o "$out/in/reference.v" --findings "$out/in/reference.findings" \
         $EQUIV_RTL > "$out/reference.log" 2>&1 || { tail -20 "$out/reference.log"; exit 1; }
-    constants="constants: {scan_en: 0}"
+    for input in $held; do
+        constants+="${constants:+, }${input%%=*}: ${input#*=}"
+    done
+    constants="constants: {$constants}"
 else
     cp "$synth/reference.v" "$synth/reference.v.boxes" "$out/in/"
 fi

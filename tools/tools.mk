@@ -79,6 +79,14 @@ define equiv_final_run
 	EQUIV_THREADS='$(THREADS)' tools/equiv.sh build/$(LEVEL)/synth $($(LEVEL)_TOP) $(2) $(SYNTH_LIBS)
 endef
 
+# equiv_gates_open_run NETLIST OUT EXPECT: one proof against $(GATES_OPEN_RTL),
+# the RTL with every clock gate open, holding the inputs of $(GATES_OPEN_HELD)
+define equiv_gates_open_run
+	EQUIV_NETLIST='$(1)' EQUIV_SCAN=1 EQUIV_EXPECT='$(3)' EQUIV_CLOCKS='$(equiv_clocks)' EQUIV_BUDGET_S=300 \
+	EQUIV_RTL='$(GATES_OPEN_RTL)' EQUIV_HELD='$(GATES_OPEN_HELD)' EQUIV_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
+	EQUIV_PARAMETERS='$(SYNTH_PARAMETERS)' EQUIV_THREADS='$(THREADS)' tools/equiv.sh $(B)/synth $(TOP) $(2) $(SYNTH_LIBS)
+endef
+
 $(EQUIV_FINAL)/inputs.sha: build/$(LEVEL)/final/$(LEVEL).odb build/$(LEVEL)/synth/$($(LEVEL)_TOP).v FORCE
 	$(call stamp,$(EQUIV_FINAL_NETLIST) $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_LIBS) $(sort $(wildcard build/$(LEVEL)/synth/stages/*)) tools/equiv.sh tools/tools.mk,$(SYNTH_BLACKBOXES) $(SYNTH_PARAMETERS) $(equiv_clocks))
 
