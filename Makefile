@@ -353,6 +353,49 @@ equiv: $(B)/synth/$(TOP).v
 .PHONY: views picture early equiv
 
 # ----------------------------------------------------------------------------
+# Equivalence with every clock gate open
+# ----------------------------------------------------------------------------
+
+# The netlist against the same RTL in which each clock gate passes its clock
+# through, in functional mode. An enable that misses a load condition of its
+# registers shows as a difference, and the edited copy of the synthesized
+# netlist, one enable short of a term, must end in one.
+GATES_OPEN       := build/equiv_gating/$(LEVEL)
+GATES_OPEN_RTL   := $(filter-out %/clock_gate.sv,$(SYNTH_RTL)) tests/gating/clock_gate_open.sv
+GATES_OPEN_HELD  := scan_en=0 test_mode=0
+GATES_OPEN_EDITS := tests/cases/equiv_gating_bad/$(LEVEL).edit
+GATES_OPEN_DEPS   = $(GATES_OPEN_RTL) $(SYNTH_SDC) $(SYNTH_LIBS) $(sort $(wildcard $(B)/synth/stages/*)) \
+                    tools/equiv.sh tools/tools.mk
+GATES_OPEN_SET    = $(SYNTH_BLACKBOXES) $(SYNTH_PARAMETERS) $(GATES_OPEN_HELD) $(equiv_clocks)
+
+$(GATES_OPEN)/synth.sha: $(B)/synth/$(TOP).v FORCE
+	$(call stamp,$(B)/synth/$(TOP).v $(GATES_OPEN_DEPS),$(GATES_OPEN_SET))
+
+$(GATES_OPEN)/synth/verdict.txt: $(GATES_OPEN)/synth.sha
+	$(call equiv_gates_open_run,$(B)/synth/$(TOP).v,$(GATES_OPEN)/synth,equivalent)
+
+$(GATES_OPEN)/final.sha: $(B)/final/$(LEVEL).odb FORCE
+	$(call stamp,$(B)/final/$(TOP).v $(GATES_OPEN_DEPS),$(GATES_OPEN_SET))
+
+$(GATES_OPEN)/final/verdict.txt: $(GATES_OPEN)/final.sha
+	$(call equiv_gates_open_run,$(B)/final/$(TOP).v,$(GATES_OPEN)/final,equivalent)
+
+$(GATES_OPEN)/edited.sha: $(GATES_OPEN)/synth/verdict.txt FORCE
+	$(call stamp,$(GATES_OPEN)/synth.sha $(GATES_OPEN_EDITS) scripts/cell_swap.tcl,)
+
+$(GATES_OPEN)/edited/verdict.txt: $(GATES_OPEN)/edited.sha
+	tclsh scripts/cell_swap.tcl $(GATES_OPEN_EDITS) $(B)/synth/$(TOP).v $(GATES_OPEN)/edited.v
+	$(call equiv_gates_open_run,$(GATES_OPEN)/edited.v,$(GATES_OPEN)/edited,different)
+
+equiv-gating: $(GATES_OPEN)/synth/verdict.txt
+
+equiv-gating-final: $(GATES_OPEN)/final/verdict.txt
+
+equiv-gating-refuses: $(GATES_OPEN)/edited/verdict.txt
+
+.PHONY: equiv-gating equiv-gating-final equiv-gating-refuses
+
+# ----------------------------------------------------------------------------
 # Gate-level simulation of the final netlist
 # ----------------------------------------------------------------------------
 
@@ -440,6 +483,7 @@ ci-layout:
 	@$(call ci_step,top_checks,$(CI_MAKE) LEVEL=acq_top early check-floorplan check-floorplan-refuses)
 	@$(call ci_step,cluster_netlist,$(CI_MAKE) LEVEL=acq_cluster equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
 	@$(call ci_step,top_netlist,$(CI_MAKE) LEVEL=acq_top equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
+	@$(call ci_step,top_gating,$(CI_MAKE) LEVEL=acq_top equiv-gating equiv-gating-final equiv-gating-refuses power-breakdown-refuses gating-refuses)
 	@$(call ci_step,kit_grid,$(CI_MAKE) LEVEL=acq_top kit-grid kit-grid-refuses)
 	@$(call ci_step,top_gate,tclsh scripts/flow_gate.tcl acq_top place cts route eco final)
 	@$(call ci_step,gate_refuses,if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
@@ -500,6 +544,9 @@ signoff:
 	$(call signoff_step,build_top,$(call signoff_rebuild,acq_top))
 	$(call signoff_step,signoff_cluster,signoff run signoff/acq_cluster.toml $(SIGNOFF_FLAGS) -j $(THREADS))
 	$(call signoff_step,signoff_top,signoff run signoff/acq_top.toml $(SIGNOFF_FLAGS) -j $(THREADS))
+	$(call signoff_step,power_breakdown,$(SIGNOFF_MAKE) LEVEL=acq_top power-breakdown)
+	$(call signoff_step,gating,$(SIGNOFF_MAKE) LEVEL=acq_top gating)
+	$(call signoff_step,equiv_gating,$(SIGNOFF_MAKE) LEVEL=acq_top equiv-gating equiv-gating-final)
 	$(call signoff_step,flat_timing,$(SIGNOFF_MAKE) LEVEL=acq_top flat-timing $(SIGNOFF_FLAT))
 	$(call signoff_step,budget_record,$(signoff_budgets))
 	$(call signoff_step,scan_cluster,$(SIGNOFF_MAKE) LEVEL=acq_cluster scan-sim)

@@ -4,7 +4,9 @@
 
 # Usage: tclsh scripts/cell_swap.tcl EDITS NETLIST OUT
 # Each line of EDITS reads "cell FROM TO N": the Nth instance of master FROM,
-# in the order of the file, becomes an instance of TO on the same pins.
+# in the order of the file, becomes an instance of TO on the same pins. A line
+# "driver INSTANCE PIN FROM TO" does the same to the one instance of FROM on
+# the net at PIN of INSTANCE (names without the escape backslash).
 
 if {[llength $argv] != 3} {
     puts stderr "usage: cell_swap.tcl EDITS NETLIST OUT"
@@ -17,11 +19,15 @@ set edits {}
 foreach line [split [read $handle] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 4 || [lindex $line 0] ne "cell" || ![string is integer -strict [lindex $line 3]]} {
+    set kind [lindex $line 0]
+    if {$kind eq "cell" && [llength $line] == 4 && [string is integer -strict [lindex $line 3]]} {
+        lappend edits $line
+    } elseif {$kind eq "driver" && [llength $line] == 5} {
+        lappend edits $line
+    } else {
         puts stderr "cell_swap: cannot read \"$line\""
         exit 1
     }
-    lappend edits [lrange $line 1 3]
 }
 close $handle
 if {![llength $edits]} {
@@ -37,8 +43,8 @@ close $handle
 # Edits
 # ----------------------------------------------------------------------------
 
-foreach edit $edits {
-    lassign $edit from to wanted
+foreach edit [lsearch -all -inline -index 0 $edits cell] {
+    lassign $edit kind from to wanted
     set seen 0
     set done 0
     for {set index 0} {$index < [llength $lines]} {incr index} {
@@ -57,6 +63,40 @@ foreach edit $edits {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Edits by connection
+# ----------------------------------------------------------------------------
+
+proc literal {name} {
+    regsub -all {[][\\.*+?(){}|^$]} $name {\\&}
+}
+
+set text [join $lines "\n"]
+foreach edit [lsearch -all -inline -index 0 $edits driver] {
+    lassign $edit kind instance pin from to
+    if {![regexp "(?:^|\n)\\s*\\S+\\s+\\\\?[literal $instance]\\s*\\((\[^;\]*)\\);" $text -> pins]
+        || ![regexp "\\.${pin}\\s*\\(\\s*(\[^()\]*?)\\s*\\)" $pins -> net]} {
+        puts stderr "cell_swap: $netlist_file has no pin $pin on $instance"
+        exit 1
+    }
+
+    # The net must meet exactly one instance of FROM
+    set found {}
+    set pattern "(?:^|\n)\\s*(${from})\\s+(\\S+)\\s*\\((\[^;\]*)\\);"
+    foreach {whole master name cell_pins} [regexp -all -inline -indices $pattern $text] {
+        if {[regexp "\\(\\s*[literal $net]\\s*\\)" [string range $text {*}$cell_pins]]} {
+            lappend found [list $master [string range $text {*}$name]]
+        }
+    }
+    if {[llength $found] != 1} {
+        puts stderr "cell_swap: the net $net at $instance/$pin meets [llength $found] instances of $from, not 1"
+        exit 1
+    }
+    lassign [lindex $found 0] master name
+    set text [string replace $text {*}$master $to]
+    puts "cell_swap: $name from $from to $to, on $net at $instance/$pin"
+}
+
 set handle [open $out_file w]
-puts -nonewline $handle [join $lines "\n"]
+puts -nonewline $handle $text
 close $handle

@@ -160,3 +160,24 @@ kit-grid-refuses: build/acq_top/final/acq_top.gds
 	@echo "the grid check refused the off-grid pin, as it must"
 
 .PHONY: kit-grid kit-grid-refuses
+
+# Power of the top by cell group and unit, and of each clock gate with its
+# registers, from a sign-off run's power table and the final netlist
+POWER_RUN     ?= build/signoff/acq_top
+POWER_CLUSTER ?= build/signoff/acq_cluster
+POWER_REPORT  ?= $(POWER_RUN)/power_breakdown.txt
+
+power-breakdown: build/acq_top/final/acq_top.odb
+	python3 scripts/power_breakdown.py $(POWER_RUN) build/acq_top/final/acq_top.v \
+	  --cluster $(POWER_CLUSTER) --gates --output $(POWER_REPORT)
+	cat $(POWER_REPORT)
+
+# A power table that has lost its last row must be refused
+power-breakdown-refuses:
+	if python3 scripts/power_breakdown.py tests/cases/power_breakdown_bad/run tests/cases/power_breakdown_bad/acq_top.v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib > build/power_breakdown_bad.txt 2>&1; then \
+	  echo "the power breakdown passed a short table"; exit 1; fi
+	tail -n 2 build/power_breakdown_bad.txt
+	@echo "the power breakdown refused the short table, as it must"
+
+.PHONY: power-breakdown power-breakdown-refuses
