@@ -106,6 +106,16 @@ set spine_box [list [to_um [$die xMin]] [to_um $spine_bottom] [to_um [$die xMax]
 dict for {layer share} $spine_adjustments {
     set_global_routing_region_adjustment $spine_box -layer $layer -adjustment $share
 }
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $cluster_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    set cluster_box [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+    dict for {layer share} $cluster_adjustments {
+        set_global_routing_region_adjustment $cluster_box -layer $layer -adjustment $share
+    }
+}
 global_route -congestion_iterations 100 -congestion_report_file $stage_out/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
@@ -198,7 +208,20 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_sl
 foreach item [lrange [lsort -real -index 1 $worst] 0 19] {
     lappend estimated {*}$item
 }
-extract_level_parasitics
+foreach {endpoint estimate} [lrange $estimated 0 5] {
+    report_checks -to [concat [get_ports -quiet $endpoint] [get_pins -quiet $endpoint]] -path_delay max \
+        -format full_clock_expanded -digits 3 >> $stage_out/estimate_paths.txt
+}
+# Shorts that the ECO stage has yet to mend stop extraction here, and then
+# the comparison is left out and counts none within
+if {[catch {extract_level_parasitics} message]} {
+    puts "route: no extraction for the estimate check: $message"
+    set estimated {}
+}
+foreach {endpoint estimate} [lrange $estimated 0 5] {
+    report_checks -to [concat [get_ports -quiet $endpoint] [get_pins -quiet $endpoint]] -path_delay max \
+        -format full_clock_expanded -digits 3 >> $stage_out/extracted_paths.txt
+}
 set record [open $stage_out/estimate_check.txt w]
 puts $record [format "%9s %9s %9s  %s" estimate extracted error endpoint]
 set within 0

@@ -137,10 +137,17 @@ set setup_margin      0.1
 set diode_master      sg13g2_antennanp
 
 # Share of each layer's tracks kept from the global router; Metal2 carries
-# the cells' pin access, so it is kept emptiest. TopMetal1 keeps no share,
-# since its straps already take their tracks and a further share sent the
-# clusters' outputs round the spine.
+# the cells' pin access, so it is kept emptiest. TopMetal1 keeps no share
+# outside the clusters, since a share there sent the clusters' outputs round
+# the spine.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
+
+# Over the clusters TopMetal1 is kept for the wires that must cross them. The
+# scan outputs of u_cluster_2, whose pins face the die's lower edge, were
+# otherwise routed along that edge and over the cluster, and loaded the pins
+# with 395 fF against the cluster's 300 fF limit. A share of 0.6 left shorts
+# at the AXI4-Lite pins that rise over u_cluster_2.
+set cluster_adjustments {TopMetal1 0.3}
 
 # The spine's horizontal layers carry the wires along it, not pin access
 set spine_adjustments {Metal3 0.1 Metal5 0.05}
