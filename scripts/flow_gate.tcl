@@ -39,11 +39,14 @@ if {[file exists signoff/pending]} {
 # Figures judged at each stage
 # ----------------------------------------------------------------------------
 
-# figure, the stages from which it is judged, and the bound it must meet
+# figure, the stages (or LEVEL/STAGE) from which it is judged, and the bound
+# it must meet. The top's route stage compares its 20 worst endpoints on
+# estimated wires with extraction of the same database.
 set rules {
-    setup_wns_ns   {place cts route eco final}  {>= 0}
-    hold_wns_ns    {cts route eco final}        {>= 0}
-    route_markers  {final}                      {== 0}
+    setup_wns_ns           {place cts route eco final}  {>= 0}
+    hold_wns_ns            {cts route eco final}        {>= 0}
+    route_markers          {final}                      {== 0}
+    estimate_within_count  {acq_top/route}              {>= 19}
 }
 
 set failures 0
@@ -67,7 +70,7 @@ foreach stage $stages {
     close $handle
 
     foreach {name judged bound} $rules {
-        if {$stage ni $judged} {
+        if {$stage ni $judged && "$level/$stage" ni $judged} {
             continue
         }
         if {![info exists figure($name)]} {
