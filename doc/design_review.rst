@@ -183,3 +183,98 @@ On the RTL before the S1 fix, +test=workload reports the two S1 jobs at phase
 job one bin off. The S3 job's energies hold no trace of the earlier strong
 job's peak once the offset is right, and the job with no valid window returns
 NO_RESULT.
+
+2. Clock gating of the top logic
+================================
+
+Release 1.3 puts the top's own registers behind clock gates (design
+specification, section 7.5). The gating plan was reviewed in the same way
+before the change, by a reviewer who read only the requirements and the plan.
+The findings below are numbered G1 to G16, and the status follows the rules
+of section 1.
+
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
++======+==========+================================================+============================================+==================================+=========+
+| G1   | high     | With the test enable on test_mode, every gate  | The test enable of every top gate is       | RTL (78 gates on scan_en); make  | covered |
+|      |          | is also open in capture, so no pattern         | scan_en: open in shift, following its      | scan-sim (4 top chains shift     |         |
+|      |          | observes a gate's enable: an enable stuck at 0 | functional enable in capture               | with every gate open); sign-off  |         |
+|      |          | (a channel's job settings, say) passes scan    | (specification, section 7.5).              | slack times the gating checks in |         |
+|      |          | test and freezes the channel in function.      |                                            | capture                          |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G2   | medium   | The axi_clk gates shift only if axi_clk        | In shift and capture the tester drives all | make scan-sim on the final       | covered |
+|      |          | carries a test clock, and top chains pass from | three clock ports (section 2.2), and       | netlist (every bit of the 4 top  |         |
+|      |          | branch to branch.                              | chains change clock only through lockup    | chains and the 32 cluster        |         |
+|      |          |                                                | latches (section 9.1).                     | chains); sign-off hold in shift  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G3   | high     | If a gate is balanced as a sink, its flops     | The tree is built through the gates: each  | run 016: the clock tree stage    | covered |
+|      |          | arrive later than the free ones by the gate    | gate's clock pin is reached early by the   | (gates reached up to 0.71 ns     |         |
+|      |          | and its subtree, which costs hold between free | delay of its subtree, and gated and free   | before the last register) and    |         |
+|      |          | and gated flops and the output budgets.        | flops are balanced at their clock pins.    | sign-off setup and hold in every |         |
+|      |          |                                                |                                            | mode at both corners, the clocks |         |
+|      |          |                                                |                                            | check, flat timing               |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G4   | medium   | The crossing registers of clk and axi_clk are  | Both clocks are timed as synchronous       | sign-off slack in every mode at  | covered |
+|      |          | gated on both sides, and enables cross between | (section 2.1), so the gates' enables and   | both corners (setup, hold and    |         |
+|      |          | the two clocks.                                | the crossing registers are timed like any  | gating checks)                   |         |
+|      |          |                                                | other path, gating checks included.        |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G5   | high     | If the cluster counters captured the cluster's | Each cluster's stat outputs are registered | flat timing with every cluster   | covered |
+|      |          | outputs behind gates, they would be port       | first in free flops of cluster_counters,   | port within budget, make         |         |
+|      |          | registers off the cluster's mean arrival.      | and the counts and their gate enables are  | LEVEL=acq_top clock-balance      |         |
+|      |          |                                                | taken from those.                          |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G6   | high     | Nothing ties a gate's enable to the load       | Every gated process keeps its own load     | make LEVEL=acq_top equiv-gating  | covered |
+|      |          | conditions of its registers, and equivalence   | conditions, and the netlists are proved    | and equiv-gating-final; equiv-   |         |
+|      |          | with the gated RTL passes an enable that       | equal to the same RTL with every gate      | gating-refuses (one enable short |         |
+|      |          | misses a term.                                 | open.                                      | of a term must differ), in CI    |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G7   | medium   | An epoch applied to a channel with its gates   | As G6: the phases, sums and rates load     | make LEVEL=acq_top equiv-gating; | covered |
+|      |          | closed, or with no job pending, may miss a     | through the same conditions as before.     | +test=workload                   |         |
+|      |          | load.                                          |                                            |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G8   | medium   | In the first cycle after a deal, a gate that   | As G6.                                     | make LEVEL=acq_top equiv-gating; | covered |
+|      |          | opens one cycle early or late hands the        |                                            | +test=workload (job words        |         |
+|      |          | cluster the previous job's words.              |                                            | against the model)               |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G9   | medium   | Gated flops under each reset alone and         | Every gated register keeps its             | make xprop (four-state reset of  | covered |
+|      |          | together, and in the first cycle after         | asynchronous reset, so reset needs no      | the final netlist with its       |         |
+|      |          | release.                                       | clock edge; the gate's latch is            | gates), the bench's reset tests, |         |
+|      |          |                                                | transparent while clk is low.              | recovery and removal in sign-off |         |
+|      |          |                                                |                                            | slack                            |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G10  | medium   | The peak hand-off's enable takes               | The enable is timed as a gating check      | sign-off slack (gating checks)   | covered |
+|      |          | trk_peak_ready straight from its port.         | against the port's input budget.           | in every mode                    |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G11  | high     | A gate that is always open changes no output,  | make LEVEL=acq_top gating counts each      | make LEVEL=acq_top gating and    | covered |
+|      |          | and one that never opens shows only where its  | gate's open cycles over the workload and   | gating-refuses (a gate held open |         |
+|      |          | registers are checked.                         | fails on a gate never or always open;      | and a failed run), in make       |         |
+|      |          |                                                | equiv-gating proves that no enable misses  | signoff and CI                   |         |
+|      |          |                                                | a load. A mutant that forces an enable to  |                                  |         |
+|      |          |                                                | 1 stays invisible to the bench.            |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G12  | low      | The plan's flop and gate counts did not add    | The specification's table gives each       | specification, section 7.5       | covered |
+|      |          | up.                                            | gate's flops from the synthesized netlist: |                                  |         |
+|      |          |                                                | 5,850 flops behind 78 gates.               |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G13  | low      | The plan stated no expected power, so its      | The run record states the target before    | runs/016 (breakdown before and   | covered |
+|      |          | power run could not fail.                      | the change, from the power breakdown of    | after)                           |         |
+|      |          |                                                | release 1.1.                               |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G14  | low      | epoch_apply fans out to 52 enables, and each   | As G10.                                    | sign-off slack, gating checks    | covered |
+|      |          | gate's clock leads its flops.                  |                                            |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G15  | low      | Zero-delay simulation of netlists with gates   | The gate cell is instantiated in every     | sign-off gatesim of the          | covered |
+|      |          | in the clock path can race.                    | simulation, so a flop behind it takes the  | synthesized and final netlists   |         |
+|      |          |                                                | values of the edge before.                 |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| G16  | low      | The late-epoch bound moves in the same release | Epochs at 128,775 cycles (on time) and     | tests/cases/late_bound and       | covered |
+|      |          | as the gating.                                 | 128,776 (late) are bench cases, and the    | registers                        |         |
+|      |          |                                                | equivalence of G6 is against this          |                                  |         |
+|      |          |                                                | release's RTL.                             |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+
+One weakness of G11 remains. A fault that holds a gate's enable high in
+some cycles changes no output and no register value, so neither the testbench
+nor the equivalence proof can catch it. ``make LEVEL=acq_top gating`` catches
+only an enable that is high in every cycle of the workload.

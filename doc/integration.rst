@@ -27,20 +27,22 @@ which passed their whole sign-offs in run 010, unless another run is named.
 ==========  ===========================================================
 Release     Layout
 ==========  ===========================================================
-1.1         the top's final layout, rebuilt by ``make handoff-all``
+1.1         the top's final layout of commit 26ec881
 1.2         release 1.1's final layout with the late-bound ECO, which
             moves the late-epoch bound from 128,500 to 128,775 cycles
-            (interface specification, section 4.3)
+            (interface specification, section 4.3), commit 24dca3b
+1.3         the top laid out again with clock gates in its own logic
+            and release 1.2's late bound in its RTL, on release 1.1's
+            floorplan, pins, grid and clusters
 ==========  ===========================================================
 
-Release 1.2 changes only the epoch monitor's logic inside the top: no cell of
-release 1.1 moves, and the clock tree, pins, outline, supply grid and the four
-clusters are those of release 1.1, so its abstract is release 1.1's (the two
-LEF files are equal) and every figure below holds for both. Only the late
-bound differs (section 8).
-``make LEVEL=acq_top eco-handoff`` writes release 1.2's views, the same
-set as in section 2.1, into ``build/epoch_late_bound/handoff/``, beside
-release 1.1's in ``build/acq_top/handoff/``.
+Release 1.3 keeps release 1.1's outline, pins, supply grid and the four
+released clusters, so its abstract has release 1.1's pins and obstructions.
+Its top is laid out again, so its timing views, netlist and parasitics are
+new, and the figures below are release 1.3's where a 1.3 run is named.
+``make handoff-all`` writes release 1.3's views. Release 1.2's views are built
+from its commit with ``make LEVEL=acq_top eco-handoff`` after ``make
+handoff-all``.
 
 2. Hand-off views
 =================
@@ -223,6 +225,26 @@ u_cluster_3  fast    1.058         1.017           -0.040
 Before this balance (run 010) the port registers were clocked 0.37 to 0.43 ns
 after the clusters at the slow corner. ``make LEVEL=acq_top clock-balance``
 repeats the table from a flat run and fails beyond 0.1 ns.
+
+In release 1.3 the top's own registers are clocked through 78 clock gates
+(design specification, section 7.5), each a branch of the clk tree that
+starts at its gate. The tree is built through the gates, so gated and free
+registers share one mean arrival. The cluster port registers on the top's
+side stay on the free clock. The table below gives the same figures for
+release 1.3's layout (run 016).
+
+===========  ======  ============  ==============  ======
+Instance     Corner  Cluster mean  Port registers  Gap
+===========  ======  ============  ==============  ======
+u_cluster_0  slow    2.499         2.466           -0.034
+u_cluster_0  fast    1.042         1.027           -0.014
+u_cluster_1  slow    2.500         2.465           -0.035
+u_cluster_1  fast    1.043         1.028           -0.015
+u_cluster_2  slow    2.509         2.466           -0.043
+u_cluster_2  fast    1.037         1.026           -0.010
+u_cluster_3  slow    2.517         2.451           -0.066
+u_cluster_3  fast    1.047         1.015           -0.032
+===========  ======  ============  ==============  ======
 
 The tracking engine's registers at the trk\_ pins must be clocked from the
 same clk tree at the top's mean arrival, which ``acq_top_<corner>_insertion.txt``

@@ -230,10 +230,13 @@ Release    Late bound                                  Layout
 1.1        128,500 cycles                              the released top
 1.2        128,775 cycles (1 ms and 10 us at 127.5     the late-bound ECO on
            MHz)                                        1.1's final layout
+1.3        128,775 cycles                              the top laid out again
 =========  ==========================================  =====================
 
-Nothing else differs between the two releases: the early bound, the
-millisecond count, the clusters and every port are the same.
+Nothing else that is seen at the ports differs between the releases: the
+early bound, the millisecond count, the clusters and every port are the same.
+Release 1.3 puts the top's registers behind clock gates, which changes no
+port or register behaviour.
 
 A write to TIME sets TIME_PENDING. A value of 2,000 or more is reduced by
 2,000. At the next forwarded epoch the written

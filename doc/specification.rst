@@ -575,8 +575,70 @@ are clocked near the same mean arrival. The registers on either side of the
 clk to axi_clk crossings are balanced between the two trees. smp_clk runs
 with the sample wires along the spine from the left edge to the FIFO's write
 side in the top logic.
-Each gated clock starts at one clock_gate wrapper, and each SRAM clock pin is
-tapped about 0.5 ns ahead of the registers around it (section 6.3).
+Each gated clock starts at one clock_gate wrapper (section 7.5), and each
+SRAM clock pin is tapped about 0.5 ns ahead of the registers around it
+(section 6.3).
+
+7.5 Clock gating of the top logic
+---------------------------------
+
+The top's own register groups that load in few cycles sit behind 78
+clock_gate wrappers, 5,850 of its 7,069 flops. Each gated process keeps its
+own load conditions, and its gate's enable is the OR of them, so a group
+loads exactly as it would on the free clock. The resets stay asynchronous and
+need no clock edge. Each gate's test enable is scan_en, so every gate is open
+in shift, and in capture each gate follows its functional enable, which scan
+test then observes. A gate serves at least 20 flops, which keeps the number of
+gated branches in the clk tree small. The tree is built through the gates, so
+a gate's clock pin is reached early by the delay of the subtree below it.
+
+The gated groups are listed below. The flops are counted in the synthesized
+netlist, and the open share is the fraction of the workload's 6,850,930 clk
+cycles (3,425,465 axi_clk cycles for the AXI slave) in which the gate's enable
+is high, as measured by ``make LEVEL=acq_top gating``.
+
+==================================  =====  =====  ================================================  ==============
+Gate                                Gates  Flops  Load condition                                    Open share
+==================================  =====  =====  ================================================  ==============
+channel phase, per lane and channel 16     64     stage 1 holds the channel's slot, or the epoch    12.81%
+                                                  is applied with a job pending for it
+channel sums, per lane and channel  16     24     stage 2 holds the channel's slot, or the epoch    12.81%
+                                                  is applied with a job pending for it
+channel job, per lane and channel   16     128    a job is committed to the channel, or the epoch   6 cycles
+                                                  is applied with a job pending for it
+lane output, per lane               4      46     code carry in stage 2, stage 3 valid, or the      4.26 to 4.94%
+                                                  epoch applied
+sequencer input                     1      20     sample popped or epoch event                      12.81%
+scheduler queue words               1      94     queue read returned                               144 cycles
+scheduler job rates                 1      96     deal state BASE or ADD                            96 cycles
+job sender store, per cluster       4      256    a job dealt to the cluster                        12 cycles each
+cluster pass count, per cluster     4      32     counter clear or a pass cycle                     9.79 to 10.38%
+cluster channel-ms count            4      32     counter clear or a channel-millisecond            165 to 175 cycles
+cluster tail count                  4      32     counter clear or a tail cycle                     0.11 to 0.12%
+register file settings              1      167    host write                                        183 cycles
+register file response              1      33     access start                                      250 cycles
+epoch monitor time                  1      22     epoch forwarded or time written                   61 cycles
+result unit record                  1      72     record chosen, or write state BIAS or PHASE       96 cycles
+result unit read words              1      96     queue word returned                               64 cycles
+peak hand-off record                1      128    record pushed, or the skid record moved out       36 cycles
+AXI slave data (axi_clk)            1      74     write or read accepted, or access in progress     750 cycles
+==================================  =====  =====  ================================================  ==============
+
+The flops whose load condition is idle in most cycles but which stay on the
+free clock are listed below with the reason. The other free flops load in
+every cycle (pipeline data, valid bits and the stream relays) or in most
+cycles (the epoch spacing counter).
+
+==========================================  =====  ==========================================================
+Registers                                   Flops  Reason they stay on the free clock
+==========================================  =====  ==========================================================
+peak capture records, per cluster           62     port registers of the cluster's peak outputs, held at the
+                                                   cluster's mean clock arrival (section 8.2)
+job sender job_data, per cluster            32     port registers of the cluster's job input, as above
+sample FIFO storage (smp_clk)               64     each entry is 8 flops, loaded in 1 of 8 samples
+scheduler channel_busy and due              32     two groups of 16 with different enables, under 20 each
+state, pointers and flags of every unit     177    groups of 1 to 17 flops, under 20 each
+==========================================  =====  ==========================================================
 
 8. Timing budgets
 =================
@@ -706,7 +768,9 @@ apply:
   the second stage, to avoid cutting its resolution time with a wire to a scan
   port.
 * Clock gates are the kit's gate with a test enable, behind the clock_gate
-  wrapper, and test_mode holds them open in shift and capture.
+  wrapper. The cluster's gate is held open by test_mode in shift and capture.
+  The top's gates are held open by scan_en in shift and follow their enables
+  in capture (section 7.5).
 
 9.2 Verification
 ----------------
