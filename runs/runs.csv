@@ -34,3 +34,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 015,acq_cluster,signoff,0.416,0.000,0.037,,0,506871,release 1.2 run on a clean clone of 24dca3b: SIGNOFF PASS at the release bars (30 checks); 10.93 mW; power run 479 s
 015,acq_top,signoff,0.213,0.000,0.042,,0,728286,release 1.2 run, release 1.1's top rebuilt unchanged: 30 checks pass at the release bars, the renewed power record included; FAIL on mutants alone (25 of 30)
 015,acq_top_epoch_late_bound,signoff,0.257,0.000,0.043,,0,728182,release 1.2 run: the ECO's sign-off, 31 checks pass; FAIL on mutants alone (25 of 30, release 1.1's open item); frozen and goals within the derived size
+016,acq_top,route,0.090,0.000,0.090,,,,gated top (78 clock gates); extraction rules' layer values at the route stage; 7 of 20 worst endpoints within 0.15 ns of extraction
+016,acq_top,final,0.704,0.000,0.346,,67,732932,gated top; TopMetal1 at 0.3 over the clusters; ECO repairs scan-input hold with 0.05 ns more and reroutes nets of markers away from the notch
+016,acq_top,signoff,0.782,0.000,0.043,,0,732930,whole sign-off --record: 28 pass incl. drc with extra rules; mutants 25 of 30 open; levels failed on the cluster report's age; 58.50 mW (top's own 14.77)
+016,acq_top,flat,0.415,,0.038,,,,every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers

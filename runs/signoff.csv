@@ -19,19 +19,19 @@ acq_top,bench_channel_ms_cycles,4088
 acq_top,bench_sustained_from_ns,3.17449e+06
 acq_top,bench_sustained_to_ns,3.31968e+07
 acq_top,bench_tail_cycles,41
-acq_top,cell_area_um2,728286
+acq_top,cell_area_um2,732932
 acq_top,core_area_um2,4.40788e+06
 acq_top,die_area_um2,8.59078e+06
-acq_top,excepted_endpoints,28378
+acq_top,excepted_endpoints,28402
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.04219
+acq_top,hold_slack_ns,0.043014
 acq_top,max_delays_ns,47.843
 acq_top,period_ns,7.843
-acq_top,power_mw,96.4441
-acq_top,setup_slack_ns,0.212711
-acq_top,synth_cells,30724
-acq_top,timed_endpoints,64951
-acq_top,wire_length_um,2.72201e+06
+acq_top,power_mw,58.5015
+acq_top,setup_slack_ns,0.781884
+acq_top,synth_cells,31177
+acq_top,timed_endpoints,65197
+acq_top,wire_length_um,2.79191e+06
 acq_top_epoch_late_bound,bench_channel_ms_cycles,4088
 acq_top_epoch_late_bound,bench_sustained_from_ns,3.17449e+06
 acq_top_epoch_late_bound,bench_sustained_to_ns,3.31968e+07

@@ -14,44 +14,72 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.2 is commit 24dca3b: release 1.1's design with one functional ECO
-on its final top layout, which moves the late-epoch bound from 128,500 to
-128,775 cycles (section "Release 1.2" below). Release 1.1 is commit 26ec881,
-the design of release 1.0 with no RTL or layout change, and make still
-rebuilds it exactly (release 1.2's run rebuilt the same final DEF files).
-The table gives release 1.1's figures from its release run (run 013: `make
-signoff THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone, 71.9 minutes),
-except where the source column names another run; release 1.2's are in its
-own section. "Sign-off" means the installed `signoff` command, which the
-project needs. The cluster is signed off (SIGNOFF PASS at the release bars,
-runs 013 and 015). The top is **not signed off**, in either release: at the
-release bars it passes every other check (30 at 1.1's top in run 015, on the
-renewed power record) and fails on its mutants (25 of 30 caught, 26 asked).
+Release 1.3 puts the top's own registers behind 78 clock gates, which take
+the top's own power from 52.71 to 14.77 mW and the block's from 96.44 to
+58.50 mW, and carries release 1.2's late-epoch bound of 128,775 cycles in its
+RTL (section "Release 1.3" below). The top is laid out again on release
+1.1's floorplan, pins, grid and four released clusters. The table gives
+release 1.3's figures from run 016 (the top's layout, its whole sign-off with
+`--record` and the project's checks) unless the source column names another
+run. "Sign-off" means the installed `signoff` command, which the project
+needs. The cluster is signed off (SIGNOFF PASS at the release bars, runs 013
+and 015, and unchanged since). The top is **not signed off**: it passes every
+other check and fails on its mutants (25 of 30 caught, 26 asked), as in
+every release before.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns; top: setup +0.213 ns, hold +0.042 ns; every mode at every corner | sign-off slack |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +1.015 ns (max) and +0.036 ns (min) | `make LEVEL=acq_top flat-timing`, `doc/budgets.rst` |
-| Cluster clocks against the top's port registers | balanced | within 0.040 ns at both corners | `make LEVEL=acq_top clock-balance` |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns; top: setup +0.782 ns, hold +0.043 ns (1.1: +0.213/+0.042); every mode at every corner | sign-off slack |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.524 ns (max) and +0.066 ns (min) | `make LEVEL=acq_top flat-timing`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced | within 0.066 ns at both corners | `make LEVEL=acq_top clock-balance` |
+| Clock gating | full, specification section 7.5 | cluster engine gated; top: 5,850 of 7,069 flops behind 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
 | Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster | 6.709 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2) | sign-off goals |
 | Starting utilization | 62% | top 62.1%, cluster 62.9% of rows | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
-| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits; estimates 27,000 and 22,000 | cluster 22,145 against 27,000, top 28,260 against 22,000, buffers and ties aside | sign-off size |
-| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation | `make scan-sim` |
-| Power, typical corner, first 5 ms of sustained workload | none | cluster 10.93 mW each, top 96.44 mW in all | sign-off power |
-| Static IR drop | 1.5% per rail per level | cluster 0.081% / 0.081%, top 0.182% / 0.179% (VDD / VSS) | sign-off ir |
+| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 22,145, top 31,177 at synthesis (38,925 placed with the tree and repair) | sign-off size |
+| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim` |
+| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW (a third less than 1.1's 52.7) | cluster 10.93 mW each; top's own 14.77 mW, 58.50 mW in all (1.1: 52.71 and 96.44) | sign-off power, `make LEVEL=acq_top power-breakdown` |
+| Static IR drop | 1.5% per rail per level | cluster 0.081% / 0.081%, top 0.065% / 0.072% (VDD / VSS) | sign-off ir |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
-| DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the cluster (run 010) and on the top (run 012, record run); the top takes the clusters as checked blocks | sign-off drc, lvs |
+| DRC, LVS | no marker | pass at both levels, the kit's extra rules included (run 016); the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
-| Bench time | under 40 s | 62 s for the five runs in the release run, 49 s on an idle machine (run 012) | sign-off bench |
-| CI time | about 30 minutes | 35.6 minutes for a clean `.ci/run` of 24dca3b (the ECO's step 7 of them), the mutant runs 31 and 36 | clean clone, release 1.2 |
+| Bench time | under 40 s | 68 to 77 s for the five runs with the gated top | sign-off bench |
+| CI time | about 30 minutes | 35.6 minutes for a clean `.ci/run` of release 1.2's commit | clean clone, release 1.2 |
+
+## Release 1.3
+
+Release 1.3 gates the clocks of the top's own logic, which had none. Each
+register group that loads in few cycles sits behind a clock_gate wrapper whose
+enable is the OR of the group's own load conditions, with scan_en as its test
+enable. The groups, their flops, load conditions and open shares are in the
+design specification, section 7.5, and the review of the gating plan in the
+design review, section 2. The netlists are proved equal to the same RTL with
+every gate open, and a count of each gate's open cycles over the workload
+fails on a gate that never opens or never closes. The route stage now takes
+the extraction rules' layer values (run 013's fix), which meets timing there
+(+0.090 ns), with TopMetal1 kept at 0.3 over the clusters so that
+u_cluster_2's scan outputs stay within the cluster's 300 fF limit. Run 016
+holds the power breakdown before and after, the layout trials and the
+sign-off.
+
+Open at 1.3 (each with its figure and cause in `signoff/pending`):
+
+- Mutants at the top: 25 of 30 caught, 26 asked, the same five survivors as
+  release 1.1, and one new survivor in the control draw (18 of 20 caught).
+- The route stage's estimate: 7 of the 20 worst endpoints within 0.15 ns of
+  extraction, against 19.
+- The bench's five runs take 68 to 77 s, over the 40 s asked; the gated top
+  simulates more slowly.
+- 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
+- CI time over the 30 minutes aimed at.
 
 ## Release 1.2
 
-Release 1.2 (commit 24dca3b) moves the late-epoch bound: an epoch up to
+Release 1.2 (commit 24dca3b; `git checkout 24dca3b && make signoff` or `make
+LEVEL=acq_top eco-all eco-handoff` there rebuilds it) moves the late-epoch bound: an epoch up to
 128,775 cycles (1 ms and 10 us) after the previous one is on time, where
 release 1.1 allows 128,500. The change is a functional ECO on release 1.1's
 final top layout (`eco/epoch_late_bound/`, run 014): 85 cells of the epoch
@@ -150,14 +178,16 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, and release 1.2's ECO to GDS with its gate, equivalence and bench; step times in `build/ci.times` |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs and the bad cases of the gate count and power breakdown; step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
 | `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; then release 1.2's ECO built, signed off (`signoff/acq_top_epoch_late_bound.toml`) and checked in the same way; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
-| `make LEVEL=acq_top eco-all` | release 1.2: the late-bound ECO on the released top's final layout (patched copy in `build/epoch_late_bound/src`, synthesis of the change, the ECO script, its flow gate, equivalence with the patched RTL and the bench cases); `eco-handoff` writes its views to `build/epoch_late_bound/handoff/`, and `eco-flat`, `eco-scan`, `eco-xprop`, `eco-floorplan`, `eco-stream-latency`, `eco-clock-balance` and `eco-kit-grid` run the project's checks on it |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make LEVEL=acq_top gating` | the open share of every clock gate over the workload (`gating-refuses`: a gate held open and a failed run must be refused) |
+| `make LEVEL=acq_top equiv-gating` | the synthesized netlist proved equal to the RTL with every clock gate open; `equiv-gating-final` for the final netlist, `equiv-gating-refuses` for a copy with one enable short of a term |
+| `make LEVEL=acq_top power-breakdown` | the top's sign-off power by cell group, unit and clock gate (`scripts/power_breakdown.py`) |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
@@ -177,5 +207,4 @@ levels, which go side by side.
 | `tools/` | everything that names the team's tools |
 | `signoff/`, `designs/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
-| `eco/` | changes after release, each an ECO on a released layout: `epoch_late_bound/` moves the late-epoch bound (release 1.2) |
 | `runs/` | the runs table and run records |
