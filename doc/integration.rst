@@ -280,21 +280,40 @@ the notch.
 
 A cluster's cells see the drop of both grids in series, so the limit of 3%
 per rail is shared as 1.5% in each level. The limits and the drops of release
-1.1's sign-offs (run 013) are given below.
+1.3's sign-offs (run 017) are given below.
 
 =================  =======  ========  ========
 Part               Limit    VDD       VSS
 =================  =======  ========  ========
 acq_cluster        1.5%     0.081%    0.081%
-acq_top            1.5%     0.182%    0.179%
-both in series     3%       0.263%    0.260%
+acq_top            1.5%     0.065%    0.072%
+both in series     3%       0.146%    0.153%
 =================  =======  ========  ========
 
 Both drops are estimates. Sign-off fed each level's grid over all its supply
 pins, since the chip's connection points were not known, and it took the power
 of the first 5 ms of the testbench's sustained workload at the typical corner
-(10.93 mW in each cluster in release 1.1). The drop in the chip's grid up to
-the pins lies outside this limit.
+(10.93 mW in each cluster). The drop in the chip's grid up to the pins lies
+outside this limit.
+
+4.3 Power
+---------
+
+The block's power at the typical corner over the first 5 ms of the
+testbench's sustained workload is given below, from the sign-offs of release
+1.1 (run 015) and release 1.3 (run 017). In release 1.3 the top's own
+registers are clocked through 78 clock gates, and the clusters are unchanged.
+
+==========================  ===========  ===========
+Part                        Release 1.1  Release 1.3
+==========================  ===========  ===========
+top's clock network         13.37 mW     4.86 mW
+top's registers             37.25 mW     7.85 mW
+top's combinational logic   2.09 mW      2.06 mW
+top's own cells             52.71 mW     14.77 mW
+four clusters               43.73 mW     43.73 mW
+block                       96.44 mW     58.50 mW
+==========================  ===========  ===========
 
 5. Resets and test
 ==================
@@ -473,18 +492,20 @@ rate of each cluster.
 9. Open items and estimates
 ===========================
 
-The block is not signed off. The top's whole sign-off of run 010 ended OPEN,
-and the items below are open.
+The block is not signed off. In release 1.3's release run (run 017) the top
+failed its sign-off on its mutants alone, and the items below are open.
 
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
 =====================================  ===============================================  ========
-mutants at the top                     25 of 30 caught, 26 asked; the five survivors    run 012
+mutants at the top                     25 of 30 caught, 26 asked; the five survivors    run 017
                                        show nothing at the ports by analysis
-testbench time                         45 to 56 s for the five runs, 40 s asked         run 012
-router markers at the trk\_ pins       67, where the pins touch the notch's edge; a     run 011
+testbench time                         68 s for the five runs, 40 s asked               run 017
+router markers at the trk\_ pins       67, where the pins touch the notch's edge; a     run 016
                                        fault of the router, shown by a small case;
                                        sign-off's routing check passes
+route-stage estimate of the top        7 of the 20 worst endpoints within 0.15 ns of    run 016
+                                       extraction, 19 asked; the layout meets timing
 off-grid pins in the merged GDS        metal1 pin squares 1 nm off grid, all inside     run 010
                                        the kit's SRAM layouts
 =====================================  ===============================================  ========

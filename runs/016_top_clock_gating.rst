@@ -105,7 +105,7 @@ net now loses its wire and is routed again with the marker's layer closed to
 the global route within 20 um, and the layout ends with the 67 notch markers
 alone. A larger ECO hold margin everywhere (0.1 ns) gave the same marker.
 
-The clock tree has 1,420 buffers against 1,058, since every gate starts a
+The clock tree of clk has 1,371 buffers against 1,058, since every gate starts a
 branch of its own, and reaches the gates up to 0.71 ns before its last
 register. Gated and free registers share one mean arrival.
 

@@ -38,3 +38,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 016,acq_top,final,0.704,0.000,0.346,,67,732932,gated top; TopMetal1 at 0.3 over the clusters; ECO repairs scan-input hold with 0.05 ns more and reroutes nets of markers away from the notch
 016,acq_top,signoff,0.782,0.000,0.043,,0,732930,whole sign-off --record: 28 pass incl. drc with extra rules; mutants 25 of 30 open; levels failed on the cluster report's age; 58.50 mW (top's own 14.77)
 016,acq_top,flat,0.415,,0.038,,,,every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers
+017,acq_cluster,signoff,0.416,0.000,0.037,,0,506871,release 1.3 run on a clean clone of 8803a90: SIGNOFF PASS at the release bars (30 checks); 10.93 mW; power run 423 s
+017,acq_top,signoff,0.782,0.000,0.043,,0,732930,release 1.3 run: 30 checks pass at the release bars, record and levels included; FAIL on mutants alone (25 of 30); 58.50 mW (top's own 14.77); power run 193 s
+017,acq_top,flat,0.415,,0.038,,,,release 1.3 run: every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers

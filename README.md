@@ -14,18 +14,19 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.3 puts the top's own registers behind 78 clock gates, which take
-the top's own power from 52.71 to 14.77 mW and the block's from 96.44 to
-58.50 mW, and carries release 1.2's late-epoch bound of 128,775 cycles in its
-RTL (section "Release 1.3" below). The top is laid out again on release
-1.1's floorplan, pins, grid and four released clusters. The table gives
-release 1.3's figures from run 016 (the top's layout, its whole sign-off with
-`--record` and the project's checks) unless the source column names another
-run. "Sign-off" means the installed `signoff` command, which the project
-needs. The cluster is signed off (SIGNOFF PASS at the release bars, runs 013
-and 015, and unchanged since). The top is **not signed off**: it passes every
-other check and fails on its mutants (25 of 30 caught, 26 asked), as in
-every release before.
+Release 1.3 is commit 8803a90. It puts the top's own registers behind 78
+clock gates, which take the top's own power from 52.71 to 14.77 mW and the
+block's from 96.44 to 58.50 mW, and carries release 1.2's late-epoch bound of
+128,775 cycles in its RTL (section "Release 1.3" below). The top is laid out
+again on release 1.1's floorplan, pins, grid and four released clusters. The
+table gives release 1.3's figures from its release run (run 017: `make signoff
+THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone, 69.9 minutes, every
+project step passing), which equal those of run 016, unless the source column
+names another run. "Sign-off" means the installed `signoff` command, which the project
+needs. The cluster is signed off (SIGNOFF PASS at the release bars, run 017, its
+layout unchanged since release 1.1). The top is **not signed off**: at the
+release bars it passes the 30 other checks and fails on its mutants (25 of
+30 caught, 26 asked), as in every release before.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,9 +45,9 @@ every release before.
 | Static IR drop | 1.5% per rail per level | cluster 0.081% / 0.081%, top 0.065% / 0.072% (VDD / VSS) | sign-off ir |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
-| DRC, LVS | no marker | pass at both levels, the kit's extra rules included (run 016); the top takes the clusters as checked blocks | sign-off drc, lvs |
+| DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the top's layout in run 016 and on the cluster in run 010; the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
-| Bench time | under 40 s | 68 to 77 s for the five runs with the gated top | sign-off bench |
+| Bench time | under 40 s | 68 s for the five runs at each level in the release run | sign-off bench |
 | CI time | about 30 minutes | 35.6 minutes for a clean `.ci/run` of release 1.2's commit | clean clone, release 1.2 |
 
 ## Release 1.3
@@ -63,7 +64,9 @@ the extraction rules' layer values (run 013's fix), which meets timing there
 (+0.090 ns), with TopMetal1 kept at 0.3 over the clusters so that
 u_cluster_2's scan outputs stay within the cluster's 300 fF limit. Run 016
 holds the power breakdown before and after, the layout trials and the
-sign-off.
+sign-off. In the release run (run 017) every project step passed, the cluster
+passed its release bars, and the top failed on its mutants alone. The power
+workload took 193 s at the top and 423 s at the cluster, of 40 minutes.
 
 Open at 1.3 (each with its figure and cause in `signoff/pending`):
 
@@ -71,7 +74,7 @@ Open at 1.3 (each with its figure and cause in `signoff/pending`):
   release 1.1, and one new survivor in the control draw (18 of 20 caught).
 - The route stage's estimate: 7 of the 20 worst endpoints within 0.15 ns of
   extraction, against 19.
-- The bench's five runs take 68 to 77 s, over the 40 s asked; the gated top
+- The bench's five runs take 68 s, over the 40 s asked; the gated top
   simulates more slowly.
 - 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
 - CI time over the 30 minutes aimed at.
