@@ -48,7 +48,7 @@ release bars it passes the 30 other checks and fails on its mutants (25 of
 | DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the top's layout in run 016 and on the cluster in run 010; the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
 | Bench time | under 40 s | 68 s for the five runs at each level in the release run | sign-off bench |
-| CI time | about 30 minutes | 35.6 minutes for a clean `.ci/run` of release 1.2's commit | clean clone, release 1.2 |
+| CI time | about 30 minutes | 42.2 minutes for a clean `.ci/run` of 2f7c35a, every step rc 0; the mutant runs take 40 (top) and 42 (cluster) of them | clean clone, release 1.3 |
 
 ## Release 1.3
 
@@ -77,7 +77,8 @@ Open at 1.3 (each with its figure and cause in `signoff/pending`):
 - The bench's five runs take 68 s, over the 40 s asked; the gated top
   simulates more slowly.
 - 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
-- CI time over the 30 minutes aimed at.
+- CI takes 42 minutes against the 30 aimed at, most of it the mutant runs,
+  which the gated top's slower simulation lengthens.
 
 ## Release 1.2
 
