@@ -167,7 +167,7 @@ $(B)/pdn/$(LEVEL).odb: $(B)/pdn/inputs.sha
 	$(call stage_env,scan,pdn) $(call layout_run,$(FLOW)/pdn.tcl,$(B)/pdn/pdn.log)
 
 $(B)/place/inputs.sha: $(B)/pdn/$(LEVEL).odb FORCE
-	$(call stamp,$(B)/pdn/$(LEVEL).odb $(COMMON) $(FLOW)/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl $(SDC_FILES),)
+	$(call stamp,$(B)/pdn/$(LEVEL).odb $(COMMON) $(FLOW)/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/spare_group.txt flow/common/report.tcl $(SDC_FILES),)
 
 $(B)/place/$(LEVEL).odb: $(B)/place/inputs.sha
 	$(call stage_env,pdn,place) $(call layout_run,$(FLOW)/place.tcl,$(B)/place/place.log)
@@ -416,6 +416,24 @@ xprop-refuses: $(B)/final/$(LEVEL).odb
 .PHONY: scan-sim scan-sim-refuses xprop xprop-refuses
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare cell groups of the final layout: make-up, ties, spacing, and no scan or
+# clock connection. The bad cases are edited copies of the same DEF.
+SPARES_CHECK = python3 scripts/spares_check.py $(LEVEL) --def $(B)/final/$(LEVEL).def --lef $(CELL_LEF) \
+               --groups flow/common/spare_group.txt
+
+spares: $(B)/final/$(LEVEL).odb
+	$(SPARES_CHECK) --report $(B)/spares/report.txt
+
+spares-refuses: $(B)/final/$(LEVEL).odb
+	$(SPARES_CHECK) --bad --edits tests/cases/spares_bad/edits.txt --scratch $(B)/spares/bad \
+	  --report $(B)/spares/refused.txt
+
+.PHONY: spares spares-refuses
+
+# ----------------------------------------------------------------------------
 # Clock gate activity
 # ----------------------------------------------------------------------------
 
@@ -477,10 +495,10 @@ ci:
 # with the bad case that it must refuse
 ci-layout:
 	@$(call ci_step,cluster_flow,$(CI_MAKE) LEVEL=acq_cluster all)
-	@$(call ci_step,cluster_checks,$(CI_MAKE) LEVEL=acq_cluster equiv early check-floorplan check-floorplan-refuses)
+	@$(call ci_step,cluster_checks,$(CI_MAKE) LEVEL=acq_cluster equiv early check-floorplan check-floorplan-refuses spares spares-refuses)
 	@$(call ci_step,cluster_gate,tclsh scripts/flow_gate.tcl acq_cluster place cts route eco final)
 	@$(call ci_step,top_flow,$(CI_MAKE) LEVEL=acq_top all)
-	@$(call ci_step,top_checks,$(CI_MAKE) LEVEL=acq_top early check-floorplan check-floorplan-refuses)
+	@$(call ci_step,top_checks,$(CI_MAKE) LEVEL=acq_top early check-floorplan check-floorplan-refuses spares spares-refuses)
 	@$(call ci_step,cluster_netlist,$(CI_MAKE) LEVEL=acq_cluster equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
 	@$(call ci_step,top_netlist,$(CI_MAKE) LEVEL=acq_top equiv-final equiv-final-refuses scan-sim scan-sim-refuses xprop xprop-refuses)
 	@$(call ci_step,top_gating,$(CI_MAKE) LEVEL=acq_top equiv-gating equiv-gating-final equiv-gating-refuses power-breakdown-refuses gating-refuses)
@@ -555,6 +573,8 @@ signoff:
 	$(call signoff_step,xprop_top,$(SIGNOFF_MAKE) LEVEL=acq_top xprop)
 	$(call signoff_step,floorplan_cluster,$(SIGNOFF_MAKE) LEVEL=acq_cluster check-floorplan)
 	$(call signoff_step,floorplan_top,$(SIGNOFF_MAKE) LEVEL=acq_top check-floorplan)
+	$(call signoff_step,spares_cluster,$(SIGNOFF_MAKE) LEVEL=acq_cluster spares)
+	$(call signoff_step,spares_top,$(SIGNOFF_MAKE) LEVEL=acq_top spares)
 	$(call signoff_step,stream_latency,$(SIGNOFF_MAKE) LEVEL=acq_top stream-latency $(SIGNOFF_FLAT))
 	$(call signoff_step,clock_balance,$(SIGNOFF_MAKE) LEVEL=acq_top clock-balance)
 	$(call signoff_step,kit_grid,$(SIGNOFF_MAKE) LEVEL=acq_top kit-grid)

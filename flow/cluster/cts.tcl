@@ -18,6 +18,7 @@ set_level_parasitics
 # inside the 0.3 ns by which port registers may stray from the mean arrival
 set cluster_size 8
 set max_skew     0.15
+set max_diameter 100
 
 set setup_margin 0.05
 set hold_margin  0.05
@@ -30,7 +31,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_d
 # ----------------------------------------------------------------------------
 
 set detached [detach_macro_clocks]
-build_clock_tree $cluster_size $max_skew
+build_clock_tree $cluster_size $max_skew $max_diameter
 
 # Port budgets count from the mean arrival at the registers once the tree stands
 set ::clock_tree_built 1

@@ -17,9 +17,13 @@ set_level_parasitics
 
 set diode_master   sg13g2_antennanp
 set antenna_margin 10
-# Margins can be raised from the environment, to see the repair act
-set setup_margin   [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
-set hold_margin    [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+# Margins can be raised from the environment, to see the repair act. Setup is
+# repaired to within 0.1 ns of the 0.416 ns that sign-off gave release 1.3,
+# with the slow corner's 12% more wire capacitance put on the wires near the
+# target, since the rounds extract at nominal capacitance.
+set setup_margin   [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.35}]
+set wire_share     0.012
+set hold_margin    [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 set rounds         3
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* sg13g2_dfrbpq*}
@@ -60,7 +64,7 @@ puts $record [format "%-24s %.3f %.3f" setup_hold_ns [sta::worst_slack -max] [st
 # as routed
 set fixes 0
 if {[dict get $before setup] || [dict get $before hold] || [dict get $before electrical]} {
-    repair_routed $rounds $setup_margin $hold_margin $::env(RCX_RULES)
+    repair_routed $rounds $setup_margin $hold_margin $::env(RCX_RULES) $wire_share
     incr fixes
 }
 if {[check_antennas -report_file $stage_out/antenna_after_timing.txt] > 0} {

@@ -30,6 +30,9 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 # the scan ports are joined
 buffer_ports -inputs -outputs
 
+# Spare groups, after the chains so that none joins one
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 # ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------

@@ -19,7 +19,7 @@ set_input_delay {*}[at_mean_arrival clk] -min -0.05 [get_ports scan_in*]
 
 # Each round repairs setup, hold and the electrical limits at both corners,
 # routes the changed nets again and extracts; a round that loses is undone.
-repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $::env(RCX_RULES) -skip_remap
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $::env(RCX_RULES) $eco_wire_share -skip_remap
 
 check_antennas -report_file $stage_out/antenna.txt
 

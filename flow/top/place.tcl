@@ -112,31 +112,42 @@ foreach row [$block getRows] {
         set region_right [expr {max($region_right, [$box xMax])}]
     }
 }
-set spans [list [list [[$block getCoreArea] xMin] [expr {$region_left - [um $spine_reach]}]] \
-                [list [expr {$region_right + [um $spine_reach]}] [[$block getCoreArea] xMax]]]
+# The blockages leave out only the relay regions themselves, not the spine's
+# height above or below them, where logic would otherwise gather far from
+# the region.
+set pieces [list [list [[$block getCoreArea] xMin] $spine_bottom [expr {$region_left - [um $spine_reach]}] $spine_top] \
+                 [list [expr {$region_right + [um $spine_reach]}] $spine_bottom [[$block getCoreArea] xMax] $spine_top]]
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
         set next {}
-        foreach span $spans {
-            lassign $span a b
-            if {[$box xMax] <= $a || [$box xMin] >= $b} {
-                lappend next $span
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+                lappend next $piece
                 continue
             }
-            if {[$box xMin] > $a} {
-                lappend next [list $a [$box xMin]]
+            set left  [expr {max($x0, [$box xMin])}]
+            set right [expr {min($x1, [$box xMax])}]
+            if {[$box xMin] > $x0} {
+                lappend next [list $x0 $y0 [$box xMin] $y1]
             }
-            if {[$box xMax] < $b} {
-                lappend next [list [$box xMax] $b]
+            if {[$box xMax] < $x1} {
+                lappend next [list [$box xMax] $y0 $x1 $y1]
+            }
+            if {[$box yMin] > $y0} {
+                lappend next [list $left $y0 $right [$box yMin]]
+            }
+            if {[$box yMax] < $y1} {
+                lappend next [list $left [$box yMax] $right $y1]
             }
         }
-        set spans $next
+        set pieces $next
     }
 }
-foreach span $spans {
-    lassign $span a b
-    if {$b > $a} {
-        set blockage [odb::dbBlockage_create $block $a $spine_bottom $b $spine_top]
+foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    if {$x1 > $x0 && $y1 > $y0} {
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
         $blockage setMaxDensity $spine_density
     }
 }
@@ -160,6 +171,9 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 buffer_ports -inputs -outputs
 set_opt_config -keep_port_buffers 1
 
+# Spare groups, after the chains so that none joins one
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 # Long wires are split where placement leaves them. A one-drive gate on 600 um
 # of wire has a 2.4 ns slew, which extraction at sign-off reads 0.5 ns slower.
 estimate_parasitics -placement
@@ -167,7 +181,7 @@ repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

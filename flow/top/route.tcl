@@ -176,8 +176,8 @@ dict for {layer rc} [rules_layer_rc $::env(RCX_RULES)] {
 # reset's recovery 4 ns. Limits that routing breaks are repaired in the ECO stage.
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {[sta::worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_remap
+if {[sta::worst_slack -max] < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_remap
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

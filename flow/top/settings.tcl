@@ -93,6 +93,11 @@ set cap_margin        20
 set spine_reach       30.0
 set spine_density     8
 
+# Setup slack aimed for on placement estimates. The top's worst paths lost
+# 0.5 to 1.0 ns from placement to the extracted final layout, most of it on
+# long nets of one-drive gates that only placement can shorten.
+set place_setup_margin 1.0
+
 set place_pad_left    1
 set place_pad_right   1
 set top_chains        4
@@ -129,6 +134,11 @@ set cluster_hold_master       sg13g2_dlygate4sd1_1
 set hold_margin       0.1
 set setup_margin      0.1
 
+# Setup on global routes is repaired to the slack that the top is signed off
+# at, since once routed only sizes and buffers can be changed, and those undid
+# their own gains on the long paths of the result unit and the channelizer
+set route_setup_margin 0.7
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -162,9 +172,11 @@ set eco_rounds        3
 set eco_hold_margin   0.05
 
 # The rounds extract at nominal wire capacitance, which reads one-drive gates
-# on long wires up to 0.55 ns faster than the slow corner's 12% more. Setup is
-# repaired with that much in hand.
-set eco_setup_margin  0.5
+# on long wires up to 0.55 ns faster than the slow corner's 12% more, so that
+# 12% is put on the wires near the target. Setup is repaired to within 0.1 ns
+# of the 0.782 ns that sign-off gave the top of release 1.3.
+set eco_wire_share    0.012
+set eco_setup_margin  0.7
 
 # Fill cells only: the kit's decap cells break Metal1 spacing beside routed pins
 set fill_masters      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

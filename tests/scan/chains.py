@@ -173,6 +173,7 @@ INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 LATCHES = re.compile(r"^sg13g2_dl[lh]")
+SPARE_NAME = re.compile(r"^spare_g\d+_")
 
 
 def loads_by_net(netlist):
@@ -285,7 +286,11 @@ def trace(netlist, blocks):
 
     scan_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOPS.match(cell)]
     plain_flops = [name for name, (cell, _) in netlist.instances.items() if PLAIN_FLOPS.match(cell)]
-    unchained = [name for name in scan_flops if name not in chained]
+    # Spare flops stand outside the chains until a metal fix uses them, and
+    # then their output is connected
+    spares = [name for name in scan_flops
+              if SPARE_NAME.match(name) and not netlist.instances[name][1].get("Q")]
+    unchained = [name for name in scan_flops if name not in chained and name not in spares]
     if unchained:
         errors.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
     if plain_flops:
@@ -293,7 +298,7 @@ def trace(netlist, blocks):
     for chain in chains:
         if chain["output"] != chain["chain"]:
             errors.append(f"chain {chain['chain']} ends at scan_out[{chain['output']}]")
-    return chains, len(scan_flops), errors
+    return chains, len(scan_flops) - len(spares), len(spares), errors
 
 
 # ----------------------------------------------------------------------------
@@ -319,14 +324,14 @@ def main():
     for entry in arguments.block:
         module, path = entry.split("=", 1)
         library.update(module_ports(path))
-        block_chains, _, errors = trace(Netlist(path, module, library), {})
+        block_chains, _, _, errors = trace(Netlist(path, module, library), {})
         for error in errors:
             print(f"chains: {module}: {error}", file=sys.stderr)
             failed = True
         blocks[module] = {chain["chain"]: chain for chain in block_chains}
 
     netlist = Netlist(arguments.netlist, arguments.top, library)
-    chains, scan_flops, errors = trace(netlist, blocks)
+    chains, scan_flops, spare_flops, errors = trace(netlist, blocks)
     for error in errors:
         print(f"chains: {arguments.top}: {error}", file=sys.stderr)
         failed = True
@@ -337,6 +342,7 @@ def main():
             report.write(f"{chain['chain']:<6}{chain['output']:>7}{chain['flops']:>7}{chain['lockups']:>9}"
                          f"{chain['inversions']:>10}  {chain['first']}, {chain['last']}\n")
         report.write(f"scan flops of {arguments.top} itself: {scan_flops}\n")
+        report.write(f"spare scan flops outside the chains: {spare_flops}\n")
     with open(arguments.lengths, "w") as lengths:
         for chain in chains:
             lengths.write(f"{chain['flops']:x} {chain['inversions']:x}\n")
