@@ -347,9 +347,16 @@ proc start_cell_area {def} {
 }
 
 set placed_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach cell $cells {
     set master [$cell getMaster]
-    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[string match spare_g* [$cell getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    }
 }
 set start_def  [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : ""}]
 set start_area [start_cell_area $start_def]
@@ -364,6 +371,9 @@ if {$free_area <= 0} {
         [format "%.1f%% at the start over %.3f mm2 of free rows, target %.0f%% +- %.0f" [expr {100 * $utilization}] \
              [expr {$free_area / $dbu / $dbu * 1e-6}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
     puts [format "note utilization/placed: %.1f%% with the cells that placement added" [expr {100 * $placed_area / $free_area}]]
+    puts [format "note utilization/spares: %.1f%% without the %d spare cells, diodes aside (%.0f um2, %.2f%% of the cell area)" \
+              [expr {100 * ($placed_area - $spare_area) / $free_area}] $spare_count [expr {$spare_area / $dbu / $dbu}] \
+              [expr {100 * $spare_area / $placed_area}]]
 }
 result [expr {$flow_target ne "" && abs($flow_target - $utilization_target) < 1e-6}] utilization/flow \
     "flow sizes for $flow_target, specification $utilization_target"

@@ -30,6 +30,27 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 # the scan ports are joined
 buffer_ports -inputs -outputs
 
+# The scan outputs cross the whole cluster at the top to reach its nearest
+# rows, about 2.2 mm of wire, which a one-drive buffer's 300 fF limit does not
+# cover. Their port buffers are four-drive ones, kept from repair.
+set scan_drivers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            replace_cell $driver sg13g2_buf_4
+            set_dont_touch [get_cells [$driver getName]]
+            incr scan_drivers
+        }
+    }
+}
+if {$scan_drivers == 0} {
+    error "place: no driver found for the scan outputs"
+}
+
 # Spare groups, after the chains so that none joins one
 source [file join [file dirname [info script]] .. common spares.tcl]
 
