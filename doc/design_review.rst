@@ -158,9 +158,9 @@ bench run or a timing run that shows it.
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S4   | high     | One missing epoch leaves the millisecond count | The epoch monitor sets EPOCH_LATE, clears  | +test=epoch_faults (one missing  | covered |
 |      |          | one behind for good, so windows miss the       | TIME_VALID and ends running jobs with the  | epoch, EPOCH_LATE, records       |         |
-|      |          | meander edges and every later time tag is      | time-invalid flag, and the host aids time  | marked time-invalid)             |         |
-|      |          | wrong.                                         | again (interface specification, section    |                                  |         |
-|      |          |                                                | 4.3).                                      |                                  |         |
+|      |          | meander edges and every later time tag is      | time-invalid flag, and the host aids time  | marked time-invalid, then time   |         |
+|      |          | wrong.                                         | again (interface specification, section    | aided again and a full window    |         |
+|      |          |                                                | 4.3).                                      | searched)                        |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S5   | medium   | The top's tree balances each cluster's clk pin | The cluster's views record the mean        | make LEVEL=acq_top clock-balance | fixed   |
 |      |          | by the latest register that its timing view    | insertion delay at each corner, and the    | and flat-timing (run 011):       |         |
@@ -184,7 +184,7 @@ job one bin off. The S3 job's energies hold no trace of the earlier strong
 job's peak once the offset is right, and the job with no valid window returns
 NO_RESULT.
 
-2. Clock gating of the top logic
+3. Clock gating of the top logic
 ================================
 
 Release 1.3 puts the top's own registers behind clock gates (design
@@ -278,3 +278,82 @@ One weakness of G11 remains. A fault that holds a gate's enable high in
 some cycles changes no output and no register value, so neither the testbench
 nor the equivalence proof can catch it. ``make LEVEL=acq_top gating`` catches
 only an enable that is high in every cycle of the workload.
+
+4. Spare cells
+==============
+
+Release 1.4 adds groups of spare cells at both levels for a fix in the metal
+layers alone (design specification, section 7.6). The spare plan was reviewed
+before the layout by a reviewer who read only the requirements and the plan
+section and worked its cases through: a one-bit fix far from any group, a
+flop on a gated branch, the four instances sharing one layout, hold at the
+fast corner, and the notch corner and the channels. The five serious findings
+are numbered P1 to P5, and the status follows the rules of section 1.
+
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
++======+==========+================================================+============================================+==================================+=========+
+| P1   | high     | A fix that needs a flop on a gated branch      | CLK stays tied, since an unused spare is   | make spares (group make-up); run | covered |
+|      |          | hangs it on a leaf that already drives 8       | on no clock net. A used flop goes on a     | 018: 674 of 702 cluster leaves   |         |
+|      |          | sinks, the kit's fanout limit, or on the free  | leaf with fewer than 8 sinks, or the       | have a free load, the farthest   |         |
+|      |          | clock far from its gated neighbours. At the    | group's buf_4 takes one sink of a full     | group 70 um from one, and 356 of |         |
+|      |          | fast corner a flop fed over 245 um of wire     | leaf and drives it and the new flop. Each  | 997 at the top, the farthest     |         |
+|      |          | sees about 0.21 ns of data delay against about | group gained a delay cell (0.27 to 0.32 ns | group 1,297 um away at the       |         |
+|      |          | 0.35 ns of hold need.                          | at the fast corner) and a third            | spine's end, where the buf_4     |         |
+|      |          |                                                | multiplexer.                               | serves                           |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| P2   | high     | A group snapped off its square's centre by a   | A row point still beyond the spacing gets  | make spares: farthest register   | covered |
+|      |          | macro leaves rows up to twice the spacing      | a group of its own, so the spacing holds   | 234 of 245 um (cluster), 531 of  |         |
+|      |          | away, so the claimed spacing fails. A register | at every row point. The specification      | 560 um (top); run 018: 98.6% of  |         |
+|      |          | at the spacing needs 1.03 ns for two stages    | states the basis (two stages, 95% of       | the cluster's and 99.7% of the   |         |
+|      |          | and the wire, against 1.13 ns of slack, before | register inputs, 0.1 ns margin) and leaves | top's register data inputs have  |         |
+|      |          | OCV and the load on the source net.            | the other registers to closer groups or    | the slack for two spare stages   |         |
+|      |          |                                                | faster paths.                              | and the wire to their nearest    |         |
+|      |          |                                                |                                            | group                            |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| P3   | high     | The relay regions, the notch corner and the    | Every register of the top, relays          | make spares (top: farthest       | open    |
+|      |          | cluster's port registers get no group, a fix   | included, and every row point, the notch   | register 531 um, a relay         |         |
+|      |          | needed by one cluster instance alone has no    | corner's too, is measured against the      | included in the count)           |         |
+|      |          | place in the shared layout, and the cluster    | spacing. A fix for one instance is made at |                                  |         |
+|      |          | has no spare ports.                            | the top, at its port window. Spare cluster |                                  |         |
+|      |          |                                                | ports and an instance number strapped at   |                                  |         |
+|      |          |                                                | the top would change the locked RTL and    |                                  |         |
+|      |          |                                                | the cluster's abstract, and are not in     |                                  |         |
+|      |          |                                                | this release.                              |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| P4   | high     | A rerouted net of a metal fix that breaks an   | Each group holds two sg13g2_antennanp      | make spares (group make-up)      | covered |
+|      |          | antenna rule can take no new diode, since a    | diodes, tied low until a fix uses them.    |                                  |         |
+|      |          | diode is a base-layer cell.                    |                                            |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| P5   | medium   | The mix does not cover a multiplexer over a    | A third multiplexer and a second xnor2     | specification, section 7.6; make | open    |
+|      |          | whole data word or a comparator against a new  | were added. The specification states one   | spares                           |         |
+|      |          | constant of many bits, and two gated flops     | group's capacity, two flops and about a    |                                  |         |
+|      |          | take both multiplexers.                        | dozen gates, and that a wider fix takes    |                                  |         |
+|      |          |                                                | the cells of several groups.               |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+
+The reviewer's minor findings and what became of them:
+
+* Fill on the metal layers that a fix reroutes must be taken off and laid
+  again, while the filler cells and the base layers stay. The specification
+  leaves this to the fix's own sign-off, which keeps the base layers frozen.
+* The spare flops, with CLK and D tied, could read as unclocked registers.
+  Sign-off's slack, clocks and constrained checks pass with them (run 018).
+* A spare flop takes the clock of the logic that it fixes, never another
+  clock, which the specification now states.
+* The wire delay of 1.0 ps per um was measured on the cluster's layout and
+  is applied to the top too. The top's own figure was not measured.
+* A group has one sg13g2_buf_4 to drive a long new net. Not changed.
+* The plan's count of gates a group covers did not match its table. The
+  specification now gives the capacity once.
+* Putting a used spare flop into a scan chain needs a chain break near the
+  group and new chain lengths in the scan test. This is left to the fix.
+* The plan said both that only the region and the spine have rows and that
+  relay regions hold registers. The specification now keeps groups out of the
+  relay regions and serves their registers from the spine.
+* The fix's sign-off must list the used spares and any new clock sinks as
+  exceptions of its frozen table. The specification states it.
+* A spare flop put into the stream from the channelizer to the sample buffer
+  would add a cycle in all four instances. No fix may do so, since the stream
+  latency check fails on it.
+

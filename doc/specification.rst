@@ -640,6 +640,120 @@ scheduler channel_busy and due              32     two groups of 16 with differe
 state, pointers and flags of every unit     177    groups of 1 to 17 flops, under 20 each
 ==========================================  =====  ==========================================================
 
+7.6 Spare cells
+---------------
+
+Both levels carry groups of spare cells, so that a fix found after tape-out
+can be made in the metal layers alone. The late fixes that this block can
+expect are a bit of a register field, a comparator bound, a status bit, a
+state transition, an added enable term and a multiplexer in a data path.
+Every group holds the same cells, listed below.
+
+====================  =====  =========  ==============================================================
+Cell                  Count  Area um2   Use in a fix
+====================  =====  =========  ==============================================================
+sg13g2_sdfrbpq_1      2      127.01     register, status or state bit, with asynchronous reset and a
+                                        scan input, so that a metal fix can also add it to a chain
+sg13g2_mux2_1         3      54.43      multiplexer in a data path, or a load enable that holds a flop
+                                        on the free clock
+sg13g2_nand2_1        2      14.52      added enable terms, state decoding
+sg13g2_nor2_1         2      14.52      added enable terms, state decoding
+sg13g2_a21oi_1        1      9.07       set and clear of a status bit, an enable with a condition
+sg13g2_o21ai_1        1      9.07       as above, of the other polarity
+sg13g2_xnor2_1        2      29.03      bits of a comparator
+sg13g2_inv_1          2      10.89      polarity
+sg13g2_buf_4          1      14.52      drives a new net across the group's square, or a new flop's
+                                        clock from a leaf, in place of one of the leaf's sinks
+sg13g2_dlygate4sd3_1  1      16.33      hold delay at a new flop's input (0.27 to 0.32 ns at the fast
+                                        corner)
+sg13g2_antennanp      2      10.89      diodes for a rerouted net that breaks an antenna rule
+sg13g2_tielo          6      43.55      ties the spares' 43 inputs, at most 8 loads each (the kit's
+                                        fanout limit)
+sg13g2_tiehi          1      7.26       unloaded, a constant 1 for a fix
+Group                 26     361.09
+====================  =====  =========  ==============================================================
+
+One group holds the cells of a fix of two flops and about a dozen gates. A
+wider fix, such as a multiplexer over a whole data word, takes the cells of
+several groups.
+
+Every input of a spare is tied low by the group's own tie cells. This holds
+the flops in reset with Q at 0, so that no unknown value appears in
+simulation, and their CLK pins are on tie nets, never on a clock net. Their
+SCD and SCE pins are tied as well, so that no spare is in a scan chain. The
+spares' outputs are left unconnected. The groups are placed by the layout
+flow after the scan chains are stitched, so they are not part of the
+synthesized netlist and are outside the clock-gating count of section 7.5.
+
+The spacing follows from the slack that a fix must fit into at the slow
+corner. A fix is taken to put two spare gates in series into a path, at
+0.27 ns each (sg13g2_mux2_1 with 23 fF, the slowest cell of the group), and to
+add the wire to the nearest group and back. A one-drive output at the slow
+corner delays its load by 4.4 ns/pF, and routed wire at the slow corner
+measured 0.18 fF per um of route on the cluster's layout of release 1.3, which
+gives 0.8 ps per um of route and, with routes 1.2 times the distance along x
+plus y, 1.0 ps per um of distance. The basis is the slack that 95% of each
+level's register data inputs exceed at the slow corner on the layouts of
+release 1.3, less a margin of 0.1 ns. The spacing is the largest distance,
+along x plus y, from a register or a row point to the nearest complete group.
+
+===========  ====================  =================  ===========  ==============================
+Level        Slack of 95% of       Two spare stages   Margin       Spacing
+             data inputs (slow)
+===========  ====================  =================  ===========  ==============================
+acq_cluster  1.13 ns               0.54 ns            0.10 ns      (1.13 - 0.64) / 2 / 1.0 ps/um
+                                                                   = 245 um
+acq_top      1.76 ns               0.54 ns            0.10 ns      (1.76 - 0.64) / 2 / 1.0 ps/um
+                                                                   = 560 um
+===========  ====================  =================  ===========  ==============================
+
+A fix on one of the other 5% of registers must come from a closer group or
+take a faster path, and a fix that adds more than two stages must do the
+same. The groups stand first on a square lattice of the spacing's pitch over
+each level's rows, one group at the free row spot nearest the centre of each
+square that has one. Where a macro leaves a square's spot off its centre, a
+row point can still lie beyond the spacing, and each such point, farthest
+first, gets a group at the free spot nearest it. At the top, the top logic's
+region and the spine have rows, and the plain channels between the lower
+clusters have none, so they get no group. Groups are kept out of the relay
+regions at the port windows, whose registers are served from the spine. The
+four cluster instances share the cluster's one spare layout, so a fix inside
+the cluster is made in all four, and a fix that one instance alone needs is
+made at the top, at that instance's port window.
+
+The count, area and utilization of each level are listed below, from the
+final layouts of run 018, beside those of release 1.3.
+
+===========  ======  =====  ==========  ==========  ==============  ===========  ==============
+Level        Groups  Cells  Spare area  Share of    Cell area       Utilization  Utilization
+                            um2         cell area   um2 (1.3)       (1.3)        without spares
+===========  ======  =====  ==========  ==========  ==============  ===========  ==============
+acq_cluster  32      832    11,555      2.23%       519,240         70.3%        68.7%
+                                                    (506,871)       (68.6%)
+acq_top      11      286    3,972       0.53%       755,988         70.4%        70.0%
+                                                    (732,932)       (68.2%)
+===========  ======  =====  ==========  ==========  ==============  ===========  ==============
+
+The spares are fixed in place, and their gates and ties are kept out of
+timing repair. The flops stay free of that mark, since the clock tree builder
+stops on a flop that carries it, but they have no timing path to repair.
+Filler cells fill only the sites around them.
+
+A metal-only fix takes a spare's inputs off its tie net and onto the fix's
+nets, and gives its output a net of its own, in the metal and via layers
+alone. A spare flop takes its clock from a leaf of the clock or gated clock
+that the fixed logic uses, and never from another clock. Leaves are built to
+the kit's fanout limit of 8, so the flop goes on a leaf with fewer sinks, or
+the group's sg13g2_buf_4 takes the place of one of a full leaf's sinks and
+drives that sink and the new flop. Where no leaf of the needed gated clock is
+near, the flop takes the free clock and holds its value through a spare
+multiplexer. Its RESET_B goes to the reset net of its unit, and the delay
+cell mends hold at its input at the fast corner. A rerouted net that breaks
+an antenna rule takes one of the group's diodes. Each group's unloaded
+tie-high cell gives a constant 1. The base layers, fill included, stay as
+they are, and the fix's sign-off keeps them frozen, with the spares that it
+uses listed as exceptions.
+
 8. Timing budgets
 =================
 

@@ -56,7 +56,7 @@ gate's enable (G1). The cluster counters were checked to take their events
 from free port registers (G5). A proof that each enable covers its registers'
 load conditions was added (G6), and a count of each gate's open cycles that
 fails on a gate that never opens or never closes (G11). The table of the
-design review, section 2, gives each finding with its test or run.
+design review, section 3, gives each finding with its test or run.
 
 Gates
 =====

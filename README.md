@@ -57,7 +57,7 @@ register group that loads in few cycles sits behind a clock_gate wrapper whose
 enable is the OR of the group's own load conditions, with scan_en as its test
 enable. The groups, their flops, load conditions and open shares are in the
 design specification, section 7.5, and the review of the gating plan in the
-design review, section 2. The netlists are proved equal to the same RTL with
+design review, section 3. The netlists are proved equal to the same RTL with
 every gate open, and a count of each gate's open cycles over the workload
 fails on a gate that never opens or never closes. The route stage now takes
 the extraction rules' layer values (run 013's fix), which meets timing there
