@@ -448,6 +448,12 @@ class Case:
                                      for index in range(load, len(epochs) - 1)}
         return counts
 
+    def model_records(self):
+        """Expected (value, mask) alternatives of every job, by label."""
+        sent = np.nonzero(self._valid_slots())[0]
+        in_i, in_q = stimulus.generate(self.satellites, self.noise_amplitude, self.noise_seed, len(sent))
+        return {pending.label: alternatives for pending, alternatives, _ in self._expected(sent, in_i, in_q)}
+
     def build(self, directory):
         valid = self._valid_slots()
         sent = np.nonzero(valid)[0]

@@ -277,7 +277,7 @@ TEST_MODE_POWER_ON_PS = (2000, 2000, 2000)
 def registers():
     case = Case("registers", "register map, reset values and SLVERR cases", satellites=[], noise_amplitude=256,
                 power_on_ps=TEST_MODE_POWER_ON_PS, test_mode_power_on=True)
-    case.epochs(5, slots=SHORT_MS, start=3000)
+    case.epochs(3, slots=QUICK_MS, start=1500)
     case.label("reset values after a test-mode reset")
     reset_values(case)
     case.reset(RESET_CORE | RESET_AXI | RESET_SMP, RESET_MIN_CORE_PS)
@@ -354,13 +354,6 @@ def registers():
     case.read(TIME, 1234)
     case.wait_epoch(3, 500)
     case.read(TIME, 1235)
-    case.write(TIME, 1999)
-    case.wait_epoch(4, 500)
-    case.read(TIME, 1999)
-    case.read(STATUS, 0x1, 0x3)
-    case.write(TIME, 2047)
-    case.wait_epoch(5, 500)
-    case.read(TIME, 47)
 
     case.label("clear")
     case.write(CTRL, 0x100)
@@ -373,26 +366,30 @@ def registers():
     case.place_epoch(EARLY_CYCLES - 1, kept=False)
     case.read(ERROR, 0x4)
     case.write(ERROR, 0x4)
-    case.read(TIME, 47)
+    case.read(TIME, 1235)
     case.label("reserved addresses")
     for address in reserved_addresses():
         case.write(address, 0xFFFFFFFF)
         case.read(address, 0)
-    # The first epoch would have been late under the bound of 128,500 cycles
+
+    # The epochs at the late bound also carry the time count through its wrap.
+    # The first one would have been late under the bound of 128,500 cycles.
     case.label("late bound")
+    case.write(TIME, 1999)
     case.place_epoch(128_501)
     case.read(ERROR, 0)
     case.read(STATUS, 0x1, 0x3)
-    case.read(TIME, 48)
+    case.read(TIME, 1999)
+    case.write(TIME, 2047)
     case.place_epoch(LATE_CYCLES)
     case.read(ERROR, 0)
     case.read(STATUS, 0x1, 0x3)
-    case.read(TIME, 49)
+    case.read(TIME, 47)
     case.label("late epoch")
     case.place_epoch(LATE_CYCLES + 1)
     case.read(ERROR, 0x2)
     case.read(STATUS, 0x0, 0x3)
-    case.read(TIME, 50)
+    case.read(TIME, 48)
     case.write(ERROR, 0x2)
     case.read(ERROR, 0)
     case.read(CTRL, 0)
@@ -515,6 +512,22 @@ def check_stop_edges(case, stop_slots, counts, label):
         assert any(not model.VALID_MIN <= variant[job][count] <= model.VALID_MAX for job in jobs), count
 
 
+def check_bin_step_top_bit(case, label):
+    """Every job of the wave with bit 9 of its bin step set gives another record without it."""
+    jobs = [pending for pending in case.jobs if pending.label.startswith(label) and pending.job.bin_step & 0x200]
+    assert jobs
+    expected = case.model_records()
+    original = {pending.label: pending.job for pending in jobs}
+    for pending in jobs:
+        pending.job = model.Job(pending.job.word0, pending.job.word1, pending.job.word2 & ~0x200)
+    cleared = case.model_records()
+    for pending in jobs:
+        pending.job = original[pending.label]
+        for value, mask in expected[pending.label]:
+            assert all((value ^ other) & mask & other_mask for other, other_mask in cleared[pending.label]), \
+                pending.label
+
+
 def with_windows(job, windows):
     return model.Job((job.word0 & ~(0xFF << 18)) | ((windows & 0xFF) << 18), job.word1, job.word2)
 
@@ -548,6 +561,8 @@ def gap_reset(case, slot, mask, length_ps, after_sent=2, tail=20, margin=6):
 
 
 SHORT_MS = 4500
+# Shortest millisecond kept clear of the early bound (32,768 cycles) by about 700 cycles
+QUICK_MS = 4300
 
 
 def short_epochs(case, count, slots=SHORT_MS, start=None):
@@ -569,11 +584,17 @@ def void_wave(case, pulse, label, seed=0, long_jobs=0):
 # Stopped sample clock, late, early and missing epochs
 # ============================================================================
 
+# Bin steps with bit 9 set, and the bin that each job's satellite falls in
+AIDED_BIN_STEPS = [(530, 3), (700, 0), (600, 2), (1023, 1)]
+BIN_UNIT_HZ = 1_022_000 / (1 << 20)
+
+
 def epoch_faults():
     low_extra, high_extra = CLOCK_STOP_EXTRA
     sats = standard_sats()
-    case = Case("epoch_faults", "stopped sample clock, late, early and missing epochs", satellites=sats,
-                noise_seed=53)
+    steady = satellite(-4, 2450.0, 333, 6, data=False)
+    case = Case("epoch_faults", "stopped sample clock, late, early and missing epochs, time aided again, "
+                "bin steps of 512 and above", satellites=sats + [steady], noise_seed=53)
     short_epochs(case, 4)
     # Millisecond 21 and later 26 hold the core clock
     stops = [case.epoch_slots[-1] + 8000]
@@ -583,7 +604,7 @@ def epoch_faults():
     stop_ms = len(case.epoch_slots)
     stop_slot = case.epoch_slots[-1] + 8000
     case.invalidate(stop_slot - 6, 6)
-    case.stop_clock(stop_slot, 600_000_000, [500_000_000])
+    case.stop_clock(stop_slot, 120_000_000, [20_000_000])
     # Millisecond 23 is left short, since it is invalid from the stop alone
     target_ps = case.pulse_ps(len(case.epoch_slots)) + SHORT_MS * SMP_PS
     slot = stop_slot + 1
@@ -603,13 +624,16 @@ def epoch_faults():
     lost = core_clock_stop(case, stops[-1])
     case.epochs(1, slots=MS_SLOTS + lost + high_extra)
     # Milliseconds 27 to 29 are left short, since no flag is read for them
-    short_epochs(case, 3)
+    short_epochs(case, 3, slots=QUICK_MS)
     records_pulse = len(case.epoch_slots)
-    case.epochs(1, slots=5000)
+    short_epochs(case, 1, slots=QUICK_MS)
     load_pulse = len(case.epoch_slots)
-    # Then an epoch that comes after the EPOCH_LATE bound
+    # Then an epoch that comes after the EPOCH_LATE bound, and one full window once time is aided again
     case.epochs(1, slots=16_700)
-    case.epochs(1, slots=5000)
+    short_epochs(case, 2, slots=QUICK_MS)
+    aided_load = len(case.epoch_slots)
+    case.epochs(10)
+    aided_end = len(case.epoch_slots)
     align_symbols(case, 3, 20)
 
     setup(case, quant=64)
@@ -655,8 +679,33 @@ def epoch_faults():
         case.job_done(pending, load_pulse + 1)
     case.read(ERROR, 0x2, 0x2)
     case.read(STATUS, 0x0, 0x3)
+
+    # Time aided again. Jobs are written once TIME_VALID is set, since none is dealt before.
+    case.label("window after time is aided again")
+    case.write(TIME, 59)
+    case.read(STATUS, 0x2, 0x3)
+    case.wait_epoch(aided_load - 1, 2000)
+    case.read(STATUS, 0x1, 0x3)
+    # The last channel of each cluster gets a bin step with bit 9 set, aimed so that the
+    # satellite falls in one of its bins
+    jobs = sixteen_jobs(case, sats, aided_load, seed=6)
+    for cluster, (bin_step, bin_index) in enumerate(AIDED_BIN_STEPS):
+        offset_hz = (3 - 2 * bin_index) * bin_step * BIN_UNIT_HZ
+        jobs[4 * cluster + 3] = aimed_job(case, steady, aided_load, 17 + 11 * cluster, shift=3,
+                                          doppler_error_hz=offset_hz, bin_step=bin_step)
+    aided = case.push_jobs(jobs, "aided")
+    case.wait_epoch(aided_load, 12000)
+    case.write(ERROR, 0xF)
+    case.wait_epoch(aided_end)
+    case.wait_records(44, aided_end)
+    case.check_order(16)
+    for pending in aided:
+        case.job_done(pending, aided_end)
+    case.read(ERROR, 0)
+    case.read(TIME, 70, 0x7FF)
     case.end()
     check_stop_edges(case, stops, (21, 26), "faults")
+    check_bin_step_top_bit(case, "aided")
     return case
 
 
@@ -668,7 +717,7 @@ def reset_min():
     case = Case("reset_min", "minimum reset lengths, alone and together, random start",
                 satellites=standard_sats(), noise_seed=41, random_start=True,
                 power_on_ps=(RESET_MIN_CORE_PS, RESET_MIN_AXI_PS, RESET_MIN_SMP_PS))
-    short_epochs(case, 14, start=3000)
+    short_epochs(case, 14, slots=QUICK_MS, start=2000)
 
     case.label("after the joint minimum reset")
     expect_reset_state(case)
@@ -713,16 +762,16 @@ def reset_min():
 def reset_cross():
     case = Case("reset_cross", "resets in each cycle of a transfer between clocks",
                 satellites=standard_sats(), noise_seed=43)
-    short_epochs(case, 2, start=5000)
+    # The crossings below end before the first epoch
+    short_epochs(case, 1, start=3000)
     # Core resets in each clk cycle of a sample crossing
     base = case.epoch_slots[-1] + 300
     for offset in range(8):
         case.slot_reset(base + 250 * offset, RESET_CORE, 100 + offset * CLK_PS, RESET_MIN_CORE_PS)
-    short_epochs(case, 1, slots=5000)
-    short_epochs(case, 2)
+    short_epochs(case, 3, slots=QUICK_MS)
     # The jobs end with the first epoch after the EPOCH_LATE bound
     case.epochs(1, slots=16_700)
-    short_epochs(case, 1)
+    short_epochs(case, 1, slots=QUICK_MS)
 
     case.label("core reset in each cycle of a write")
     for offset in range(14):
@@ -741,20 +790,20 @@ def reset_cross():
         case.cross_axi(offset, 0)
     case.write(CTRL, 0)
 
-    case.wait_epoch(3, 2000)
+    case.wait_epoch(2, 2000)
     case.label("after core resets on sample crossings")
     # The epoch after the resets has moved the count on from zero
     expect_reset_state(case, time_count=1)
     setup(case)
-    aid_time(case, 3, 20)
-    case.wait_epoch(4, 200)
+    aid_time(case, 2, 20)
+    case.wait_epoch(3, 200)
 
     # Records waiting in the peak queue are lost with a core reset, and none comes out after it
     case.label("core reset with records queued")
-    void_wave(case, 5, "lost", seed=9)
-    case.wait_epoch(5, 2000)
+    void_wave(case, 4, "lost", seed=9)
+    case.wait_epoch(4, 2000)
     case.ready_mode(2)
-    case.wait_epoch(6, 12000)
+    case.wait_epoch(5, 12000)
     case.read_range(LEVELS, 16, 9, 28, 32)
     case.read(STATUS, 0x00000004, 0xFFFF003F)
     case.reset_access(RESET_CORE, RESET_MIN_CORE_PS, LEVELS, 0)
