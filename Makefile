@@ -228,9 +228,16 @@ doc/images/$(LEVEL)_final.png: $(B)/final/$(LEVEL).odb flow/common/picture.tcl
 
 final-picture: doc/images/$(LEVEL)_final.png
 
+doc/images/$(LEVEL)_spares.png: $(B)/final/$(LEVEL).odb flow/common/picture.tcl
+	mkdir -p doc/images
+	DEF=$(B)/final/$(LEVEL).def IMAGE=$@ SPARES=1 $(call picture_run,flow/common/picture.tcl,$(B)/final/spares_picture.log)
+	convert $@ -colors 32 PNG8:$@
+
+spares-picture: doc/images/$(LEVEL)_spares.png
+
 layout: final gds final-picture
 
-.PHONY: gds final-picture layout
+.PHONY: gds final-picture spares-picture layout
 
 # ----------------------------------------------------------------------------
 # Views for the level above

@@ -37,6 +37,16 @@ if {[info exists ::env(SIGNALS)] && $::env(SIGNALS)} {
     }
 }
 
+# The spare groups, drawn as highlights over macros and supply straps
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    select -type Inst -name "spare_g*" -highlight 0
+}
+
 # The whole die, named: without an area the picture is not drawn
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
