@@ -78,7 +78,11 @@ set queue_width  [expr {$sram_width + 2 * $sram_halo}]
 set queue_area   [expr {$queue_width * (2 * $sram_height + 3 * $sram_halo)}]
 set row_area     [expr {$cell_area / $target_utilization}]
 set region_width [expr {($row_area - $spine_area + $queue_area) / $upper_height}]
-set region_width [snap_up [expr {max($region_width, $queue_width)}] $region_step]
+set sized_width  [snap_up [expr {max($region_width, $queue_width)}] $region_step]
+set region_width $top_region_width
+if {abs($sized_width - $region_width) > 2 * $region_step} {
+    error "floorplan: the top's cells size the region at $sized_width um, far from the outline's $region_width um"
+}
 set region_right [expr {$region_left + $region_width}]
 
 set notch_x      [expr {$region_right + $edge_margin_x}]
@@ -90,8 +94,8 @@ set core_outline [list $core_left $core_bottom  $core_right $core_bottom  $core_
 
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site CoreSite
 
-puts [format "floorplan: top cells %.0f um2 (%d flops as scan), clusters %.2f x %.2f um, region %.2f um wide" \
-          $cell_area $flop_count $cluster_width $cluster_height $region_width]
+puts [format "floorplan: top cells %.0f um2 (%d flops as scan), clusters %.2f x %.2f um, region %.2f um wide (%.2f for the cells)" \
+          $cell_area $flop_count $cluster_width $cluster_height $region_width $sized_width]
 puts [format "floorplan: bounding box %.2f x %.2f um, notch from (%.2f, %.2f), L area %.3f mm2" \
           $die_width $die_height $notch_x $notch_y \
           [expr {($die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)) * 1e-6}]]

@@ -179,7 +179,12 @@ global_route -start_incremental
 if {[sta::worst_slack -max] < $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin -skip_remap
 }
+# The scan inputs' wires cross u_cluster_2 on TopMetal1, and their global
+# routes read hold from scan_in[0] to its chain's first flop 0.19 ns above
+# extraction at the fast corner. They are repaired here with 0.2 ns more.
+set_input_delay {*}[at_mean_arrival clk] -min -0.2 [get_ports scan_in*]
 repair_timing -hold -hold_margin $hold_margin
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_in*]
 detailed_placement
 global_route -end_incremental
 

@@ -48,6 +48,11 @@ set queue_band       90.72
 set target_utilization 0.62
 set region_step        4.80
 
+# The region's width is held where release 1.3 sized it, so that the notch's
+# edge stays at x = 1691.52 um for the tracking engine. Each synthesis sizes
+# it again from its cells, one step either side of this.
+set top_region_width   657.60
+
 # Relay regions beside each port window, sized for this utilization
 set relay_utilization  0.40
 set relay_depth        30.24
