@@ -438,7 +438,13 @@ spares-refuses: $(B)/final/$(LEVEL).odb
 	$(SPARES_CHECK) --bad --edits tests/cases/spares_bad/edits.txt --scratch $(B)/spares/bad \
 	  --report $(B)/spares/refused.txt
 
-.PHONY: spares spares-refuses
+# Registers whose slack at the slow corner takes a fix of two spare stages
+# from their nearest group, and the clock leaves with a load to spare
+spare-reach: $(B)/final/$(LEVEL).odb
+	$(call stage_env,final,spares) $(call layout_run,scripts/spare_reach.tcl,$(B)/spares/reach.log)
+	@cat $(B)/spares/spare_reach.txt
+
+.PHONY: spares spares-refuses spare-reach
 
 # ----------------------------------------------------------------------------
 # Clock gate activity
@@ -462,13 +468,14 @@ gating-refuses:
 # The sign-off checks of the sources (the bench, coverage and the mutant
 # runs) need no layout, so both levels' runs start at once and go on beside
 # the flows and the layout checks, each at a pinned share of the 15 cores. The
-# cluster's mutant runs take longest (42 minutes at 5 jobs), so it gets one
-# job more. The
-# cluster's flow comes first, since the top reads its views of the final
-# layout. Every step's wall time goes to build/ci.times.
-CI_JOBS_acq_cluster ?= 6
-CI_JOBS_acq_top     ?= 5
-CI_THREADS          ?= 4
+# mutant runs set the time (42 and 40 minutes at 6 and 5 jobs in release
+# 1.3), and the flows with their checks took 11 minutes at 4 threads, so the
+# mutant runs get 13 of the cores and the flows 2. The cluster's flow comes
+# first, since the top reads its views of the final layout. Every step's wall
+# time goes to build/ci.times.
+CI_JOBS_acq_cluster ?= 7
+CI_JOBS_acq_top     ?= 6
+CI_THREADS          ?= 2
 CI_TIMES            := build/ci.times
 
 # Called through a variable, so that make -n lists the steps and starts none

@@ -14,6 +14,7 @@ from collections import defaultdict
 STD_PREFIX = "sg13g2_"
 SRAM_PREFIX = "RM_IHPSG13_"
 PHYSICAL_CELL = re.compile(r"(fill|decap|tapcell|antenna|endcap|welltie)")
+SPARE_PREFIX = "spare_g"
 TABLE_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE = 0.001
 
@@ -750,6 +751,17 @@ def main():
             else:
                 clusters[cell][position] += value
 
+    # Spare cells of the top and of each hard macro, from their power tables
+    spares = [("%s's own cells" % (report.get("top") or "top"), table)]
+    for folder in arguments.cluster:
+        folder = folder.rstrip("/")
+        spares.append((os.path.basename(folder), read_power_table(os.path.join(folder, "power", "instances.tsv"))))
+    spare_rows = []
+    for label, rows in spares:
+        names = [name for name in rows if name.startswith(SPARE_PREFIX)]
+        spare_rows.append((label, len(names), sum(rows[name][1][3] for name in names),
+                           sum(values[3] for cell, values in rows.values())))
+
     # Completeness
     own_total = sum(power[3] for power in group_power.values())
     if not close(own_total, table_total):
@@ -803,7 +815,7 @@ def main():
 
     lines = write_report(arguments, run_dir, report, table_total, group_power, clusters, cluster_count,
                          cluster_source, unit_power, unit_registers, notes,
-                         gate_rows, kinds)
+                         gate_rows, kinds, spare_rows)
     text = "\n".join(lines) + "\n"
     if arguments.output:
         with open(arguments.output, "w") as handle:
@@ -837,7 +849,7 @@ def power_text(watts):
 
 
 def write_report(arguments, run_dir, report, table_total, group_power, clusters, cluster_count,
-                 cluster_source, unit_power, unit_registers, notes, gate_rows, kinds):
+                 cluster_source, unit_power, unit_registers, notes, gate_rows, kinds, spare_rows):
     figures = report["figures"]
     top = report.get("top", "top")
     cluster_total = sum(power[3] for power in clusters.values())
@@ -857,6 +869,9 @@ def write_report(arguments, run_dir, report, table_total, group_power, clusters,
     for cell in sorted(clusters):
         each = clusters[cell][3] / cluster_count[cell]
         lines.append("Each %s counts %.3f mW, from %s." % (cell, mw(each), cluster_source[cell]))
+    for label, count, spare, total in spare_rows:
+        lines.append("Spare cells of %s: %d, %.3f uW, %.4f%% of %.3f mW." % (label, count, spare * 1e6,
+                                                                           100 * spare / total, mw(total)))
     lines.append("")
 
     # Groups
