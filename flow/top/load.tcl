@@ -163,7 +163,7 @@ proc balance_cluster_clocks {record_file estimate} {
             if {$slow < $::cluster_balance_tolerance || $step == $::cluster_balance_buffers} {
                 break
             }
-            insert_buffer -buffer_cell $::balance_master -load_pins $clock_pin -location $location \
+            insert_buffer -buffer_cell $::cluster_balance_master -load_pins $clock_pin -location $location \
                 -buffer_name ${inst}_clk_balance -net_name ${inst}_clk_balance
             estimate_parasitics {*}$estimate
         }

@@ -124,7 +124,11 @@ set balance_master    sg13g2_buf_2
 set balance_buffers   12
 set balance_tolerance 0.06
 
-# Each cluster's registers within this of the top's registers at its ports
+# Each cluster's registers within this of the top's registers at its ports.
+# A balance buffer stands in the nearest rows, the spine's, up to 670 um from
+# the far cluster's clk pin, where a two-drive one read 0.34 ns once extracted
+# and left u_cluster_3 0.154 ns late in flat timing, so it has eight drives.
+set cluster_balance_master    sg13g2_buf_8
 set cluster_balance_buffers   8
 set cluster_balance_tolerance 0.05
 
