@@ -293,23 +293,23 @@ are numbered P1 to P5, and the status follows the rules of section 1.
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
 +======+==========+================================================+============================================+==================================+=========+
-| P1   | high     | A fix that needs a flop on a gated branch      | CLK stays tied, since an unused spare is   | make spares (group make-up); run | covered |
-|      |          | hangs it on a leaf that already drives 8       | on no clock net. A used flop goes on a     | 018: 674 of 702 cluster leaves   |         |
-|      |          | sinks, the kit's fanout limit, or on the free  | leaf with fewer than 8 sinks, or the       | have a free load, the farthest   |         |
-|      |          | clock far from its gated neighbours. At the    | group's buf_4 takes one sink of a full     | group 70 um from one, and 356 of |         |
-|      |          | fast corner a flop fed over 245 um of wire     | leaf and drives it and the new flop. Each  | 997 at the top, the farthest     |         |
-|      |          | sees about 0.21 ns of data delay against about | group gained a delay cell (0.27 to 0.32 ns | group 1,297 um away at the       |         |
-|      |          | 0.35 ns of hold need.                          | at the fast corner) and a third            | spine's end, where the buf_4     |         |
-|      |          |                                                | multiplexer.                               | serves                           |         |
+| P1   | high     | A fix that needs a flop on a gated branch      | CLK stays tied, since an unused spare is   | make spares (group make-up);     | covered |
+|      |          | hangs it on a leaf that already drives 8       | on no clock net. A used flop goes on a     | make spare-reach, run 018: 465   |         |
+|      |          | sinks, the kit's fanout limit, or on the free  | leaf with fewer than 8 sinks, or the       | of 628 cluster leaves have a     |         |
+|      |          | clock far from its gated neighbours. At the    | group's buf_4 takes one sink of a full     | free load, the farthest group 68 |         |
+|      |          | fast corner a flop fed over 245 um of wire     | leaf and drives it and the new flop. Each  | um from one, and 442 of 1,061 at |         |
+|      |          | sees about 0.21 ns of data delay against about | group gained a delay cell (0.27 to 0.32 ns | the top, the farthest group      |         |
+|      |          | 0.35 ns of hold need.                          | at the fast corner) and a third            | 1,284 um away at the spine's     |         |
+|      |          |                                                | multiplexer.                               | end, where the buf_4 serves      |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | P2   | high     | A group snapped off its square's centre by a   | A row point still beyond the spacing gets  | make spares: farthest register   | covered |
 |      |          | macro leaves rows up to twice the spacing      | a group of its own, so the spacing holds   | 234 of 245 um (cluster), 531 of  |         |
-|      |          | away, so the claimed spacing fails. A register | at every row point. The specification      | 560 um (top); run 018: 98.6% of  |         |
-|      |          | at the spacing needs 1.03 ns for two stages    | states the basis (two stages, 95% of       | the cluster's and 99.7% of the   |         |
-|      |          | and the wire, against 1.13 ns of slack, before | register inputs, 0.1 ns margin) and leaves | top's register data inputs have  |         |
-|      |          | OCV and the load on the source net.            | the other registers to closer groups or    | the slack for two spare stages   |         |
-|      |          |                                                | faster paths.                              | and the wire to their nearest    |         |
-|      |          |                                                |                                            | group                            |         |
+|      |          | away, so the claimed spacing fails. A register | at every row point. The specification      | 560 um (top); make spare-reach,  |         |
+|      |          | at the spacing needs 1.03 ns for two stages    | states the basis (two stages, 95% of       | run 018: 99.2% of the cluster's  |         |
+|      |          | and the wire, against 1.13 ns of slack, before | register inputs, 0.1 ns margin) and leaves | and 99.4% of the top's register  |         |
+|      |          | OCV and the load on the source net.            | the other registers to closer groups or    | data inputs have the slack for   |         |
+|      |          |                                                | faster paths.                              | two spare stages and the wire to |         |
+|      |          |                                                |                                            | their nearest group              |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | P3   | high     | The relay regions, the notch corner and the    | Every register of the top, relays          | make spares (top: farthest       | open    |
 |      |          | cluster's port registers get no group, a fix   | included, and every row point, the notch   | register 531 um, a relay         |         |

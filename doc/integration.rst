@@ -12,9 +12,10 @@ Topshell-ACQ integration notes
 Topshell-ACQ is delivered as one hard block, acq_top, which holds four
 instances of the hardened search cluster, acq_cluster. The outline is an L in
 a bounding box of 3113.28 x 2759.40 um. The tracking engine fills the notch
-above y = 1440.18 um and right of x = 1686.72 um, which leaves 6.709 mm2 for
-the block. The cluster is one layout of 1011.84 x 1311.66 um, placed four
-times under one constraint set.
+above y = 1440.18 um and right of x = 1691.52 um, which leaves 6.715 mm2 for
+the block (x = 1686.72 um and 6.709 mm2 in releases 1.1 and 1.2). The cluster
+is one layout of 1011.84 x 1311.66 um, placed four times under one constraint
+set.
 
 Ports and protocols are given in the interface specification, and the
 floorplan, clocks and budgets in the design specification. The figures below
@@ -34,15 +35,18 @@ Release     Layout
 1.3         the top laid out again with clock gates in its own logic
             and release 1.2's late bound in its RTL, on release 1.1's
             floorplan, pins, grid and clusters
+1.4         both levels laid out again with spare cells (section 8) on
+            release 1.3's floorplans, pins, grids and clock structure
 ==========  ===========================================================
 
-Release 1.3 keeps release 1.1's outline, pins, supply grid and the four
-released clusters, so its abstract has release 1.1's pins and obstructions.
-Its top is laid out again, so its timing views, netlist and parasitics are
-new, and the figures below are release 1.3's where a 1.3 run is named.
-``make handoff-all`` writes release 1.3's views. Release 1.2's views are built
-from its commit with ``make LEVEL=acq_top eco-handoff`` after ``make
-handoff-all``.
+Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock
+structure at both levels, so both abstracts have release 1.3's pins and
+obstructions, and only their antenna figures change. Both levels are laid out
+again with their spare cells, so every other view is new, and the figures
+below are release 1.4's where a run of 018 or later is named. ``make
+handoff-all`` writes release 1.4's views. An earlier release's views are built
+from its commit (1.3: 8803a90) with ``make handoff-all``, and release 1.2's
+with ``make LEVEL=acq_top eco-handoff`` after it at 24dca3b.
 
 2. Hand-off views
 =================
@@ -128,9 +132,9 @@ bottom             TopMetal1       clk, axi_clk, rst_n, axi_rst_n,  x 1061.84 to
                                    scan_in[3:0], scan_out[3:0]
 left               Metal3          smp_clk, smp_rst_n, smp_data,    y 1333.50 to 1425.90 um
                                    smp_valid
-notch, vertical    Metal3          trk_peak_data, trk_peak_valid,   x 1686.72 um, y 2532.18 to
+notch, vertical    Metal3          trk_peak_data, trk_peak_valid,   x 1691.52 um, y 2532.18 to
                                    trk_peak_ready                   2641.38 um
-notch, horizontal  Metal2          trk_epoch                        x 1706.88 um, y 1440.18 um
+notch, horizontal  Metal2          trk_epoch                        x 1711.68 um, y 1440.18 um
 bottom, top        Metal2, Metal4  scan_in[35:4], scan_out[35:4]    under each cluster's south edge,
                                                                     on the top edge for u_cluster_0
 all                TopMetal2       VDD, VSS                         45 VDD and 46 VSS horizontal
@@ -184,16 +188,18 @@ each clock port at 25 MHz and may skew its channels by up to 0.5 ns.
 ---------------------------
 
 Inside the cluster the clk tree starts at the clk pin. Its arrival at the
-cluster's 4,436 registers, from the cluster's timing views, is given below in
-ns. The SRAM clock pins are clocked earlier and are left out (section 7).
+cluster's 4,436 registers, from the cluster's timing views of release 1.4, is
+given below in ns, with release 1.3's in parentheses. The SRAM clock pins are
+clocked earlier and are left out (section 7). The spare flops are on no clock
+net and are not counted.
 
-======  ========  ======  ======
-Corner  Earliest  Mean    Latest
-======  ========  ======  ======
-slow    0.782     1.453   1.499
-typ     0.493     0.930   0.976
-fast    0.328     0.629   0.672
-======  ========  ======  ======
+======  =============  =============  =============
+Corner  Earliest       Mean           Latest
+======  =============  =============  =============
+slow    0.880 (0.782)  1.598 (1.453)  1.700 (1.499)
+typ     0.562 (0.493)  1.020 (0.930)  1.100 (0.976)
+fast    0.387 (0.328)  0.698 (0.629)  0.772 (0.672)
+======  =============  =============  =============
 
 The clock tree path arcs of the timing views give the earliest and latest
 figures. The port budgets of section 6.2 count from the mean.
@@ -244,6 +250,24 @@ u_cluster_2  slow    2.509         2.466           -0.043
 u_cluster_2  fast    1.037         1.026           -0.010
 u_cluster_3  slow    2.517         2.451           -0.066
 u_cluster_3  fast    1.047         1.015           -0.032
+===========  ======  ============  ==============  ======
+
+Release 1.4's cluster reaches its registers about 0.1 ns later at the slow
+corner (section 3.2), and the far cluster's balance buffer stands in the spine
+668 um from its clk pin, so the balance buffers are eight-drive ones. The
+table below gives release 1.4's layout (run 018).
+
+===========  ======  ============  ==============  ======
+Instance     Corner  Cluster mean  Port registers  Gap
+===========  ======  ============  ==============  ======
+u_cluster_0  slow    2.649         2.652           +0.002
+u_cluster_0  fast    1.116         1.082           -0.035
+u_cluster_1  slow    2.634         2.642           +0.007
+u_cluster_1  fast    1.109         1.079           -0.030
+u_cluster_2  slow    2.609         2.657           +0.048
+u_cluster_2  fast    1.098         1.078           -0.019
+u_cluster_3  slow    2.667         2.599           -0.068
+u_cluster_3  fast    1.103         1.059           -0.044
 ===========  ======  ============  ==============  ======
 
 The tracking engine's registers at the trk\_ pins must be clocked from the
@@ -339,7 +363,7 @@ ready signals stay low until axi_rst_n and the core are both out of reset,
 trk_peak_valid stays low, and trk_epoch and smp_valid are ignored. The
 clusters leave reset two clk cycles after the top's logic, all in the same
 cycle. A core reset clears TIME_VALID, and the host must aid time again
-(section 8). While smp_clk is stopped, the sample side stays in reset after
+(section 9). While smp_clk is stopped, the sample side stays in reset after
 rst_n until smp_clk runs again. What each reset alone does is given in the
 interface specification, section 3.
 
@@ -464,7 +488,65 @@ top with 0.1 ns of hold margin. The whole sign-offs of run
 010 gave +0.037 ns of hold in the cluster and +0.066 ns in the top. The SRAMs
 are inside the block and no chip path reaches them.
 
-8. Bring-up
+8. Spare cells
+==============
+
+Release 1.4 carries groups of spare cells at both levels, for a fix after
+tape-out in the metal and via layers alone (design specification, section
+7.6). Each group holds 26 cells in two rows, 361.09 um2:
+
+==========================  =====  ==============================================
+Cells                       Count  Use
+==========================  =====  ==============================================
+sg13g2_sdfrbpq_1            2      resettable scan flops
+sg13g2_mux2_1               3      multiplexers, or a load enable
+sg13g2_nand2_1, nor2_1      2 + 2  enable terms and decoding
+sg13g2_a21oi_1, o21ai_1     1 + 1  set and clear, conditioned enables
+sg13g2_xnor2_1              2      comparator bits
+sg13g2_inv_1                2      polarity
+sg13g2_buf_4                1      a long new net, or a new flop's clock
+sg13g2_dlygate4sd3_1        1      hold delay at a new flop's input
+sg13g2_antennanp            2      diodes for a rerouted net
+sg13g2_tielo, tiehi         6 + 1  ties of the inputs, and a spare constant 1
+==========================  =====  ==============================================
+
+The groups are listed below, with the largest distance along x plus y from
+a register to the nearest group. Their places are in
+``build/<level>/spares/report.txt`` after ``make LEVEL=<level> spares``, and
+the instances are named spare_gNN_<cell>_<k>.
+
+===========  ======  ===========================================  ===================
+Level        Groups  Where                                        Farthest register
+===========  ======  ===========================================  ===================
+acq_cluster  32      every 245 um over the cluster's rows, none    234 um (245 allowed)
+                     under the SRAMs' halos
+acq_top      11      six along the spine, five in the top          531 um (560 allowed)
+                     logic's region, none in the channels or the
+                     relay regions
+===========  ======  ===========================================  ===================
+
+Every spare input, the flops' CLK, RESET_B, SCD and SCE included, is tied low,
+so the flops are held in reset, on no clock net and in no scan chain. The
+outputs are open. The spares are fixed, filler cells stand only around them,
+and they are in the netlists and the physical netlists of section 2.1, where
+the equivalence proof and LVS take them as they are.
+
+A metal-only fix takes a spare's inputs off its tie net and onto the fix's
+nets, and gives its output a net of its own. A spare flop takes the clock of
+the logic it fixes, from a leaf with fewer than 8 sinks or through the
+group's sg13g2_buf_4 in place of one sink of a full leaf. The delay cell
+mends hold at its input, and a diode mends an antenna fault of a rerouted
+net. A fix inside the cluster changes all four instances, since they share
+one layout, and a fix for one instance alone is made at the top, at its port
+window. The fix's sign-off keeps the base layers frozen, fill and fillers
+included, with the spares that it uses listed as exceptions.
+
+Release 1.4 changes every view of both levels but the abstracts' pins: the
+cluster and the top are laid out again, so their layouts, netlists,
+parasitics, timing views and insertion delays are new. The outlines, pins,
+supply pins and obstructions of both abstracts are release 1.3's.
+
+9. Bring-up
 ===========
 
 The host brings the block up over AXI4-Lite in the steps below. Register names
@@ -489,8 +571,8 @@ core reset, TIME_VALID is clear, no job is dealt, and the host must aid time
 again from step 3. The counters PASSc, CHMSc and TAILc give the sustained
 rate of each cluster.
 
-9. Open items and estimates
-===========================
+10. Open items and estimates
+============================
 
 The block is not signed off. In release 1.3's release run (run 017) the top
 failed its sign-off on its mutants alone, and the items below are open.

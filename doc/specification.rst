@@ -524,6 +524,10 @@ box is resized from the first synthesis at 62% starting utilization. The
 estimate of section 10 puts the L near 6.6 mm2, a bounding box of about 8.8
 mm2. Utilization is the standard-cell area over the core less macros and
 halos, measured on the L.
+The top region's width is held at 657.60 um from release 1.3 on, which puts
+the notch's vertical edge at x = 1691.52 um. A synthesis of the same RTL with
+other cluster views sizes it one 4.8 um step narrower or wider, and the
+outline must not follow it.
 
 7.2 Inside the cluster
 ----------------------
@@ -728,9 +732,9 @@ final layouts of run 018, beside those of release 1.3.
 Level        Groups  Cells  Spare area  Share of    Cell area       Utilization  Utilization
                             um2         cell area   um2 (1.3)       (1.3)        without spares
 ===========  ======  =====  ==========  ==========  ==============  ===========  ==============
-acq_cluster  32      832    11,555      2.23%       519,240         70.3%        68.7%
+acq_cluster  32      832    11,555      2.23%       518,100         70.1%        68.5%
                                                     (506,871)       (68.6%)
-acq_top      11      286    3,972       0.53%       755,988         70.4%        70.0%
+acq_top      11      286    3,972       0.53%       744,258         69.3%        68.9%
                                                     (732,932)       (68.2%)
 ===========  ======  =====  ==========  ==========  ==============  ===========  ==============
 
