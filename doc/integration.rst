@@ -304,20 +304,20 @@ the notch.
 
 A cluster's cells see the drop of both grids in series, so the limit of 3%
 per rail is shared as 1.5% in each level. The limits and the drops of release
-1.3's sign-offs (run 017) are given below.
+1.4's sign-offs (run 018) are given below.
 
 =================  =======  ========  ========
 Part               Limit    VDD       VSS
 =================  =======  ========  ========
-acq_cluster        1.5%     0.081%    0.081%
-acq_top            1.5%     0.065%    0.072%
-both in series     3%       0.146%    0.153%
+acq_cluster        1.5%     0.074%    0.079%
+acq_top            1.5%     0.072%    0.103%
+both in series     3%       0.146%    0.182%
 =================  =======  ========  ========
 
 Both drops are estimates. Sign-off fed each level's grid over all its supply
 pins, since the chip's connection points were not known, and it took the power
 of the first 5 ms of the testbench's sustained workload at the typical corner
-(10.93 mW in each cluster). The drop in the chip's grid up to the pins lies
+(10.96 mW in each cluster). The drop in the chip's grid up to the pins lies
 outside this limit.
 
 4.3 Power
@@ -325,19 +325,21 @@ outside this limit.
 
 The block's power at the typical corner over the first 5 ms of the
 testbench's sustained workload is given below, from the sign-offs of release
-1.1 (run 015) and release 1.3 (run 017). In release 1.3 the top's own
-registers are clocked through 78 clock gates, and the clusters are unchanged.
+1.1 (run 015), release 1.3 (run 017) and release 1.4 (run 018). In release 1.3
+the top's own registers are clocked through 78 clock gates. In release 1.4
+both levels carry spare cells, whose inputs are tied and which draw leakage
+alone (0.13 uW in a cluster, 0.05 uW at the top).
 
-==========================  ===========  ===========
-Part                        Release 1.1  Release 1.3
-==========================  ===========  ===========
-top's clock network         13.37 mW     4.86 mW
-top's registers             37.25 mW     7.85 mW
-top's combinational logic   2.09 mW      2.06 mW
-top's own cells             52.71 mW     14.77 mW
-four clusters               43.73 mW     43.73 mW
-block                       96.44 mW     58.50 mW
-==========================  ===========  ===========
+==========================  ===========  ===========  ===========
+Part                        Release 1.1  Release 1.3  Release 1.4
+==========================  ===========  ===========  ===========
+top's clock network         13.37 mW     4.86 mW      5.81 mW
+top's registers             37.25 mW     7.85 mW      7.85 mW
+top's combinational logic   2.09 mW      2.06 mW      2.08 mW
+top's own cells             52.71 mW     14.77 mW     15.74 mW
+four clusters               43.73 mW     43.73 mW     43.84 mW
+block                       96.44 mW     58.50 mW     59.58 mW
+==========================  ===========  ===========  ===========
 
 5. Resets and test
 ==================
@@ -574,22 +576,27 @@ rate of each cluster.
 10. Open items and estimates
 ============================
 
-The block is not signed off. In release 1.3's release run (run 017) the top
-failed its sign-off on its mutants alone, and the items below are open.
+The block is not signed off. In release 1.4's sign-offs (run 018) the top
+failed on its mutants alone, and the items below are open.
 
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
 =====================================  ===============================================  ========
-mutants at the top                     25 of 30 caught, 26 asked; the five survivors    run 017
-                                       show nothing at the ports by analysis
-testbench time                         68 s for the five runs, 40 s asked               run 017
+mutants at the top                     25 of 30 caught, 26 asked; the five survivors    run 018
+                                       show nothing at the ports by analysis;
+                                       control 19 of 20, survivor 107 analysed
+testbench time                         68 s for the five runs, 40 s asked               run 018
 router markers at the trk\_ pins       67, where the pins touch the notch's edge; a     run 016
                                        fault of the router, shown by a small case;
                                        sign-off's routing check passes
-route-stage estimate of the top        7 of the 20 worst endpoints within 0.15 ns of    run 016
+route-stage estimate of the top        1 of the 20 worst endpoints within 0.15 ns of    run 018
                                        extraction, 19 asked; the layout meets timing
 off-grid pins in the merged GDS        metal1 pin squares 1 nm off grid, all inside     run 010
                                        the kit's SRAM layouts
+spare ports of the cluster             none: a fix that one cluster instance alone      run 018
+                                       needs is made at the top (section 8)
+undecided proof of one netlist edit    the top's first AND gate made an OR gate is      run 018
+                                       not decided in 300 s; another edit is refused
 =====================================  ===============================================  ========
 
 The figures below are estimates, because they rest on an abstract or on one

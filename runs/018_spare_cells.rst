@@ -132,7 +132,21 @@ driven output, an unfixed cell and a group moved away. The spare groups are
 shown in ``doc/images/acq_cluster_spares.png`` and
 ``doc/images/acq_top_spares.png``.
 
-REACH_FIGURES
+.. code-block:: text
+
+   make LEVEL=<level> spare-reach      acq_cluster          acq_top
+   register data inputs within a       4,394 of 4,429       7,022 of 7,064
+   two-stage fix of their nearest      (99.2%)              (99.4%)
+   group at the slow corner
+   clock leaves with a free load       465 of 628           442 of 1,061
+   farthest group from such a leaf     68 um                1,284 um
+
+A spare flop near the spine's ends at the top takes its clock through the
+group's buf_4 in place of one sink of a full leaf (design review, P1).
+
+The spares' own power, from the power breakdown of the sign-off runs below,
+is 0.13 uW in a cluster (832 cells) and 0.05 uW at the top (286 cells), all
+leakage, since their inputs are tied.
 
 Tests
 =====
@@ -156,4 +170,55 @@ check needs the time (epochs 700 cycles above the early bound, fewer stream
 epochs, a shorter sample clock stop), which took the five runs from 83.2 to
 81.2 ms of simulated time, against 73 ms in release 1.3.
 
-SIGNOFF_FIGURES
+Sign-off
+========
+
+Both levels were signed off with ``--record``, which renews runs/signoff.csv:
+the cluster on build/acq_cluster, the top on a second build of the same flow
+(``-D layout=build/acq_top_bal``), whose final DEF equals the main build's
+byte for byte. The top's run took its GDS from that folder, which had not
+been written, so its drc and lvs checks stopped without a verdict. They were
+run again with ``--only drc,lvs`` on the main build, with the kit's extra
+rules: LVS passes (11 items), and DRC passes (3 items, the kit's
+extra rules included).
+
+.. code-block:: text
+
+   sign-off (run 018)       acq_cluster            acq_top
+   verdict                  SIGNOFF PASS (29)      27 pass, mutants open
+   setup, slow              +0.565 ns (+0.416)     +0.873 ns (+0.782)
+   hold, fast               +0.119 ns (+0.037)     +0.093 ns (+0.043)
+   power, typical           10.961 mW (10.933)     59.584 mW (58.502)
+   top's own cells                                 15.739 mW (14.77)
+   IR drop VDD / VSS        0.074% / 0.079%        0.072% / 0.103%
+   cell area                518,100 um2            744,258 um2
+   mutants                  27 of 30, ctl 18/20    25 of 30, ctl 19 of 20
+   bench, five runs         68 s                   68 s
+
+Release 1.3's figures are in parentheses. The top's own power rose by
+0.97 mW, almost all in its clock network (4.86 to 5.81 mW), which now holds
+the eight-drive balance buffers and the tree of a larger placement; the full
+breakdown is runs/018_power.txt. The main draw's five survivors are release
+1.1's; survivor 93 of release 1.3's control draw is caught by the new case,
+and the control draw's new survivor 107 is analysed in signoff/pending.
+
+The project's checks on the same layouts all pass: flat timing with every
+cluster port within budget in all four instances (worst margins +0.792 ns
+max and +0.017 ns min), clock balance within 0.068 ns, stream latency of 4
+cycles in every instance, scan shift through every chain, four-state reset,
+floorplan, spares, kit grid, the final netlists' equivalence with the RTL and
+the gated netlists' with every gate open, and their bad cases. The flow gate
+is met at both levels, with the top's 67 notch markers and its route
+estimate listed.
+
+Two bad cases were changed. The scan case bypasses scan_lockup_0_0, since
+this layout's stitching leaves chain 1 without a lockup latch. The top's
+equivalence case takes the AND gate at the write response register's D pin,
+since the first AND gate of the new netlist, in the scheduler's busy flags,
+was left undecided twice within the proof's 300 s. That edit is kept in
+tests/cases/equiv_final_bad/acq_top_deep.edit and listed as a miss.
+
+Not run here: the gate activity count (make LEVEL=acq_top gating) and the
+equivalence of the synthesized netlist with every gate open, whose inputs,
+the RTL and the workload, are release 1.3's; both run in the release run.
+

@@ -3,35 +3,35 @@ acq_cluster,bench_channel_ms_cycles,4088
 acq_cluster,bench_sustained_from_ns,3.17449e+06
 acq_cluster,bench_sustained_to_ns,3.31968e+07
 acq_cluster,bench_tail_cycles,41
-acq_cluster,cell_area_um2,506871
+acq_cluster,cell_area_um2,518100
 acq_cluster,core_area_um2,1.30827e+06
 acq_cluster,die_area_um2,1.32719e+06
 acq_cluster,excepted_endpoints,0
 acq_cluster,exceptions,6
-acq_cluster,hold_slack_ns,0.036796
+acq_cluster,hold_slack_ns,0.119273
 acq_cluster,period_ns,7.843
-acq_cluster,power_mw,10.9328
-acq_cluster,setup_slack_ns,0.416118
+acq_cluster,power_mw,10.9611
+acq_cluster,setup_slack_ns,0.565325
 acq_cluster,synth_cells,23318
 acq_cluster,timed_endpoints,30924
-acq_cluster,wire_length_um,1.39536e+06
+acq_cluster,wire_length_um,1.36361e+06
 acq_top,bench_channel_ms_cycles,4088
 acq_top,bench_sustained_from_ns,3.17449e+06
 acq_top,bench_sustained_to_ns,3.31968e+07
 acq_top,bench_tail_cycles,41
-acq_top,cell_area_um2,732932
+acq_top,cell_area_um2,744258
 acq_top,core_area_um2,4.40788e+06
 acq_top,die_area_um2,8.59078e+06
-acq_top,excepted_endpoints,28402
+acq_top,excepted_endpoints,28384
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.043014
+acq_top,hold_slack_ns,0.093277
 acq_top,max_delays_ns,47.843
 acq_top,period_ns,7.843
-acq_top,power_mw,58.5015
-acq_top,setup_slack_ns,0.781884
-acq_top,synth_cells,31177
-acq_top,timed_endpoints,65197
-acq_top,wire_length_um,2.79191e+06
+acq_top,power_mw,59.584
+acq_top,setup_slack_ns,0.872584
+acq_top,synth_cells,31066
+acq_top,timed_endpoints,65185
+acq_top,wire_length_um,2.79455e+06
 acq_top_epoch_late_bound,bench_channel_ms_cycles,4088
 acq_top_epoch_late_bound,bench_sustained_from_ns,3.17449e+06
 acq_top_epoch_late_bound,bench_sustained_to_ns,3.31968e+07

@@ -14,41 +14,82 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.3 is commit 8803a90. It puts the top's own registers behind 78
-clock gates, which take the top's own power from 52.71 to 14.77 mW and the
-block's from 96.44 to 58.50 mW, and carries release 1.2's late-epoch bound of
-128,775 cycles in its RTL (section "Release 1.3" below). The top is laid out
-again on release 1.1's floorplan, pins, grid and four released clusters. The
-table gives release 1.3's figures from its release run (run 017: `make signoff
-THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone, 69.9 minutes, every
-project step passing), which equal those of run 016, unless the source column
-names another run. "Sign-off" means the installed `signoff` command, which the project
-needs. The cluster is signed off (SIGNOFF PASS at the release bars, run 017, its
-layout unchanged since release 1.1). The top is **not signed off**: at the
-release bars it passes the 30 other checks and fails on its mutants (25 of
-30 caught, 26 asked), as in every release before.
+Release 1.4 adds groups of tied-off spare cells to both levels, so that a fix
+after tape-out can be made in the metal layers alone (section "Release 1.4"
+below). Its RTL is release 1.3's. Both levels are laid out again on release
+1.3's floorplans, pins, grids and clock structure. The table gives release
+1.4's figures from the whole sign-offs of its layouts (run 018, with
+`--record`) unless the source column names another run. "Sign-off" means the
+installed `signoff` command, which the project needs. The cluster is signed
+off (SIGNOFF PASS). The top is **not signed off**: it fails on its mutants
+(25 of 30 caught, 26 asked), as in every release before.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.416 ns, hold +0.037 ns; top: setup +0.782 ns, hold +0.043 ns (1.1: +0.213/+0.042); every mode at every corner | sign-off slack |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.524 ns (max) and +0.066 ns (min) | `make LEVEL=acq_top flat-timing`, `doc/budgets.rst` |
-| Cluster clocks against the top's port registers | balanced | within 0.066 ns at both corners | `make LEVEL=acq_top clock-balance` |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns (1.3: +0.416/+0.037); top: setup +0.873 ns, hold +0.093 ns (1.3: +0.782/+0.043); every mode at every corner | sign-off slack |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.792 ns (max) and +0.017 ns (min) | `make LEVEL=acq_top flat-timing`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced within 0.1 ns | within 0.068 ns at both corners | `make LEVEL=acq_top clock-balance` |
 | Clock gating | full, specification section 7.5 | cluster engine gated; top: 5,850 of 7,069 flops behind 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
-| Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster | 6.709 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2) | sign-off goals |
-| Starting utilization | 62% | top 62.1%, cluster 62.9% of rows | floorplan check |
+| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells (2.23% of its cells), farthest register 234 of 245 um; top 11 (0.53%), 531 of 560 um; 99.2% and 99.4% of the register inputs can take a two-stage fix from their nearest group | `make spares`, `make spare-reach` |
+| Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster | 6.715 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2) | sign-off goals |
+| Starting utilization | 62% | top 62.0%, cluster 63.1% of rows (with the spares 65.8% and 67.4% once placed) | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
-| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 22,145, top 31,177 at synthesis (38,925 placed with the tree and repair) | sign-off size |
+| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,066 at synthesis (28,788 and 39,801 placed with the tree, repair and spares) | sign-off size |
 | Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim` |
-| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW (a third less than 1.1's 52.7) | cluster 10.93 mW each; top's own 14.77 mW, 58.50 mW in all (1.1: 52.71 and 96.44) | sign-off power, `make LEVEL=acq_top power-breakdown` |
-| Static IR drop | 1.5% per rail per level | cluster 0.081% / 0.081%, top 0.065% / 0.072% (VDD / VSS) | sign-off ir |
+| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; top's own 15.74 mW, 59.58 mW in all (1.3: 14.77 and 58.50); spares 0.13 uW a cluster, 0.05 uW at the top | sign-off power, `make LEVEL=acq_top power-breakdown` |
+| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, top 0.072% / 0.103% (VDD / VSS) | sign-off ir |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` |
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
-| DRC, LVS | no marker | pass at both levels; the release leaves out the kit's extra rules, which passed on the top's layout in run 016 and on the cluster in run 010; the top takes the clusters as checked blocks | sign-off drc, lvs |
-| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 18 of 20 | sign-off mutants |
-| Bench time | under 40 s | 68 s for the five runs at each level in the release run | sign-off bench |
+| DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
+| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20 | sign-off mutants |
+| Bench time | under 40 s | 68 s for the five runs at each level (81.2 ms simulated, 73 in 1.3) | sign-off bench |
 | CI time | about 30 minutes | 42.2 minutes for a clean `.ci/run` of 2f7c35a, every step rc 0; the mutant runs take 40 (top) and 42 (cluster) of them | clean clone, release 1.3 |
+
+## Release 1.4
+
+Release 1.4 places groups of spare cells at both levels (design specification,
+section 7.6): two resettable scan flops, three multiplexers, NAND, NOR,
+AOI/OAI, XNOR, inverters, a four-drive buffer, a delay cell and two diodes,
+every input tied low and every output open, fixed in place and kept from
+repair. The spacing comes from the slack of the register inputs at the slow
+corner and the delay of a spare's wire: 245 um in the cluster (32 groups) and
+560 um at the top (11 groups, in the top logic's region and the spine, none in
+the channels). `make spares` checks the groups, ties, isolation from scan and
+clocks, open outputs and spread at each level, and refuses seven edited
+layouts. A design review of the spare plan gave five serious findings
+(design review, section 4), which added the delay cell, the diodes, a third
+multiplexer and a second XNOR to each group and made the placement cover every
+row point. The integration notes, section 8, say how a metal-only fix uses
+the spares.
+
+Laying both levels out again moved the worst paths, and each cause was fixed
+in the flow (run 018): cluster clock leaves bounded to 100 um, routed repair
+with the slow corner's wire capacitance, the top's placement and route stages
+repaired with more setup margin, spine blockages kept above and below the
+relay regions, four-drive scan output buffers in the cluster, the scan inputs'
+hold repaired at the route stage, eight-drive cluster balance buffers, and the
+top region's width held so that the notch stays at x = 1691.52 um. Both
+abstracts equal release 1.3's but for their antenna figures. A new case
+catches the control draw's survivor 93 of release 1.3.
+
+Open at 1.4 (each with its figure and cause in `signoff/pending`):
+
+- Mutants at the top: 25 of 30 caught, 26 asked, the same five survivors as
+  release 1.1; control 19 of 20, with one new survivor (107), analysed in its
+  row, whose test is due.
+- The bench's five runs take 68 s, over the 40 s asked.
+- The route stage's estimate: 1 of the 20 worst endpoints within 0.15 ns of
+  extraction, against 19.
+- 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
+- The proof of the final netlist leaves one edit of the top undecided within
+  its time (`tests/cases/equiv_final_bad/acq_top_deep.edit`).
+- Spare ports on the cluster and an instance number for a one-instance fix
+  would change the locked RTL and are not in this release.
+
+Release 1.3 is commit 8803a90: `git checkout 8803a90 && make signoff` rebuilds
+it.
 
 ## Release 1.3
 
@@ -182,16 +223,17 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs and the bad cases of the gate count and power breakdown; step times in `build/ci.times` |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown; step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
 | `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make LEVEL=acq_top gating` | the open share of every clock gate over the workload (`gating-refuses`: a gate held open and a failed run must be refused) |
 | `make LEVEL=acq_top equiv-gating` | the synthesized netlist proved equal to the RTL with every clock gate open; `equiv-gating-final` for the final netlist, `equiv-gating-refuses` for a copy with one enable short of a term |
 | `make LEVEL=acq_top power-breakdown` | the top's sign-off power by cell group, unit and clock gate (`scripts/power_breakdown.py`) |
+| `make LEVEL=<level> spares` | the spare groups of the final layout: make-up, ties, scan and clock isolation, open outputs and spread (`spares-refuses`: seven edited layouts must be refused); `spare-reach` gives the registers within a two-stage fix, `spares-picture` a picture with the groups highlighted |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
