@@ -36,7 +36,8 @@ Release     Layout
             and release 1.2's late bound in its RTL, on release 1.1's
             floorplan, pins, grid and clusters
 1.4         both levels laid out again with spare cells (section 8) on
-            release 1.3's floorplans, pins, grids and clock structure
+            release 1.3's floorplans, pins, grids and clock structure,
+            commit c38351d
 ==========  ===========================================================
 
 Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock

@@ -44,3 +44,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 018,acq_cluster,signoff,0.565,0.000,0.119,,0,518100,whole sign-off --record: SIGNOFF PASS (29 checks); 32 spare groups (832 cells, 2.23% of the cell area); 10.96 mW; mutants 27 of 30, control 18 of 20
 018,acq_top,signoff,0.873,0.000,0.093,,0,744258,whole sign-off --record of the same layout built in a second folder: 27 pass, mutants open (25 of 30, control 19 of 20), drc and lvs without a verdict for a missing GDS and run again with --only; 59.58 mW (top's own 15.74); 11 spare groups (286 cells)
 018,acq_top,flat,0.792,,0.017,,,,every cluster port within budget in all four instances; clusters within 0.068 ns of the port registers
+019,acq_cluster,signoff,0.565,0.000,0.119,,0,518100,release 1.4 run on a clean clone of c38351d: SIGNOFF PASS at the release bars (30 checks); final DEF equal to run 018's; 10.96 mW; power run 1273 s
+019,acq_top,signoff,0.873,0.000,0.093,,0,744258,release 1.4 run: 30 checks pass at the release bars, record and levels included; FAIL on mutants alone (25 of 30, control 19 of 20); 59.58 mW (top's own 15.74); power run 719 s
+019,acq_top,flat,0.792,,0.017,,,,release 1.4 run: every cluster port within budget in all four instances; clusters within 0.068 ns of the port registers

@@ -14,15 +14,19 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.4 adds groups of tied-off spare cells to both levels, so that a fix
-after tape-out can be made in the metal layers alone (section "Release 1.4"
-below). Its RTL is release 1.3's. Both levels are laid out again on release
-1.3's floorplans, pins, grids and clock structure. The table gives release
-1.4's figures from the whole sign-offs of its layouts (run 018, with
-`--record`) unless the source column names another run. "Sign-off" means the
+Release 1.4 is commit c38351d. It adds groups of tied-off spare cells to
+both levels, so that a fix after tape-out can be made in the metal layers
+alone (section "Release 1.4" below). Its RTL is release 1.3's. Both levels are
+laid out again on release 1.3's floorplans, pins, grids and clock structure.
+The table gives release 1.4's figures from the whole sign-offs of its layouts
+(run 018, with `--record`), which its release run (run 019: `make signoff
+THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone, 64.6 minutes, every
+project step passing, the same final DEFs byte for byte) repeats, unless the
+source column names another run. "Sign-off" means the
 installed `signoff` command, which the project needs. The cluster is signed
-off (SIGNOFF PASS). The top is **not signed off**: it fails on its mutants
-(25 of 30 caught, 26 asked), as in every release before.
+off (SIGNOFF PASS at the release bars, run 019). The top is **not signed
+off**: at the release bars it passes the 30 other checks and fails on its
+mutants (25 of 30 caught, 26 asked), as in every release before.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,7 +48,7 @@ off (SIGNOFF PASS). The top is **not signed off**: it fails on its mutants
 | Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
 | DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20 | sign-off mutants |
-| Bench time | under 40 s | 68 s for the five runs at each level (81.2 ms simulated, 73 in 1.3) | sign-off bench |
+| Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
 | CI time | about 30 minutes | 42.2 minutes for a clean `.ci/run` of 2f7c35a, every step rc 0; the mutant runs take 40 (top) and 42 (cluster) of them | clean clone, release 1.3 |
 
 ## Release 1.4
@@ -79,7 +83,9 @@ Open at 1.4 (each with its figure and cause in `signoff/pending`):
 - Mutants at the top: 25 of 30 caught, 26 asked, the same five survivors as
   release 1.1; control 19 of 20, with one new survivor (107), analysed in its
   row, whose test is due.
-- The bench's five runs take 68 s, over the 40 s asked.
+- The bench's five runs take 68 to 78 s, over the 40 s asked and over release
+  1.3's 68 s in the release run; the new test needs a full ten-millisecond
+  window.
 - The route stage's estimate: 1 of the 20 worst endpoints within 0.15 ns of
   extraction, against 19.
 - 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
