@@ -49,7 +49,7 @@ mutants (25 of 30 caught, 26 asked), as in every release before.
 | DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20 | sign-off mutants |
 | Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
-| CI time | about 30 minutes | 42.2 minutes for a clean `.ci/run` of 2f7c35a, every step rc 0; the mutant runs take 40 (top) and 42 (cluster) of them | clean clone, release 1.3 |
+| CI time | about 30 minutes, at most release 1.3's 42 | 33.9 minutes for a clean `.ci/run` of 83b3b47 with HOME empty, every step rc 0; the mutant runs take 29 (top) and 34 (cluster) of them at 6 and 7 jobs, beside the flows at 2 threads (17 minutes) | clean clone, release 1.4 |
 
 ## Release 1.4
 
@@ -124,8 +124,8 @@ Open at 1.3 (each with its figure and cause in `signoff/pending`):
 - The bench's five runs take 68 s, over the 40 s asked; the gated top
   simulates more slowly.
 - 67 router markers where the trk_ pins meet the notch's edges (`tests/cases/notch_pin`).
-- CI takes 42 minutes against the 30 aimed at, most of it the mutant runs,
-  which the gated top's slower simulation lengthens.
+- CI took 42 minutes against the 30 aimed at, most of it the mutant runs,
+  which the gated top's slower simulation lengthens (33.9 minutes at 1.4).
 
 ## Release 1.2
 
