@@ -736,12 +736,15 @@ def reset_min():
     case.reset_access(RESET_SMP, RESET_MIN_SMP_PS, ID, ID_VALUE)
     case.reset_access(RESET_CORE | RESET_AXI | RESET_SMP, RESET_MIN_CORE_PS, QUANT, 64)
 
+    # Time is aided before the first epoch, so that the jobs start at millisecond 19,
+    # the last one of a window, and wait for the window that starts at 20
     setup(case, bias=[1, 2, 3, 4, 5, 6, 7, -1, -2, -3, -4, -5, -6, -7])
-    aid_time(case, 1, 20)
-    case.wait_epoch(2, 200)
+    case.write(TIME, 18)
+    case.read(STATUS, 0x2, 0x3)
+    case.wait_epoch(1, 200)
     case.label("jobs after minimum resets")
     # Cluster 0's jobs take two windows, so cluster 1 leads the batch after the reset
-    wave = void_wave(case, 3, "w", seed=3, long_jobs=4)
+    wave = void_wave(case, 2, "w", seed=3, long_jobs=4)
     case.wait_epoch(13)
     case.wait_records(12, 13)
     case.check_order(12)
