@@ -97,9 +97,11 @@ Offset  Name         Access  Fields
                              throughput counters, reads 0
 0x008   STATUS       RO      [0] TIME_VALID, [1] TIME_PENDING, [2] JOBQ_EMPTY,
                              [3] JOBQ_FULL, [4] PEAKQ_EMPTY, [5] PEAKQ_FULL,
-                             [31:16] CHANNEL_BUSY (bit 16 + n for channel n)
+                             [6] ERROR_ANY (release 1.5), [31:16] CHANNEL_BUSY
+                             (bit 16 + n for channel n)
 0x00C   ERROR        RW1C    [0] MS_INVALID, [1] EPOCH_LATE, [2] EPOCH_EARLY,
-                             [3] JOB_OVERFLOW. Sticky, cleared by writing 1
+                             [3] JOB_OVERFLOW, [4] TIME_OVERWRITE (release 1.5).
+                             Sticky, cleared by writing 1
 0x010   TIME         RW      write [10:0]: millisecond count of the millisecond that
                              starts at the next epoch. Read [10:0]: current count
 0x014   JOB          WO      push one job word (section 4.1)
@@ -246,6 +248,58 @@ epoch_time_valid, and every running job ends at the next epoch at which it is
 low (or was low at the epoch that opened the millisecond just closed), with
 the TIME_INVALID and NO_RESULT flags and a time tag of zero. While epochs are
 missing, jobs end at the first epoch that arrives.
+
+4.4 Time overwrite (release 1.5)
+--------------------------------
+
+ERROR.TIME_OVERWRITE records that a written time was lost. It is set when a
+TIME write replaces a pending time that no epoch has taken: the write is
+accepted while STATUS.TIME_PENDING is set, and no forwarded epoch takes the
+pending time first. The write itself behaves as in release 1.4. The new value
+replaces the pending one, and the response is OKAY. Like the other flags,
+TIME_OVERWRITE is sticky, is cleared by writing 1 to its bit, and is cleared by
+the core reset. STATUS.ERROR_ANY is the OR of ERROR[4:0] and is read-only.
+
+The register file accepts a TIME write in clk cycle t, and the epoch monitor
+sees it in cycle t + 1. The outcome where requests meet is listed below, for
+a time already pending before cycle t.
+
+============================================  ======================================================
+Requests                                      Outcome (release 1.5)
+============================================  ======================================================
+TIME write, no epoch forwarded in cycle t     the new value is pending, TIME_OVERWRITE is set at the
+or t + 1                                      end of cycle t + 1
+TIME write, epoch forwarded in cycle t or     the epoch takes the old pending value as the count,
+t + 1                                         the new value is pending, TIME_OVERWRITE stays clear
+TIME write, then ERROR write of 1 to bit 4    the flag is cleared, since transfers are served in
+                                              order and the ERROR write is accepted at least four
+                                              clk cycles after cycle t
+ERROR write of 1 to bit 4, then TIME write    the flag is cleared, then set again at t + 1
+overwrite in the clk cycle of an ERROR write   the flag stays set, as for the other flags. The
+of 1 to bit 4                                 overwrite comes one cycle after an accepted TIME
+                                              write, and no access is accepted in that cycle, so
+                                              host transfers cannot bring the two together
+read of ERROR or STATUS accepted in cycle     returns the flag and ERROR_ANY as they were before the
+t + 1                                         overwrite, both 0 if no flag was set
+read of ERROR or STATUS accepted in cycle     returns TIME_OVERWRITE and ERROR_ANY set
+t + 2 or later
+============================================  ======================================================
+
+A read takes ERROR and STATUS in the clk cycle of its access, so ERROR[4] and
+STATUS[6] of reads in one cycle agree. The bits of releases 1.4 and 1.5 are
+listed below.
+
+=========  ========================  ===========================  ==================================
+Release    ERROR[4]                  STATUS[6]                    Layout
+=========  ========================  ===========================  ==================================
+1.4        reads 0                   reads 0                      the top with spare cells
+1.5        TIME_OVERWRITE, RW1C      ERROR_ANY, RO                the metal-only ECO on 1.4's final
+                                                                  layout
+=========  ========================  ===========================  ==================================
+
+Nothing else that is seen at the ports differs between releases 1.4 and 1.5:
+the TIME write, the epoch checks, the other flags and fields, the clusters
+and every port behave as before.
 
 5. Peak record
 ==============

@@ -758,6 +758,106 @@ tie-high cell gives a constant 1. The base layers, fill included, stay as
 they are, and the fix's sign-off keeps them frozen, with the spares that it
 uses listed as exceptions.
 
+7.7 Register fix in metal (release 1.5)
+---------------------------------------
+
+Release 1.5 adds ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY (interface
+specification, sections 2.2 and 4.4) to release 1.4's top in the metal and
+via layers alone, from the top's own spare groups. The base layers, the
+cluster and its views are release 1.4's. The RTL change is a patch to a copy
+of the RTL, and the ECO stage rewires release 1.4's final database.
+
+The flag is a new register of the core clock. Its next state is
+``(flag & ~clear) | overwrite``, where ``clear`` is a write access to ERROR
+with write data bit 4 set, and ``overwrite`` is ``time_write & time_pending &
+~forward``: the TIME write as the epoch monitor sees it, one cycle after the
+access, while a time is pending, in a cycle with no forwarded epoch. The two
+read bits are not added to the response word's read multiplexer. Its paths
+from the address decode are among the shortest of slack in the top logic,
+and a spare multiplexer in series with them, with its wire to a group and
+back, costs more than 1 ns. Each read bit is instead a register of its own on
+the response word's gated clock, loaded with the access like the word, and
+joined to the word by an OR gate on its way to the read data register, whose
+path has over 4 ns of slack. The patched RTL describes the same structure.
+
+The fix taps the nets below. A tap loads its driver with the wire to a group,
+about 300 um of route and 60 fF here, so a tap is taken where its paths have
+room for that load. Register outputs and the far ends of hold delay chains
+have over 1.5 ns at the slow corner. The ERROR address decode has 1.80 ns and
+is the one tap that cannot be avoided, and the fix's own clear and read terms
+are decoded from it in the group, since a tap of the flags' clear gate or of
+the write access term would load a second gate on the same short paths. The
+slacks are those of release 1.4's final layout, extracted, before the change.
+
+=======================  =========================================  ==========  ==========  ==========
+Tap                      Net (release 1.4 final netlist)            Setup slow  Hold fast   Loads
+=======================  =========================================  ==========  ==========  ==========
+TIME write, as the       u_register_file.time_write (register)      5.64 ns     0.26 ns     7
+epoch monitor sees it
+TIME_PENDING             u_epoch_monitor.time_pending (register)    4.59 ns     0.17 ns     3
+forwarded epoch          the D net of u_epoch_monitor.epoch_event    3.61 ns     0.39 ns     5
+write data bit 4         end of the delay chain of                  1.57 ns     0.41 ns     1
+                         u_axi_slave.request_data[4]
+request_write            end of its delay chain                     4.39 ns     0.26 ns     1
+access start             end of the delay chain into response       4.26 ns     0.30 ns     1
+                         bit 4's next state
+ERROR address            the decode in flag 2's clear logic         1.80 ns     0.45 ns     5
+STATUS read              the select in response bit 25's read       1.79 ns     0.48 ns     6
+                         logic (read access and STATUS address)
+response bits 4 and 6    u_register_file.response_data[4], [6]      4.36 ns     0.27 ns     3
+error flags 0 to 3       u_register_file.errors[0] to [3]           5.07 ns     0.13 ns     3
+flag reset               the error flags' reset net with room       4.27 ns     0.85 ns     7
+clock of the flag        the branch above the error flags' leaves   -           -           7
+clock of the read bits   the branch above the response word's       -           -           6
+                         leaves (inverted polarity)
+=======================  =========================================  ==========  ==========  ==========
+
+The fix takes 27 spares from the two groups nearest the error flags, g02,
+331 um away along x plus y, south of the top logic, and g06, 378 um away to
+the north. Group g02 holds the flag's next-state logic, the flag, the first
+read bit and the OR gates, since the ERROR decode and the read data register
+are nearest it. Group g06 holds the overwrite term, the OR of the old flags
+and the second read bit.
+
+==================  =====  =======================================  ========================================
+Function            Group  Spares                                   Terms
+==================  =====  =======================================  ========================================
+overwrite term      g06    nand2, mux2                              ~(time_write & time_pending) | forward
+clear term          g02    a21oi, nand2                             ~(start & data4), ~(address & write)
+flag next state     g02    o21ai, nand2                             ~(flag & ~clear), then OR with overwrite
+flag                g02    sdfrbpq_1, buf_4                         clock through the buf_4 from the branch
+ERROR[4] read       g02    mux2, mux2, dlygate4sd3_1, sdfrbpq_1     flag & ~write & address, hold delay
+OR of flags 0 to 3  g06    nor2, nor2, nand2                        errors[0] | ... | errors[3]
+ERROR_ANY           g06    mux2                                     that OR, or the flag
+STATUS[6] read      g02,   mux2 (g02), sdfrbpq_1, dlygate4sd3_1     ERROR_ANY & STATUS read; the delay cell
+                    g06    (g06)                                    holds the second read bit's scan input
+read bit clocks     g02,   inv (each)                               restore the polarity of the branch
+                    g06
+read bit resets     g02,   tiehi (each)                             no reset, like the response word
+                    g06
+joins to the word   g02    nor2 and xnor2 for each bit              OR into the read data register's path
+==================  =====  =======================================  ========================================
+
+A new flop's clock cannot come from a leaf of the error flags or of the
+response word: those leaves stand beside their registers, 300 to 600 um from
+the groups, and a leaf buffer driving that wire breaks the clock slew limit
+of 150 ps (232 ps was measured on a trial). The flag takes the branch above
+the error flags' leaves through the group's sg13g2_buf_4, and the read bits
+take the response word's branch through a spare inverter each, since that
+branch is inverted. Each flop joins the chain between the nearest pair of
+core-clock flops, with the second flop's scan enable, so the chains holding
+them grow by one flop each.
+
+Two further changes keep the top's timing. The fix's nets are routed with
+twice the minimum spacing, and with a keep-out of 0.8 um around the wires of
+nets on paths within 1 ns of failing, which kept the result unit's closest
+paths within 0.03 ns of release 1.4. The ERROR decode's new load slows the
+clear paths of flags 1 and 3 by about 0.3 ns; their clear term passes five
+hold buffers with over 0.2 ns of hold slack at the fast corner, so the fourth
+buffer takes the first one's output, and the second and third stay in place
+with no load. The fix routes on Metal1 to Metal5 and leaves TopMetal1 without
+capacity, so TopMetal1, TopMetal2 and their vias keep their masks.
+
 8. Timing budgets
 =================
 
