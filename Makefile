@@ -522,6 +522,7 @@ ci-layout:
 	  echo "flow_gate passed its bad case"; exit 1; fi)
 	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
 	@$(call ci_step,latency,tests/latency/run.sh)
+	@$(call ci_step,eco_time_overwrite,$(CI_MAKE) LEVEL=acq_top eco-all eco-equiv-refuses eco-spares)
 
 .PHONY: ci ci-layout
 
@@ -541,6 +542,7 @@ SIGNOFF_CLEAN ?= 1
 SIGNOFF_LOGS  := build/signoff/make_signoff
 SIGNOFF_TIMES := build/signoff/make_signoff.times
 SIGNOFF_FLAT  := FLAT_TOP_RUN=build/signoff/acq_top FLAT_CLUSTER_RUN=build/signoff/acq_cluster
+SIGNOFF_ECO   := build/signoff/acq_top_time_overwrite
 
 # The steps call make through a variable, so that make -n lists them and runs none
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -548,6 +550,7 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 # signoff_rebuild LEVEL: the level from nothing to its hand-off views
 signoff_clean   = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/$(1)/handoff && $(SIGNOFF_MAKE) LEVEL=$(1) clean-level && )
 signoff_rebuild = $(call signoff_clean,$(1))$(SIGNOFF_MAKE) LEVEL=$(1) handoff
+signoff_eco_clean = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/time_overwrite && )
 
 # This run's table of budgets against flat slack, beside the rebudget's first
 # run. The committed table is made from figures committed under runs/.
@@ -592,6 +595,17 @@ signoff:
 	$(call signoff_step,stream_latency,$(SIGNOFF_MAKE) LEVEL=acq_top stream-latency $(SIGNOFF_FLAT))
 	$(call signoff_step,clock_balance,$(SIGNOFF_MAKE) LEVEL=acq_top clock-balance)
 	$(call signoff_step,kit_grid,$(SIGNOFF_MAKE) LEVEL=acq_top kit-grid)
+	$(call signoff_step,build_eco,$(call signoff_eco_clean)$(SIGNOFF_MAKE) LEVEL=acq_top eco-all eco-handoff)
+	$(call signoff_step,signoff_eco,signoff run signoff/acq_top_time_overwrite.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_ECO))
+	$(call signoff_step,flat_timing_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-flat ECO_SIGNOFF=$(SIGNOFF_ECO))
+	$(call signoff_step,stream_latency_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-stream-latency ECO_SIGNOFF=$(SIGNOFF_ECO))
+	$(call signoff_step,clock_balance_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-clock-balance ECO_SIGNOFF=$(SIGNOFF_ECO))
+	$(call signoff_step,scan_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-scan)
+	$(call signoff_step,xprop_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-xprop)
+	$(call signoff_step,floorplan_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-floorplan)
+	$(call signoff_step,spares_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-spares)
+	$(call signoff_step,gating_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-gating)
+	$(call signoff_step,kit_grid_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-kit-grid)
 	@printf '%-20s %-8s %8d\n' total "" $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/started) )) >> $(SIGNOFF_TIMES)
 	@echo; cat $(SIGNOFF_TIMES); echo
 	@if grep -q ' FAIL ' $(SIGNOFF_TIMES); then \
@@ -618,3 +632,4 @@ clean-level:
 
 .PHONY: clean-level
 
+-include eco/time_overwrite/eco.mk

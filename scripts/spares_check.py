@@ -24,7 +24,7 @@ STD_PREFIX = "sg13g2_"
 ROW_STEP_UM = 10.0
 LISTED = 12
 KINDS = ("read", "groups", "group", "master", "name", "input", "tie", "scan", "clock", "output", "fixed",
-         "spacing")
+         "spacing", "used")
 
 
 class Unreadable(Exception):
@@ -258,12 +258,14 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 
 class Check:
-    def __init__(self, level, def_path, masters, sites, group_file):
+    def __init__(self, level, def_path, masters, sites, group_file, used=()):
         self.level = level
         self.def_path = def_path
         self.masters = masters
         self.sites = sites
         self.spec = group_file
+        self.used = set(used)
+        self.used_pins = {}
         self.failures = []
 
     def fail(self, kind, message):
@@ -405,15 +407,37 @@ class Check:
         return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2 / self.units,
                 (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2 / self.units)
 
+    # A spare that a metal fix has taken: at least one of its pins must have
+    # left its group's ties, and its pins are listed instead of checked
+    def check_used(self, name, label, master):
+        moved = []
+        for pin in signal_pins(master, "INPUT") + signal_pins(master, "OUTPUT"):
+            net = self.pin_net.get((name, pin))
+            if net is None:
+                continue
+            others = [inst for inst, _ in self.nets[net] if inst != name]
+            tied = all(self.group_of.get(inst) == label and self.components[inst]["master"]
+                       in (self.tie_low, self.tie_high) for inst in others)
+            if others and not tied:
+                moved.append(f"{pin}={net}")
+        if not moved:
+            self.fail("used", f"{name} is listed as used but keeps its ties")
+        self.used_pins[name] = moved
+
     # Ties, scan and clock nets, and outputs of every spare
     def check_pins(self):
         limit = self.spec["tie_loads"]
         reported = set()
         chained = set(self.design["scan_chain_text"].split())
+        for name in sorted(self.used - set(self.group_of)):
+            self.fail("used", f"{name} is listed as used but is no spare of the layout")
         for name, label in self.group_of.items():
             master_name = self.components[name]["master"]
             master = self.masters.get(master_name)
             if master is None:
+                continue
+            if name in self.used:
+                self.check_used(name, label, master)
                 continue
             for pin in signal_pins(master, "INPUT") + signal_pins(master, "OUTPUT"):
                 net = self.pin_net.get((name, pin))
@@ -433,7 +457,7 @@ class Check:
                 if net is None:
                     continue
                 for inst, pin in self.nets[net]:
-                    if (inst, pin) == (name, out):
+                    if (inst, pin) == (name, out) or (inst in self.used and self.group_of.get(inst) == label):
                         continue
                     if master_name == self.tie_high:
                         self.fail("tie", f"{name} is loaded by {inst}/{pin} on net {net}")
@@ -571,6 +595,11 @@ class Check:
                 where = f"{centre[0]:>9.2f} {centre[1]:>9.2f}" if centre else f"{'-':>9} {'-':>9}"
                 lines.append(f"{label:<8} {where} {len(self.groups[label]):>6}  "
                              f"{'yes' if self.complete.get(label) else 'no'}")
+            lines.append("")
+        if self.used:
+            lines.append(f"Spares used by a metal fix: {len(self.used)}, the rest tied as placed")
+            for name in sorted(self.used_pins):
+                lines.append(f"  {name:<32} {self.group_of[name]:<5} {' '.join(self.used_pins[name])}")
             lines.append("")
         if getattr(self, "spacing", None):
             limit = self.spec["limit"]
@@ -838,6 +867,7 @@ def main():
     parser.add_argument("--edits", default=os.path.join(ROOT, "tests/cases/spares_bad/edits.txt"),
                         help="edits for --bad")
     parser.add_argument("--scratch", help="folder for the edited copies (build/LEVEL/spares/bad)")
+    parser.add_argument("--used", help="file naming the spares that a metal fix has taken, one a line")
     args = parser.parse_args()
     args.def_file = args.def_file or f"build/{args.level}/final/{args.level}.def"
     args.scratch = args.scratch or f"build/{args.level}/spares/bad"
@@ -867,7 +897,23 @@ def main():
         print(lines[-1])
         return 0 if lines[-1] == "SPARES BAD CASES REFUSED" else 1
 
-    check = Check(args.level, args.def_file, masters, sites, spec).run()
+    used = []
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                used = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            lines = [f"FAIL read: {error}", "SPARES FAIL"]
+            print("\n".join(lines))
+            write_report(args.report, lines)
+            return 1
+        if not used:
+            lines = [f"FAIL read: {args.used} names no spare", "SPARES FAIL"]
+            print("\n".join(lines))
+            write_report(args.report, lines)
+            return 1
+
+    check = Check(args.level, args.def_file, masters, sites, spec, used).run()
     lines = check.report()
     lines.insert(-1, f"spares: {time.time() - started:.1f} s, report {args.report or 'not written'}")
     if not write_report(args.report, lines):

@@ -47,8 +47,29 @@ if {[info exists ::env(SPARES)] && $::env(SPARES)} {
     select -type Inst -name "spare_g*" -highlight 0
 }
 
-# The whole die, named: without an area the picture is not drawn
+# A metal fix: its spares and its nets highlighted, over macros and straps
+if {[info exists ::env(FIX_CELLS)]} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    foreach file [list $::env(FIX_CELLS) $::env(FIX_NETS)] type {Inst Net} color {0 1} {
+        set handle [open $file]
+        foreach line [split [read $handle] \n] {
+            if {[llength $line]} {
+                select -type $type -name [lindex $line 0] -highlight $color
+            }
+        }
+        close $handle
+    }
+}
+
+# The whole die unless an area in um is named: without one the picture is not drawn
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+if {[info exists ::env(AREA)]} {
+    set area $::env(AREA)
+}
 save_image -area $area -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 640}] $::env(IMAGE)
