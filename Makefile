@@ -523,6 +523,8 @@ ci-layout:
 	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
 	@$(call ci_step,latency,tests/latency/run.sh)
 	@$(call ci_step,eco_time_overwrite,$(CI_MAKE) LEVEL=acq_top eco-all eco-equiv-refuses eco-spares)
+	@$(call ci_step,eco_signoff_bench,signoff run signoff/acq_top_time_overwrite.toml --only lock,design,bench \
+	  -j $(CI_THREADS) --out build/signoff/acq_top_time_overwrite.ci)
 
 .PHONY: ci ci-layout
 

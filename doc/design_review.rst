@@ -357,3 +357,71 @@ The reviewer's minor findings and what became of them:
   would add a cycle in all four instances. No fix may do so, since the stream
   latency check fails on it.
 
+5. Register fix in metal
+========================
+
+The gate plan of release 1.5's fix (design specification, section 7.7) was
+reviewed by one reviewer who read only the requirements, the interface
+specification's change (sections 2.2, 4.3 and 4.4) and the plan, and who
+worked through set and clear in one cycle, the TIME write meeting the epoch,
+a core reset alone in mid-traffic, hold at the fast corner and in shift, the
+chains' new lengths and a group too far for the slack. The five serious
+findings are listed below. Run 020 is the fix's layout and sign-off.
+
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
++======+==========+================================================+============================================+==================================+=========+
+| S1   | high     | The flag's clock comes from "the branch above  | The error flags are on the free core       | make eco-equiv (the ECO's        | covered |
+|      |          | the error flags' leaves". Behind a clock gate  | clock, behind no gate, and the plan now    | netlist against the patched RTL, |         |
+|      |          | whose enable lacks the overwrite term, an      | says so. The stage takes the branch above  | clocks compared by source and    |         |
+|      |          | overwrite in t + 1 is never clocked in and     | the flags' leaf, whose root is the clk pin | edge), the bench on the ECO's    |         |
+|      |          | ERROR reads 0x0 where 0x10 is due.             | through buffers alone.                     | netlist in run 020's sign-off    |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| S2   | high     | The forward term taps the D net of             | The monitor takes the pending time on the  | make eco-equiv; patched bench,   | covered |
+|      |          | epoch_event. If the monitor took the pending   | edge that ends the cycle of forward, the   | registers: epochs forwarded in   |         |
+|      |          | time one edge later, an epoch in t + 1 would   | edge that loads epoch_event, so the D net  | the write's cycle, one cycle     |         |
+|      |          | set the flag and one in t + 2 would hold it    | is the right term, and an early epoch is   | after (flag clear) and two       |         |
+|      |          | off, both against section 4.4.                 | not forwarded. The plan now states both.   | cycles after (flag set), and a   |         |
+|      |          |                                                |                                            | write at a dropped epoch; each   |         |
+|      |          |                                                |                                            | fails on a copy of the RTL with  |         |
+|      |          |                                                |                                            | the term misplaced               |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| S3   | medium   | Branch wires of about 400 um to the groups may | Measured on the fix's layout: the clock    | run 020: sign-off clocks and     | covered |
+|      |          | break the 150 ps clock slew limit, and a new   | slew check passes, and the new flops'      | slack (shift and capture at the  |         |
+|      |          | flop clocked late fails hold at its scan input | scan inputs keep hold at the fast corner.  | fast corner), the stage's        |         |
+|      |          | in shift.                                      | The second read register's scan input,     | endpoint table                   |         |
+|      |          |                                                | whose clock comes furthest, passes g06's   |                                  |         |
+|      |          |                                                | delay cell.                                |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| S4   | medium   | Three flops join the chains, so release 1.4's  | The record gives each chain's length in    | make eco-scan: every chain       | covered |
+|      |          | scan patterns shift one bit late on a grown    | release 1.5, and the integration notes say | traced from the ECO's netlist    |         |
+|      |          | chain and fail good parts.                     | that the patterns are made again from the  | and shifted with its new length  |         |
+|      |          |                                                | 1.5 netlist.                               |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| S5   | medium   | The plan quotes no slack for the new paths,    | The stage lists the slack of every new     | run 020: sign-off slack, the     | covered |
+|      |          | and a read bit's path from the decode passes   | endpoint at both corners. The decode's     | stage's endpoint table           |         |
+|      |          | three spares and long wires; the decode's new  | load cost the clear paths of flags 1 and 3 |                                  |         |
+|      |          | load is estimated at 0.26 ns.                  | about 1 ns, more than the estimate, since  |                                  |         |
+|      |          |                                                | the decode gate's output slew grew; two    |                                  |         |
+|      |          |                                                | buffers of their hold chain are passed by, |                                  |         |
+|      |          |                                                | as the plan states.                        |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+
+The reviewer's minor findings and what became of them:
+
+* The hold-buffer bypass gives up hold on the clear paths of flags 1 and 3.
+  The stage's endpoint table gives their hold at the fast corner after it.
+* The read registers load at every tick of the response word's gated clock.
+  That gate's enable is the access start, which the equivalence proof, with
+  gates taken as enables, confirms.
+* The OR with a read register must replace the response bit only at the read
+  data register's path. The stage moves that one load and keeps the scan and
+  next-state loads on the bit.
+* Four nets cross between g02 and g06. Sign-off's electrical and antenna
+  checks judge them. The first routing broke the antenna rule on two tapped
+  nets, and each takes one of g06's diodes.
+* Group g02 has only an inverter, its diodes and its ties left. The
+  integration notes list the spares still free.
+* The plan's rule named only register outputs and chain ends as taps, while
+  the forwarded epoch and the STATUS select are gates. The plan now names
+  every kind of tap.

@@ -767,11 +767,16 @@ via layers alone, from the top's own spare groups. The base layers, the
 cluster and its views are release 1.4's. The RTL change is a patch to a copy
 of the RTL, and the ECO stage rewires release 1.4's final database.
 
-The flag is a new register of the core clock. Its next state is
+The flag is a new register on the free core clock, like the other error
+flags, which are behind no clock gate. Its next state is
 ``(flag & ~clear) | overwrite``, where ``clear`` is a write access to ERROR
 with write data bit 4 set, and ``overwrite`` is ``time_write & time_pending &
 ~forward``: the TIME write as the epoch monitor sees it, one cycle after the
-access, while a time is pending, in a cycle with no forwarded epoch. The two
+access, while a time is pending, in a cycle with no forwarded epoch. The
+monitor takes the pending time into the count on the clock edge that ends
+the cycle of ``forward``, the edge that also loads epoch_event, so the tap is
+the D net of epoch_event and not its output. An early epoch is not forwarded
+and does not hold the flag off. The two
 read bits are not added to the response word's read multiplexer. Its paths
 from the address decode are among the shortest of slack in the top logic,
 and a spare multiplexer in series with them, with its wire to a group and
@@ -781,11 +786,12 @@ joined to the word by an OR gate on its way to the read data register, whose
 path has over 4 ns of slack. The patched RTL describes the same structure.
 
 The fix taps the nets below. A tap loads its driver with the wire to a group,
-about 300 um of route and 60 fF here, so a tap is taken where its paths have
-room for that load. Register outputs and the far ends of hold delay chains
-have over 1.5 ns at the slow corner. The ERROR address decode has 1.80 ns and
-is the one tap that cannot be avoided, and the fix's own clear and read terms
-are decoded from it in the group, since a tap of the flags' clear gate or of
+300 to 450 um of route and 60 to 90 fF here, so a tap is taken where its
+paths have room for that load: register outputs, the far ends of hold delay
+chains, and the forwarded epoch, all with over 1.5 ns at the slow corner. The
+ERROR address decode and the STATUS read select have about 1.8 ns and are the
+two decodes that cannot be avoided. The fix's own clear and read terms are
+decoded from them in the group, since a tap of the flags' clear gate or of
 the write access term would load a second gate on the same short paths. The
 slacks are those of release 1.4's final layout, extracted, before the change.
 
@@ -845,8 +851,10 @@ of 150 ps (232 ps was measured on a trial). The flag takes the branch above
 the error flags' leaves through the group's sg13g2_buf_4, and the read bits
 take the response word's branch through a spare inverter each, since that
 branch is inverted. Each flop joins the chain between the nearest pair of
-core-clock flops, with the second flop's scan enable, so the chains holding
-them grow by one flop each.
+core-clock flops, with the second flop's scan enable. The three nearest pairs
+all lie on chain 1, which grows from 1,767 to 1,770 flops and becomes the
+longest of the top's four chains by two (chain 3 has 1,768), so a scan load
+takes two more shift cycles.
 
 Two further changes keep the top's timing. The fix's nets are routed with
 twice the minimum spacing, and with a keep-out of 0.8 um around the wires of

@@ -34,7 +34,7 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # The fix takes spares that stand in place, so no cell is added, removed,
 # moved or resized. The nets that it reroutes follow from the gate plan
 # (design specification, section 7.7):
-#   27 new nets, the output of each of the 27 spares taken
+#   27 new nets, the outputs of the 29 spares taken (the two diodes have none)
 #   17 tapped nets that gain loads (the response word's clock branch feeds
 #      both read registers' inverters)
 #   12 tie nets of groups g02 and g06 that lose loads

@@ -413,6 +413,8 @@ set plan {
     errors_high     1 sg13g2_nor2_1    {A error_2 B error_3 Y errors_high_n}
     errors_old      1 sg13g2_nand2_1   {A errors_low_n B errors_high_n Y errors_old}
     any             1 sg13g2_mux2_1    {A0 errors_old A1 flag S flag X error_any}
+    time_diode      1 sg13g2_antennanp {A time_write}
+    error_3_diode   1 sg13g2_antennanp {A error_3}
     read_6_delay    1 sg13g2_dlygate4sd3_1 {X read_6_shift}
 }
 
@@ -574,9 +576,11 @@ global_route -end_incremental
 # that the router takes up no wire but the fix's. A net with Metal1 or Metal2
 # over a used spare's pin stays free, since the router needs the pin's access,
 # and so does a net of a port, whose pin has no access point under held wire.
+proc route_with_others_held {routed} {
+global block fix_cells critical_nets eco_record stage_out pin_boxes fix_pins free_over_pins
 set reach [um 30]
 set window {}
-dict for {name net} $touched {
+dict for {name net} $routed {
     foreach iterm [$net getITerms] {
         lassign [center [$iterm getInst]] x y
         if {![llength $window]} {
@@ -624,7 +628,7 @@ proc over_pin {layer x0 y0 x1 y1} {
 # Pins of every net of the fix, which no keep-out may cover
 set fix_pins {}
 set pin_margin [um 2]
-dict for {name net} $touched {
+dict for {name net} $routed {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         foreach mpin [[$iterm getMTerm] getMPins] {
@@ -652,12 +656,11 @@ set halo   [um 0.8]
 set halos  {}
 set held   {}
 set free   {}
-set free_over_pins 0
 set shape  [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $routed [$net getName]]} {
         continue
     }
     set box [$wire getBBox]
@@ -733,6 +736,18 @@ foreach pair $held {
     }
     $net clearSpecial
     $wire attach $net
+}
+return $free
+}
+
+set free_over_pins 0
+set free [route_with_others_held $touched]
+
+# The fix's routes must meet the antenna rule as they stand: a net that
+# breaks it takes one of the diodes in the plan and the stage is run again
+set antenna_faults [check_antennas -report_file $stage_out/antenna_fix.txt]
+if {$antenna_faults} {
+    error "eco: $antenna_faults antenna faults on the fix's nets, see $stage_out/antenna_fix.txt"
 }
 
 # ----------------------------------------------------------------------------
