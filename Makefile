@@ -477,6 +477,7 @@ CI_JOBS_acq_cluster ?= 7
 CI_JOBS_acq_top     ?= 6
 CI_THREADS          ?= 2
 CI_TIMES            := build/ci.times
+CI_ECO_CHECKS       := lock,design,bench
 
 # Called through a variable, so that make -n lists the steps and starts none
 CI_MAKE = $(MAKE) --no-print-directory
@@ -523,7 +524,7 @@ ci-layout:
 	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
 	@$(call ci_step,latency,tests/latency/run.sh)
 	@$(call ci_step,eco_time_overwrite,$(CI_MAKE) LEVEL=acq_top eco-all eco-equiv-refuses eco-spares)
-	@$(call ci_step,eco_signoff_bench,signoff run signoff/acq_top_time_overwrite.toml --only lock,design,bench \
+	@$(call ci_step,eco_signoff_bench,signoff run signoff/acq_top_time_overwrite.toml --only $(CI_ECO_CHECKS) \
 	  -j $(CI_THREADS) --out build/signoff/acq_top_time_overwrite.ci)
 
 .PHONY: ci ci-layout
