@@ -399,12 +399,14 @@ findings are listed below. Run 020 is the fix's layout and sign-off.
 |      |          |                                                | 1.5 netlist.                               |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S5   | medium   | The plan quotes no slack for the new paths,    | The stage lists the slack of every new     | run 020: sign-off slack, the     | covered |
-|      |          | and a read bit's path from the decode passes   | endpoint at both corners. The decode's     | stage's endpoint table           |         |
-|      |          | three spares and long wires; the decode's new  | load cost the clear paths of flags 1 and 3 |                                  |         |
-|      |          | load is estimated at 0.26 ns.                  | about 1 ns, more than the estimate, since  |                                  |         |
-|      |          |                                                | the decode gate's output slew grew; two    |                                  |         |
-|      |          |                                                | buffers of their hold chain are passed by, |                                  |         |
-|      |          |                                                | as the plan states.                        |                                  |         |
+|      |          | and a read bit's path from the decode passes   | endpoint at both corners. The first read   | stage's endpoint table           |         |
+|      |          | three spares and long wires; the decode's new  | bit's delay cell moved off the decode's    |                                  |         |
+|      |          | load is estimated at 0.26 ns.                  | path, as the reviewer proposed. The        |                                  |         |
+|      |          |                                                | decode's load cost the paths through it up |                                  |         |
+|      |          |                                                | to 1 ns, more than the estimate, since the |                                  |         |
+|      |          |                                                | decode gate's output slew grew; two hold   |                                  |         |
+|      |          |                                                | buffers before and two after the decode    |                                  |         |
+|      |          |                                                | are passed by, as the plan states.         |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 
 The reviewer's minor findings and what became of them:
@@ -418,8 +420,10 @@ The reviewer's minor findings and what became of them:
   data register's path. The stage moves that one load and keeps the scan and
   next-state loads on the bit.
 * Four nets cross between g02 and g06. Sign-off's electrical and antenna
-  checks judge them. The first routing broke the antenna rule on two tapped
-  nets, and each takes one of g06's diodes.
+  checks judge them. Trials broke the antenna rule on one to two tapped nets
+  a time, and which nets moved with every change of the routes, so the stage
+  bridges each such wire through the layer above instead of spending the
+  groups' two diodes.
 * Group g02 has only an inverter, its diodes and its ties left. The
   integration notes list the spares still free.
 * The plan's rule named only register outputs and chain ends as taps, while

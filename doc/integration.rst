@@ -38,6 +38,9 @@ Release     Layout
 1.4         both levels laid out again with spare cells (section 8) on
             release 1.3's floorplans, pins, grids and clock structure,
             commit c38351d
+1.5         release 1.4's final top with ERROR[4] and STATUS[6] made in
+            the metal and via layers from its spare cells (section 8.1);
+            the cluster is release 1.4's
 ==========  ===========================================================
 
 Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock
@@ -45,9 +48,11 @@ structure at both levels, so both abstracts have release 1.3's pins and
 obstructions, and only their antenna figures change. Both levels are laid out
 again with their spare cells, so every other view is new, and the figures
 below are release 1.4's where a run of 018 or later is named. ``make
-handoff-all`` writes release 1.4's views. An earlier release's views are built
-from its commit (1.3: 8803a90) with ``make handoff-all``, and release 1.2's
-with ``make LEVEL=acq_top eco-handoff`` after it at 24dca3b.
+handoff-all`` writes release 1.4's views, and ``make LEVEL=acq_top
+eco-handoff`` after it release 1.5's top views in build/time_overwrite/handoff.
+An earlier release's views are built from its commit (1.4: c38351d, 1.3:
+8803a90) with ``make handoff-all``, and release 1.2's with ``make
+LEVEL=acq_top eco-handoff`` after it at 24dca3b.
 
 2. Hand-off views
 =================
@@ -548,6 +553,59 @@ Release 1.4 changes every view of both levels but the abstracts' pins: the
 cluster and the top are laid out again, so their layouts, netlists,
 parasitics, timing views and insertion delays are new. The outlines, pins,
 supply pins and obstructions of both abstracts are release 1.3's.
+
+8.1 Release 1.5 register fix
+----------------------------
+
+Release 1.5 adds ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY (interface
+specification, section 4.4) to release 1.4's top with 27 of its spares, and
+changes nothing else seen at the ports. The base layers, fill included, are
+release 1.4's, so only the masks of the layers below change.
+
+===================  =========================================================
+Masks                Layers
+===================  =========================================================
+cut again            Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4,
+                     Metal5
+kept                 every base layer, TopVia1, TopMetal1, TopVia2, TopMetal2
+===================  =========================================================
+
+The views of release 1.5 are listed below against release 1.4's.
+
+==========================  ==================================================
+View                        Release 1.5
+==========================  ==================================================
+acq_top GDS                 new: the metal and via layers of the fix
+acq_top netlist, physical   new: 27 spares connected, two read data pins and
+netlist                     two hold buffers' inputs moved
+acq_top SPEF, Liberty       new: extracted and characterized again
+acq_top LEF                 unchanged: outline, pins and obstructions are 1.4's
+acq_top SDC and the         unchanged
+constraint set
+acq_cluster, every view     release 1.4's, byte for byte
+==========================  ==================================================
+
+The three new flops are in scan chain 1, which has 1,770 flops in release 1.5
+(1,767 in 1.4), so the top's longest chain is two flops longer. Scan patterns
+must be made again from release 1.5's netlist: those of release 1.4 shift one
+to three bits late on chain 1. The two read registers have no reset, like the
+response word that they join, and load at every access.
+
+The fix takes these spares, and the rest stay tied as placed.
+
+=======  ========================================================  ====================
+Group    Taken                                                     Left free
+=======  ========================================================  ====================
+g02      both flops, three mux2, two nand2, two nor2, a21oi,       both antennanp, the
+         o21ai, two xnor2, both inv, buf_4 and the delay cell      tiehi, the tielo
+g06      one flop, two mux2, two nand2, two nor2, both inv and     one flop, one mux2,
+         the delay cell                                            a21oi, o21ai, two
+                                                                   xnor2, buf_4, both
+                                                                   antennanp, the
+                                                                   tiehi, the tielo
+others   none                                                      every cell of the
+                                                                   nine other groups
+=======  ========================================================  ====================
 
 9. Bring-up
 ===========

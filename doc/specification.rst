@@ -832,17 +832,23 @@ overwrite term      g06    nand2, mux2                              ~(time_write
 clear term          g02    a21oi, nand2                             ~(start & data4), ~(address & write)
 flag next state     g02    o21ai, nand2                             ~(flag & ~clear), then OR with overwrite
 flag                g02    sdfrbpq_1, buf_4                         clock through the buf_4 from the branch
-ERROR[4] read       g02    mux2, mux2, dlygate4sd3_1, sdfrbpq_1     flag & ~write & address, hold delay
+ERROR[4] read       g02    mux2, dlygate4sd3_1, mux2, sdfrbpq_1     flag & ~write, delayed for hold, then
+                                                                    & address
 OR of flags 0 to 3  g06    nor2, nor2, nand2                        errors[0] | ... | errors[3]
 ERROR_ANY           g06    mux2                                     that OR, or the flag
 STATUS[6] read      g02,   mux2 (g02), sdfrbpq_1, dlygate4sd3_1     ERROR_ANY & STATUS read; the delay cell
                     g06    (g06)                                    holds the second read bit's scan input
 read bit clocks     g02,   inv (each)                               restore the polarity of the branch
                     g06
-read bit resets     g02,   tiehi (each)                             no reset, like the response word
-                    g06
+read bit resets     g02,   inv (each), input on its tie net         a constant 1: no reset, like the
+                    g06                                             response word
 joins to the word   g02    nor2 and xnor2 for each bit              OR into the read data register's path
 ==================  =====  =======================================  ========================================
+
+The read bits' RESET_B takes a spare inverter whose input stays on its tie
+net, and not the group's tie-high cell: that cell's output is open in release
+1.4, so it is no part of the netlist that the fix's frozen check compares,
+and using it would add a cell there.
 
 A new flop's clock cannot come from a leaf of the error flags or of the
 response word: those leaves stand beside their registers, 300 to 600 um from
@@ -856,15 +862,21 @@ all lie on chain 1, which grows from 1,767 to 1,770 flops and becomes the
 longest of the top's four chains by two (chain 3 has 1,768), so a scan load
 takes two more shift cycles.
 
-Two further changes keep the top's timing. The fix's nets are routed with
-twice the minimum spacing, and with a keep-out of 0.8 um around the wires of
-nets on paths within 1 ns of failing, which kept the result unit's closest
-paths within 0.03 ns of release 1.4. The ERROR decode's new load slows the
-clear paths of flags 1 and 3 by about 0.3 ns; their clear term passes five
-hold buffers with over 0.2 ns of hold slack at the fast corner, so the fourth
-buffer takes the first one's output, and the second and third stay in place
-with no load. The fix routes on Metal1 to Metal5 and leaves TopMetal1 without
-capacity, so TopMetal1, TopMetal2 and their vias keep their masks.
+Three further changes keep the top's timing and rules. The fix's nets are
+routed with twice the minimum spacing, and with a keep-out of 0.8 um on
+Metal2 to Metal4 around the wires of nets on paths within 1 ns of failing,
+which kept the result unit's closest paths within 0.03 ns of release 1.4. The
+ERROR decode's new load slowed the paths through it by up to 1 ns at the slow
+corner, more than the load alone, since the decode gate's output slew grew.
+Those paths pass hold buffers with room at the fast corner: two of the five
+on address bits 6 to 9 before the decode, and two of the five on the clear
+term of flags 1 and 3, are passed by, each chain's later buffer taking the
+earlier one's output while the two passed by stay in place without a load.
+Long new routes into spare inputs broke the antenna rule on their last metal
+(time_write at 205.5 against 200 in a trial), so each such wire is bridged
+through the layer above in metal alone. The fix routes on Metal1 to Metal5
+and leaves TopMetal1 without capacity, so TopMetal1, TopMetal2 and their vias
+keep their masks.
 
 8. Timing budgets
 =================

@@ -34,16 +34,17 @@ layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 # The fix takes spares that stand in place, so no cell is added, removed,
 # moved or resized. The nets that it reroutes follow from the gate plan
 # (design specification, section 7.7):
-#   27 new nets, the outputs of the 29 spares taken (the two diodes have none)
+#   27 new nets, the outputs of the 27 spares taken
 #   17 tapped nets that gain loads (the response word's clock branch feeds
 #      both read registers' inverters)
 #   12 tie nets of groups g02 and g06 that lose loads
-#    2 nets of the hold chain of flags 1 and 3, where one buffer input moves
+#    4 nets of two hold chains, where a buffer input moves (the clear term
+#      of flags 1 and 3, and address bits 6 to 9 before the ERROR decode)
 #    6 nets of the scan chains: the three chain links that take a new flop,
 #      and the three scan enables that the new flops join
 #   40 nets with Metal1 or Metal2 over a used spare's pin, which the router
 #      must be free to move to reach that pin
-# 27 + 17 + 12 + 2 + 6 + 40 = 104. Every other net is held while it routes.
+# 27 + 17 + 12 + 4 + 6 + 40 = 106. Every other net is held while it routes.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -62,7 +63,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 104
+max    = 106
 
 # ----------------------------------------------------------------------------
 # Modes

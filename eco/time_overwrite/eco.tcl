@@ -394,10 +394,10 @@ set plan {
     flag            0 sg13g2_sdfrbpq_1 {D flag_next CLK flag_clock RESET_B reset Q flag}
     flag_clock      0 sg13g2_buf_4     {A clock X flag_clock}
     flag_read       0 sg13g2_mux2_1    {A1 flag S clear_write_n X flag_read}
-    read_4_next     0 sg13g2_mux2_1    {A1 flag_read S error_address X read_4_next}
-    read_4_delay    0 sg13g2_dlygate4sd3_1 {A read_4_next X read_4_late}
-    read_4          0 sg13g2_sdfrbpq_1 {D read_4_late CLK response_clock RESET_B response_high Q read_4}
-    response_high   0 sg13g2_tiehi     {L_HI response_high}
+    read_4_delay    0 sg13g2_dlygate4sd3_1 {A flag_read X flag_read_late}
+    read_4_next     0 sg13g2_mux2_1    {A1 flag_read_late S error_address X read_4_next}
+    read_4          0 sg13g2_sdfrbpq_1 {D read_4_next CLK response_clock RESET_B response_high Q read_4}
+    response_high   0 sg13g2_inv_1     {Y response_high}
     response_clock  0 sg13g2_inv_1     {A response_clock_inverted Y response_clock}
     read_6_next     0 sg13g2_mux2_1    {A1 error_any S status_read X read_6_next}
     data_4_inverse  0 sg13g2_nor2_1    {A response_4 B read_4 Y data_4_n}
@@ -405,7 +405,7 @@ set plan {
     data_6_inverse  0 sg13g2_nor2_1    {A response_6 B read_6 Y data_6_n}
     data_6          0 sg13g2_xnor2_1   {A data_6_n Y data_6}
     read_6          1 sg13g2_sdfrbpq_1 {D read_6_next CLK response_clock_6 RESET_B response_high_6 SCD read_6_shift Q read_6}
-    response_high_6 1 sg13g2_tiehi     {L_HI response_high_6}
+    response_high_6 1 sg13g2_inv_1     {Y response_high_6}
     response_clock_6 1 sg13g2_inv_1    {A response_clock_inverted_6 Y response_clock_6}
     overwrite_pair  1 sg13g2_nand2_1   {A time_write B time_pending Y overwrite_pair_n}
     overwrite       1 sg13g2_mux2_1    {A0 overwrite_pair_n A1 epoch_forward S epoch_forward X overwrite_n}
@@ -413,8 +413,6 @@ set plan {
     errors_high     1 sg13g2_nor2_1    {A error_2 B error_3 Y errors_high_n}
     errors_old      1 sg13g2_nand2_1   {A errors_low_n B errors_high_n Y errors_old}
     any             1 sg13g2_mux2_1    {A0 errors_old A1 flag S flag X error_any}
-    time_diode      1 sg13g2_antennanp {A time_write}
-    error_3_diode   1 sg13g2_antennanp {A error_3}
     read_6_delay    1 sg13g2_dlygate4sd3_1 {X read_6_shift}
 }
 
@@ -518,6 +516,17 @@ set hold_chain [walk [lindex $flags 1] D {sg13g2_nand2b_1 B sg13g2_o21ai_1 A1 sg
 set hold_sink  [[driver $hold_chain] getInst]
 set hold_start [walk [lindex $flags 1] D {sg13g2_nand2b_1 B sg13g2_o21ai_1 A1 sg13g2_buf_1 A sg13g2_buf_1 A sg13g2_buf_1 A sg13g2_buf_1 A}]
 lappend moved_pins [$hold_sink findITerm A] [$hold_start getName]
+
+# The same load slows every read of the ERROR word's neighbours through the
+# decode itself. The address bits 6 to 9 reach it through five hold buffers
+# with the same room at the fast corner, and two of them are passed by too.
+set address_chain [walk [lindex $flags 2] D {sg13g2_nand2b_1 B sg13g2_o21ai_1 A1 sg13g2_nand2_1 B sg13g2_nor2_1 B
+                                             sg13g2_nand2b_1 B sg13g2_nor2_1 A sg13g2_buf_1 A}]
+set address_sink  [[driver $address_chain] getInst]
+set address_start [walk [lindex $flags 2] D {sg13g2_nand2b_1 B sg13g2_o21ai_1 A1 sg13g2_nand2_1 B sg13g2_nor2_1 B
+                                             sg13g2_nand2b_1 B sg13g2_nor2_1 A sg13g2_buf_1 A sg13g2_buf_1 A
+                                             sg13g2_buf_1 A sg13g2_buf_1 A}]
+lappend moved_pins [$address_sink findITerm A] [$address_start getName]
 
 foreach {iterm name} $moved_pins {
     puts $eco_record [format "%-28s %s/%s from %s to %s" moved_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
@@ -651,7 +660,9 @@ proc near_fix_pin {x0 y0 x1 y1} {
     return 0
 }
 
-# Critical nets in the window get a keep-out round their wire on its layer
+# Critical nets in the window get a keep-out round their Metal2 and Metal3,
+# the layers of the logic's short wires, so that the fix's long routes pass
+# over them on Metal4 and Metal5 and not beside them
 set halo   [um 0.8]
 set halos  {}
 set held   {}
@@ -704,7 +715,7 @@ foreach net [$block getNets] {
     if {[dict exists $critical_nets [$net getName]]} {
         foreach box $boxes {
             lassign $box layer bx0 by0 bx1 by1
-            if {[llength $box] != 5 || [$layer getName] ni {Metal2 Metal3 Metal4 Metal5}} {
+            if {[llength $box] != 5 || [$layer getName] ni {Metal2 Metal3 Metal4}} {
                 continue
             }
             set keep_out [list [expr {$bx0 - $halo}] [expr {$by0 - $halo}] [expr {$bx1 + $halo}] [expr {$by1 + $halo}]]
@@ -743,8 +754,12 @@ return $free
 set free_over_pins 0
 set free [route_with_others_held $touched]
 
-# The fix's routes must meet the antenna rule as they stand: a net that
-# breaks it takes one of the diodes in the plan and the stage is run again
+# A long new route into a spare's input can break the antenna rule on its
+# last metal. Such a wire is bridged through the layer above, in metal alone.
+# No margin is kept below the rule's ratio: with one, the repair bridged
+# release 1.4's own wires that lie just under it. Whatever remains stops the
+# stage.
+repair_antennas $diode_master -jumper_only -spare_given
 set antenna_faults [check_antennas -report_file $stage_out/antenna_fix.txt]
 if {$antenna_faults} {
     error "eco: $antenna_faults antenna faults on the fix's nets, see $stage_out/antenna_fix.txt"
