@@ -47,3 +47,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 019,acq_cluster,signoff,0.565,0.000,0.119,,0,518100,release 1.4 run on a clean clone of c38351d: SIGNOFF PASS at the release bars (30 checks); final DEF equal to run 018's; 10.96 mW; power run 1273 s
 019,acq_top,signoff,0.873,0.000,0.093,,0,744258,release 1.4 run: 30 checks pass at the release bars, record and levels included; FAIL on mutants alone (25 of 30, control 19 of 20); 59.58 mW (top's own 15.74); power run 719 s
 019,acq_top,flat,0.792,,0.017,,,,release 1.4 run: every cluster port within budget in all four instances; clusters within 0.068 ns of the port registers
+020,acq_top_time_overwrite,eco,0.697,0.000,0.087,,67,744258,release 1.5 ECO stage on release 1.4's final top: 27 spares of g02 and g06, no cell added, moved or resized, 66 nets rerouted by the plan and 5 free nets moved; flow timing; 67 notch markers as in 1.4
+020,acq_top_time_overwrite,signoff,0.830,0.000,0.088,,0,744258,release 1.5 ECO sign-off with --record: 30 checks pass (frozen and goals included: 0 cells added, removed, moved or resized, 71 nets rerouted of 106); FAIL on mutants alone (25 of 30, control 20 of 20); 59.62 mW
+020,acq_top_time_overwrite,flat,0.755,,0.022,,,,release 1.5 ECO with release 1.4's cluster run: every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers; stream latency 4 cycles in every instance

@@ -49,3 +49,20 @@ acq_top_epoch_late_bound,setup_slack_ns,0.256728
 acq_top_epoch_late_bound,synth_cells,30811
 acq_top_epoch_late_bound,timed_endpoints,64951
 acq_top_epoch_late_bound,wire_length_um,2.71897e+06
+acq_top_time_overwrite,bench_channel_ms_cycles,4088
+acq_top_time_overwrite,bench_sustained_from_ns,3.17449e+06
+acq_top_time_overwrite,bench_sustained_to_ns,3.31968e+07
+acq_top_time_overwrite,bench_tail_cycles,41
+acq_top_time_overwrite,cell_area_um2,744258
+acq_top_time_overwrite,core_area_um2,4.40788e+06
+acq_top_time_overwrite,die_area_um2,8.59078e+06
+acq_top_time_overwrite,excepted_endpoints,28388
+acq_top_time_overwrite,exceptions,12
+acq_top_time_overwrite,hold_slack_ns,0.087919
+acq_top_time_overwrite,max_delays_ns,47.843
+acq_top_time_overwrite,period_ns,7.843
+acq_top_time_overwrite,power_mw,59.6176
+acq_top_time_overwrite,setup_slack_ns,0.829862
+acq_top_time_overwrite,synth_cells,31064
+acq_top_time_overwrite,timed_endpoints,65206
+acq_top_time_overwrite,wire_length_um,2.80525e+06

@@ -14,25 +14,26 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.4 is commit c38351d. It adds groups of tied-off spare cells to
-both levels, so that a fix after tape-out can be made in the metal layers
-alone (section "Release 1.4" below). Its RTL is release 1.3's. Both levels are
-laid out again on release 1.3's floorplans, pins, grids and clock structure.
-The table gives release 1.4's figures from the whole sign-offs of its layouts
-(run 018, with `--record`), which its release run (run 019: `make signoff
-THREADS=14 SIGNOFF_FLAGS=--release` on a clean clone, 64.6 minutes, every
-project step passing, the same final DEFs byte for byte) repeats, unless the
-source column names another run. "Sign-off" means the
-installed `signoff` command, which the project needs. The cluster is signed
-off (SIGNOFF PASS at the release bars, run 019). The top is **not signed
-off**: at the release bars it passes the 30 other checks and fails on its
-mutants (25 of 30 caught, 26 asked), as in every release before.
+Release 1.5 is commit 12a4a18. It adds ERROR[4] TIME_OVERWRITE and STATUS[6]
+ERROR_ANY to release 1.4's top in the metal and via layers alone, from the
+top's spare cells (section "Release 1.5" below); the cluster is release 1.4's,
+byte for byte. Release 1.4 is commit c38351d: it added the spare cells to both
+levels, laid out again on release 1.3's floorplans, pins, grids and clock
+structure. The table gives release 1.4's figures from the whole sign-offs of
+its layouts (run 018, with `--record`, repeated by its release run 019), and
+release 1.5's top where it names run 020 (the ECO's sign-off with
+`--record`). "Sign-off" means the installed `signoff` command, which the
+project needs. The cluster is signed off (SIGNOFF PASS at the release bars,
+run 019). The top is **not signed off**: release 1.4's top and release 1.5's
+ECO each pass every other check and fail on their mutants alone (25 of 30
+caught, 26 asked), as in every release before.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns (1.3: +0.416/+0.037); top: setup +0.873 ns, hold +0.093 ns (1.3: +0.782/+0.043); every mode at every corner | sign-off slack |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.792 ns (max) and +0.017 ns (min) | `make LEVEL=acq_top flat-timing`, `doc/budgets.rst` |
-| Cluster clocks against the top's port registers | balanced within 0.1 ns | within 0.068 ns at both corners | `make LEVEL=acq_top clock-balance` |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns (1.3: +0.416/+0.037); top: setup +0.873 ns, hold +0.093 ns (1.3: +0.782/+0.043); release 1.5's top +0.830/+0.088 ns (run 020); every mode at every corner | sign-off slack |
+| Register fix in metal (1.5) | base layers frozen, no cell added, removed, moved or resized; setup within 0.1 ns and hold within 0.03 ns of 1.4 | 27 spares of two groups; frozen base layers, pins, outline and TopMetal1 and above unchanged; 0 cells added, removed, moved or resized; 71 nets rerouted (bound 106); masks Metal1 to Metal5 and Via1 to Via4 cut again | sign-off frozen and goals, run 020 |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.792 ns (max) and +0.017 ns (min); release 1.5 +0.755/+0.022 ns | `make LEVEL=acq_top flat-timing`, `eco-flat`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced within 0.1 ns | within 0.068 ns at both corners (release 1.5: 0.066 ns) | `make LEVEL=acq_top clock-balance`, `eco-clock-balance` |
 | Clock gating | full, specification section 7.5 | cluster engine gated; top: 5,850 of 7,069 flops behind 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
 | Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells (2.23% of its cells), farthest register 234 of 245 um; top 11 (0.53%), 531 of 560 um; 99.2% and 99.4% of the register inputs can take a two-stage fix from their nearest group | `make spares`, `make spare-reach` |
 | Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster | 6.715 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2) | sign-off goals |
@@ -41,15 +42,56 @@ mutants (25 of 30 caught, 26 asked), as in every release before.
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
 | Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,066 at synthesis (28,788 and 39,801 placed with the tree, repair and spares) | sign-off size |
-| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768, and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim` |
-| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; top's own 15.74 mW, 59.58 mW in all (1.3: 14.77 and 58.50); spares 0.13 uW a cluster, 0.05 uW at the top | sign-off power, `make LEVEL=acq_top power-breakdown` |
+| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768 (release 1.5: chain 1 has 1,770), and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim`, `eco-scan` |
+| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; top's own 15.74 mW, 59.58 mW in all (1.3: 14.77 and 58.50; 1.5: 59.62); spares 0.13 uW a cluster, 0.05 uW at the top | sign-off power, `make LEVEL=acq_top power-breakdown` |
 | Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, top 0.072% / 0.103% (VDD / VSS) | sign-off ir |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` |
-| Final netlist against the RTL | equivalent | both levels equivalent | `make equiv-final` |
+| Final netlist against the RTL | equivalent | both levels equivalent; release 1.5's netlist equals the patched RTL | `make equiv-final`, `eco-equiv` |
 | DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
-| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20 | sign-off mutants |
+| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20; release 1.5 25 of 30, control 20 of 20 | sign-off mutants |
 | Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
 | CI time | about 30 minutes, at most release 1.3's 42 | 33.9 minutes for a clean `.ci/run` of 83b3b47 with HOME empty, every step rc 0; the mutant runs take 29 (top) and 34 (cluster) of them at 6 and 7 jobs, beside the flows at 2 threads (17 minutes) | clean clone, release 1.4 |
+
+## Release 1.5
+
+Release 1.5 adds two register bits that host software asked for after
+release 1.4's base layers were taken as final (interface specification,
+section 4.4): ERROR[4] TIME_OVERWRITE, set when a TIME write replaces a
+pending time that no epoch has taken, and STATUS[6] ERROR_ANY, the OR of
+ERROR[4:0]. They are made in the metal and via layers of the top alone, on
+release 1.4's final database, from 27 spares of the two groups nearest the
+error flags (design specification, section 7.7). The RTL change and the
+bench's checks are patches in `eco/time_overwrite`, which make applies to a
+copy; `rtl/` is release 1.3's, as in release 1.4.
+
+The ECO stage (`make LEVEL=acq_top eco-layout`, `eco/time_overwrite/eco.tcl`)
+finds the spares, the tapped nets, the clock branches and the chain places
+by query, moves spare inputs off their ties, and routes only the changed nets
+while every other net is held. The two read bits are registers of their own
+joined to the response word on its way to the read data register, since the
+word's read multiplexer had no room for a spare in series. The ERROR decode's
+new load cost its paths up to 1 ns, so two hold buffers before and two after
+it are passed by, where the fast corner had room. Antenna faults of the new
+routes are bridged in metal. The three new flops join scan chain 1. The fix's
+own sign-off (`signoff/acq_top_time_overwrite.toml`) holds the base layers,
+pins, outline and TopMetal1 and above frozen against release 1.4's DEF. A
+design review of the gate plan gave five serious findings (design review,
+section 5), each answered in the plan or by a run. Run 020 records the trials
+and the result.
+
+Open at 1.5 (each with its figure and cause in `signoff/pending`):
+
+- Mutants: 25 of 30 at release 1.4's top and at release 1.5's ECO, the same
+  five survivors of release 1.1 inside the clusters' RTL.
+- The proof leaves one edit of the ECO's netlist undecided within its time
+  (`tests/cases/equiv_final_bad/time_overwrite_flag.edit`), as it does one of
+  release 1.4's.
+- The bench's five runs take 68 to 100 s, over the 40 s asked.
+- The route stage's estimate, the 67 router markers at the notch and the spare
+  ports of the cluster, as at 1.4.
+
+Release 1.4 is commit c38351d: `git checkout c38351d && make signoff`
+rebuilds it, and release 1.5's `make signoff` rebuilds it first too.
 
 ## Release 1.4
 
@@ -229,13 +271,13 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown; step times in `build/ci.times` |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown, and release 1.5's ECO (`eco-all`, its proof's bad case, its spare check and its sign-off bench); step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
 | `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; then release 1.5's ECO built, signed off (`signoff/acq_top_time_overwrite.toml`) and checked in the same way; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make LEVEL=acq_top gating` | the open share of every clock gate over the workload (`gating-refuses`: a gate held open and a failed run must be refused) |
 | `make LEVEL=acq_top equiv-gating` | the synthesized netlist proved equal to the RTL with every clock gate open; `equiv-gating-final` for the final netlist, `equiv-gating-refuses` for a copy with one enable short of a term |
 | `make LEVEL=acq_top power-breakdown` | the top's sign-off power by cell group, unit and clock gate (`scripts/power_breakdown.py`) |
@@ -243,6 +285,7 @@ equivalence tools described in `tools/README.rst`.
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
 | `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
 | `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
+| `make LEVEL=acq_top eco-all` | release 1.5: the patched copy (`eco-src`), its synthesis, the ECO stage on release 1.4's final top with its GDS (`eco-layout`), the proof of its netlist against the patched RTL (`eco-equiv`, `eco-equiv-refuses` for an edited copy) and the patched bench (`eco-bench`); `eco-handoff` writes release 1.5's top views, and `eco-flat`, `eco-clock-balance`, `eco-stream-latency`, `eco-scan`, `eco-xprop`, `eco-spares`, `eco-gating`, `eco-floorplan` and `eco-kit-grid` run the project's checks on its layout |
 
 `build/` is a link to a folder outside the repository; a clean clone makes it
 on first use. Most of a clean run of `.ci/run` is the mutant runs of both
