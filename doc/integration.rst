@@ -579,7 +579,7 @@ acq_top GDS                 new: the metal and via layers of the fix
 acq_top netlist, physical   new: 27 spares connected, two read data pins and
 netlist                     two hold buffers' inputs moved
 acq_top SPEF, Liberty       new: extracted and characterized again
-acq_top LEF                 unchanged: outline, pins and obstructions are 1.4's
+acq_top LEF                 unchanged, release 1.4's byte for byte
 acq_top SDC and the         unchanged
 constraint set
 acq_cluster, every view     release 1.4's, byte for byte
@@ -636,7 +636,8 @@ rate of each cluster.
 ============================
 
 The block is not signed off. In release 1.4's sign-offs (run 018) the top
-failed on its mutants alone, and the items below are open.
+failed on its mutants alone, and so did release 1.5's ECO (run 020). The
+items below are open.
 
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
@@ -656,6 +657,10 @@ spare ports of the cluster             none: a fix that one cluster instance alo
                                        needs is made at the top (section 8)
 undecided proof of one netlist edit    the top's first AND gate made an OR gate is      run 018
                                        not decided in 300 s; another edit is refused
+mutants of release 1.5's ECO           25 of 30 caught, the same five survivors;        run 020
+                                       control 20 of 20
+undecided proof of one ECO edit        the flag's next-state NAND made a NOR is not     run 020
+                                       decided in 600 s; another edit is refused
 =====================================  ===============================================  ========
 
 The figures below are estimates, because they rest on an abstract or on one
