@@ -85,7 +85,9 @@ Fix
 
 ``make LEVEL=acq_top eco-layout`` runs eco/time_overwrite/eco.tcl on
 build/acq_top/final and writes build/time_overwrite/final (31 s at 12
-threads, the same DEF at 3 and 12 threads). Its summary:
+threads). The final DEF is the same at 2 and 12 threads (SHA-256
+ac1fb621...), the 2-thread one from a clone of the project outside this
+build. Its summary:
 
 .. code-block:: text
 
