@@ -332,10 +332,12 @@ $(H)/manifest.txt: $(HANDOFF_FILES)
 
 handoff: views $(H)/manifest.txt
 
-# Both levels in order, since the top reads the cluster's views
+# Both levels in order, since the top reads the cluster's views, then release
+# 1.5's top from its ECO
 handoff-all:
 	$(MAKE) LEVEL=acq_cluster handoff
 	$(MAKE) LEVEL=acq_top handoff
+	$(MAKE) LEVEL=acq_top eco-handoff
 
 .PHONY: handoff handoff-all
 
