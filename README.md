@@ -275,7 +275,7 @@ equivalence tools described in `tools/README.rst`.
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
-| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first |
+| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first, then release 1.5's top views from the ECO in `build/time_overwrite/handoff/` |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
 | `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; then release 1.5's ECO built, signed off (`signoff/acq_top_time_overwrite.toml`) and checked in the same way; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make LEVEL=acq_top gating` | the open share of every clock gate over the workload (`gating-refuses`: a gate held open and a failed run must be refused) |
