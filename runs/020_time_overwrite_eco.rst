@@ -129,6 +129,51 @@ stage's timing (ns):
 The three new flops joined chain 1 between the nearest pairs of core-clock
 flops, so chain 1 has 1,770 flops (1,767 in release 1.4) and is the longest.
 
+Tests
+=====
+
+The bench patch (eco/time_overwrite/02-bench.patch) adds the checks below to
+three short cases, with a bench operation that places a TIME write's
+handshake a set number of cycles before a placed epoch. The write's offset at
+which the epoch meets it was measured by sweeping the epoch from 6 cycles
+before to 8 after the handshake on both RTLs: release 1.4's epoch takes the
+old pending value up to offset 0 and the new from +1, and release 1.5's flag
+stays clear up to 0 and is set from +1, so offset 0 is the specification's
+cycle t + 1.
+
+==============================================  ============  ====================================================
+Check (case, step)                              Release 1.4   Seen to fail on
+==============================================  ============  ====================================================
+overwrite while pending sets the flag;          fails         release 1.4's RTL
+writing 0 leaves it (registers)
+writing 1 clears it                             passes        a patched copy whose clear ignores bit 4
+no flag with nothing pending, or after the      passes        a copy without the pending term
+epoch took the pending time
+epoch forwarded in cycle t or t + 1: no flag    passes        a copy without ~forward, and one judging the flag
+                                                              at the access
+epoch at t + 2: flag set                        fails         release 1.4's RTL
+write at a dropped early epoch: flag set        fails         release 1.4's RTL
+core reset alone in mid-traffic, ERROR and      fails         a copy whose flag has no reset
+STATUS read in the first cycle after it
+(reset_min)
+STATUS[6] with each ERROR bit alone, 0 again    fails         release 1.4's RTL, and a copy with ERROR_ANY held
+once cleared (registers, epoch_faults)                        at 1
+==============================================  ============  ====================================================
+
+Set and clear of the flag in one cycle cannot be driven at the ports: the
+overwrite comes one cycle after an accepted TIME write, and no access is
+accepted in the next cycle. The RTL keeps the flag set in that case, as for
+the other flags, and the netlist's equivalence to the RTL carries it, but no
+test exercises it. The patched bench's simulated time is 5.6 us shorter than
+release 1.4's (one placed epoch replaces a stream epoch), and its five runs
+took 91 to 100 s.
+
+The main bench gains the test for the control draw's survivor 107 of release
+1.4: reset_min aids time before its first epoch, so its jobs start at
+millisecond 19, the last of a window, and wait for the window at 20. A scratch
+copy of the RTL with in_window held at 1 in u_cluster_1's control fails it
+(tag 19 where 29 is due), and the ECO's control draw caught 20 of 20.
+
 Sign-off
 ========
 
@@ -205,5 +250,7 @@ Check                               Result                                      
 
 What was not checked: the four-state run reads STATUS but not ERROR after
 reset; the equivalence proof compares functional mode alone, and scan mode
-rests on the shift simulation. The layout picture with the fix's nets is
+rests on the shift simulation; set and clear of the flag in one cycle (see
+Tests). The notch-marker case (tests/cases/notch_pin) was tried again with
+the installed router and still gives 2 markers. The layout picture with the fix's nets is
 doc/images/acq_top_time_overwrite.png (``make eco-picture``).
