@@ -50,3 +50,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 020,acq_top_time_overwrite,eco,0.697,0.000,0.087,,67,744258,release 1.5 ECO stage on release 1.4's final top: 27 spares of g02 and g06, no cell added, moved or resized, 66 nets rerouted by the plan and 5 free nets moved; flow timing; 67 notch markers as in 1.4
 020,acq_top_time_overwrite,signoff,0.830,0.000,0.088,,0,744258,release 1.5 ECO sign-off with --record: 30 checks pass (frozen and goals included: 0 cells added, removed, moved or resized, 71 nets rerouted of 106); FAIL on mutants alone (25 of 30, control 20 of 20); 59.62 mW
 020,acq_top_time_overwrite,flat,0.755,,0.022,,,,release 1.5 ECO with release 1.4's cluster run: every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers; stream latency 4 cycles in every instance
+021,acq_cluster,signoff,0.565,0.000,0.119,,0,518100,release 1.5 run on a clean clone of 12a4a18: SIGNOFF PASS at the release bars (30 checks); final DEF and views equal release 1.4's
+021,acq_top,signoff,0.873,0.000,0.093,,0,744258,release 1.5 run, release 1.4's top rebuilt (final DEF equal to run 019's): 30 checks pass; FAIL on mutants alone (25 of 30, control 20 of 20 with survivor 107 caught)
+021,acq_top_time_overwrite,signoff,0.830,0.000,0.088,,0,744258,release 1.5 run, the ECO (final DEF equal to run 020's): 30 checks pass, frozen and goals included; FAIL on mutants (25 of 30, control 20 of 20) and on the record check, since the release commit held no --record rows of the ECO yet
+021,acq_top_time_overwrite,flat,0.755,,0.022,,,,release 1.5 run: every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers; stream latency 4 in every instance
