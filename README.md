@@ -17,16 +17,20 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 Release 1.5 is commit 12a4a18. It adds ERROR[4] TIME_OVERWRITE and STATUS[6]
 ERROR_ANY to release 1.4's top in the metal and via layers alone, from the
 top's spare cells (section "Release 1.5" below); the cluster is release 1.4's,
-byte for byte. Release 1.4 is commit c38351d: it added the spare cells to both
+byte for byte. Its release run (run 021: `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` on a clean clone, 113 minutes) passed every project
+step and rebuilt release 1.4's levels and the ECO byte for byte. Release 1.4 is commit c38351d: it added the spare cells to both
 levels, laid out again on release 1.3's floorplans, pins, grids and clock
 structure. The table gives release 1.4's figures from the whole sign-offs of
 its layouts (run 018, with `--record`, repeated by its release run 019), and
 release 1.5's top where it names run 020 (the ECO's sign-off with
 `--record`). "Sign-off" means the installed `signoff` command, which the
 project needs. The cluster is signed off (SIGNOFF PASS at the release bars,
-run 019). The top is **not signed off**: release 1.4's top and release 1.5's
-ECO each pass every other check and fail on their mutants alone (25 of 30
-caught, 26 asked), as in every release before.
+run 019 and 021). The top is **not signed off**: release 1.4's top and
+release 1.5's ECO each pass every other check and fail on their mutants
+(25 of 30 caught, 26 asked), as in every release before. In run 021 the ECO's
+record check also failed, because its `--record` rows were committed after
+the release commit (section "Release 1.5").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -89,6 +93,11 @@ Open at 1.5 (each with its figure and cause in `signoff/pending`):
 - The bench's five runs take 68 to 100 s, over the 40 s asked.
 - The route stage's estimate, the 67 router markers at the notch and the spare
   ports of the cluster, as at 1.4.
+- In the release run the ECO's record check failed: release 1.5's commit did
+  not yet hold run 020's `--record` rows of the ECO, which were committed
+  after it with the run's records.
+- Set and clear of the new flag in one cycle cannot be driven at the ports,
+  so no test exercises it; the equivalence proof carries the RTL's rule.
 
 Release 1.4 is commit c38351d: `git checkout c38351d && make signoff`
 rebuilds it, and release 1.5's `make signoff` rebuilds it first too.
