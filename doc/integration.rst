@@ -40,7 +40,7 @@ Release     Layout
             commit c38351d
 1.5         release 1.4's final top with ERROR[4] and STATUS[6] made in
             the metal and via layers from its spare cells (section 8.1);
-            the cluster is release 1.4's
+            the cluster is release 1.4's, commit 12a4a18
 ==========  ===========================================================
 
 Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock
