@@ -76,3 +76,17 @@ have compared are those of run 020, from the same layout.
 
 The bench's five runs took 81 s at the cluster, 67 s at release 1.4's top and
 97 s at the ECO (patched bench) in this run.
+
+After the records were committed, the ECO's sign-off was run once more at the
+release bars on the same clean clone at e3913f3, whose build inputs equal
+12a4a18's (``signoff run signoff/acq_top_time_overwrite.toml --release -j 14``,
+33 minutes, beside nothing else of the project):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL acq_top_time_overwrite (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+So the ECO passes every check but its mutants at the release bars, record
+included, as release 1.4's top does.
+

@@ -30,7 +30,8 @@ run 019 and 021). The top is **not signed off**: release 1.4's top and
 release 1.5's ECO each pass every other check and fail on their mutants
 (25 of 30 caught, 26 asked), as in every release before. In run 021 the ECO's
 record check also failed, because its `--record` rows were committed after
-the release commit (section "Release 1.5").
+the release commit; with them, the ECO's sign-off at the release bars passes
+31 checks and fails on its mutants alone (section "Release 1.5").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -95,7 +96,8 @@ Open at 1.5 (each with its figure and cause in `signoff/pending`):
   ports of the cluster, as at 1.4.
 - In the release run the ECO's record check failed: release 1.5's commit did
   not yet hold run 020's `--record` rows of the ECO, which were committed
-  after it with the run's records.
+  after it with the run's records. Run again at the release bars with them
+  (e3913f3, same build inputs), it passes.
 - Set and clear of the new flag in one cycle cannot be driven at the ports,
   so no test exercises it; the equivalence proof carries the RTL's rule.
 
