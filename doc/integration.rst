@@ -657,6 +657,9 @@ spare ports of the cluster             none: a fix that one cluster instance alo
                                        needs is made at the top (section 8)
 undecided proof of one netlist edit    the top's first AND gate made an OR gate is      run 018
                                        not decided in 300 s; another edit is refused
+proof of one cluster netlist edit      the cluster's first AND gate made an OR gate is  run 022
+                                       refused in 3 of 9 runs and undecided in 6; the
+                                       check refuses another edit in every run
 mutants of release 1.5's ECO           25 of 30 caught, the same five survivors;        run 020
                                        control 20 of 20
 undecided proof of one ECO edit        the flag's next-state NAND made a NOR is not     run 020

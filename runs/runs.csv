@@ -55,3 +55,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 021,acq_top_time_overwrite,signoff,0.830,0.000,0.088,,0,744258,release 1.5 run, the ECO (final DEF equal to run 020's): 30 checks pass, frozen and goals included; FAIL on mutants (25 of 30, control 20 of 20) and on the record check, since the release commit held no --record rows of the ECO yet
 021,acq_top_time_overwrite,flat,0.755,,0.022,,,,release 1.5 run: every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers; stream latency 4 in every instance
 021,acq_top_time_overwrite,signoff,0.830,0.000,0.088,,0,744258,release bars again on the release clone at e3913f3 (the same build inputs as 12a4a18, with run 020's records): 31 checks pass, record included; FAIL on mutants alone (25 of 30, control 20 of 20)
+022,acq_cluster,equiv,,,,,,,CI refusal case: the first AND gate made an OR gate refused in 3 of 9 proof runs and undecided in 6; the job_ready D-pin NAND made a NOR refused in 9 of 9 (18 to 21 s) and taken as the case

@@ -91,6 +91,11 @@ Open at 1.5 (each with its figure and cause in `signoff/pending`):
 - The proof leaves one edit of the ECO's netlist undecided within its time
   (`tests/cases/equiv_final_bad/time_overwrite_flag.edit`), as it does one of
   release 1.4's.
+- The proof of the cluster's final netlist decides one edit deep in the
+  epoch decoder only in some runs (3 of 9 refused, 6 undecided, run 022;
+  `tests/cases/equiv_final_bad/acq_cluster_deep.edit`). CI failed on one
+  undecided run after release 1.5's commit; `make equiv-final-refuses` now
+  takes an edit at the job_ready register, refused in 9 of 9 runs.
 - The bench's five runs take 68 to 100 s, over the 40 s asked.
 - The route stage's estimate, the 67 router markers at the notch and the spare
   ports of the cluster, as at 1.4.
