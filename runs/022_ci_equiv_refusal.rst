@@ -87,5 +87,20 @@ Not run here
 ============
 
 The sign-off's own proofs (equiv and rtl) were not run again; they passed in
-runs 020 and 021. A clean ``.ci/run`` of the commit with this change is
-recorded in the README's CI row.
+runs 020 and 021.
+
+CI after the change
+===================
+
+A clean clone of e70d5d3 ran ``.ci/run`` with HOME empty: every step rc 0,
+1,960 s in all (32.7 minutes). The layout steps' part:
+
+.. code-block:: text
+
+   cluster_netlist                  36 s  rc 0
+   top_netlist                      65 s  rc 0
+   eco_time_overwrite              427 s  rc 0
+   eco_signoff_bench                74 s  rc 0
+   signoff_acq_top                1673 s  rc 0
+   signoff_acq_cluster            1960 s  rc 0
+   total                          1960 s
