@@ -878,6 +878,164 @@ through the layer above in metal alone. The fix routes on Metal1 to Metal5
 and leaves TopMetal1 without capacity, so TopMetal1, TopMetal2 and their vias
 keep their masks.
 
+7.8 Rectangular derivative (release 1.6)
+----------------------------------------
+
+A second receiver has its tracking engine beside the block's right edge, so
+it takes the engine in a rectangle with no notch. The level is acq_top_rect:
+release 1.5's RTL (section 7.7's patch applied to a copy of the RTL) with the
+top module named acq_top_rect in that copy and nothing else changed, so its
+ports, registers and function are release 1.5's. The cluster is release
+1.4's hardened layout with its timing views, placed four times under its one
+constraint set. Nothing in the cluster is rebudgeted: a port that misses its
+budget in one of the four contexts is fixed in the top.
+
+7.8.1 Arrangement
+~~~~~~~~~~~~~~~~~
+
+The first idea was two rows of two clusters with the spine between them and
+the top logic as a column through the middle, the four port windows meeting
+where the two cross. The column does not hold the top's two queues. Each
+queue is 416.64 um wide, 436.80 um with its keep-outs, and a column at 62%
+starting utilization is 354 to 394 um wide (spine of 28 to 16 rows). A column
+as wide as a queue leaves 50.6% to 55.3% utilization, outside the 59% to 65%
+that the floorplan check allows, and an outline of 6.76 to 6.87 mm2.
+
+The plan is the column's crossing made a band: the top logic fills a band of
+rows across the whole width between the two rows of clusters, and the
+clusters of each row stand on either side of a plain channel. The four port
+windows meet at the middle of the band, where the channels end.
+
+::
+
+    +-----------------------+--+-----------------------+
+    |                       |  |                       |
+    |   u_cluster_0   MX    |ch|   u_cluster_3  R180   | scan pins of 0 and 3 on the top edge
+    |                    [w]|  |[w]                    |
+    +=======================+==+=======================+
+  smp_      top logic band: 153 rows, queues east     trk_
+    +=======================+==+=======================+
+    |                    [w]|  |[w]                    |
+    |   u_cluster_1   R0    |ch|   u_cluster_2   MY    |
+    |                       |  |  ^ AXI4-Lite, clocks  | scan pins of 1 and 2 on the bottom edge
+    +-----------------------+--+--^--------------------+
+                                  s_axi_, clk, axi_clk, test and top scan pins
+
+[w] is a cluster's port window, ch a plain channel. The band is drawn thin;
+it is 578.34 um of the die's 3,231.90 um.
+
+=============  ====================  ===========  ============================
+Part           Lower-left corner um  Orientation  Window
+=============  ====================  ===========  ============================
+u_cluster_1    (10.08, 7.56)         R0           north-east, on the band
+u_cluster_2    (1050.72, 7.56)       MY           north-west, on the band
+u_cluster_0    (10.08, 1912.68)      MX           south-east, on the band
+u_cluster_3    (1050.72, 1912.68)    R180         south-west, on the band
+band           (10.08, 1326.78) to (2062.56, 1905.12), 153 rows
+channels       x 1021.92 to 1050.72, below and above the band
+queues         in the band's east half, facing each other across 90.72 um
+=============  ====================  ===========  ============================
+
+The cluster's window is 128 pins on its north edge from x = 879.26 to
+1005.22 um of its frame, so every window lies within 145 um of the die's
+middle line x = 1036.32 um. u_cluster_3 is the only instance turned in both
+axes. The cluster's abstract carries no SYMMETRY statement; release 1.4's L
+places MX and MY without one, but a strict reader of the abstract allows R0
+alone. The derivative's flow and sign-off read a copy of the abstract with
+``SYMMETRY X Y`` added, written by the build from release 1.4's view; the
+cluster's layout, timing views and abstract as released stay as they are.
+
+7.8.2 Sizes
+~~~~~~~~~~~
+
+The sizes follow from the data flow and the views, as the floorplan stage
+computes them.
+
+- Outline: the top's cells are 662,604 um2 with every flop counted as its
+  scan twin (release 1.5's synthesis adds a few registers). At 62% they take
+  1,068,717 um2 of rows, and the two queues with their keep-outs 116,966 um2
+  more, so the band is 1,185,683 / 2,052.48 um = 577.7 um, 153 rows of
+  3.78 um. The die is 2,072.64 x 3,231.90 um, 6.699 mm2 against the 7 mm2
+  limit, with 10.08 um side and 7.56 um top and bottom margins.
+- Channels: 28.80 um between the clusters of each row, the L's width, a
+  full placement blockage over their height: plain channels under 30 um with
+  no logic.
+- Band: the whole top logic. The clusters keep one row height clear of their
+  keep-outs above and below, as in the L, so the band starts at
+  1,326.78 um and the upper clusters at 1,912.68 um.
+- Stream relays: each cluster's relay stage (22 cells, the RTL's last of
+  four register stages from a channelizer lane to the sample buffer) stands
+  in a region of 115.50 x 30.24 um (40% of its area) at the band's edge in
+  front of its window: x 906.42 to 1021.92 um for u_cluster_0 and
+  u_cluster_1, 1050.72 to 1166.22 um for u_cluster_2 and u_cluster_3. The
+  lanes feed all four from the middle of the band, no more than about
+  600 um from any region, so the four stages are the same in every
+  instance and the latency is 4 cycles in each.
+- trk_ paths: a trk_ pin's register has the period less the 2.75 ns outside
+  and 0.235 ns uncertainty, 4.86 ns from the mean clock. From the band's
+  middle to the right edge is at most 1,036 um, about 1.0 ns of wire at
+  section 7.6's 1.0 ps per um, with 0.4 ns from clock to output and 0.2 ns
+  in the port buffer; the handoff registers may sit anywhere in the band.
+- Sample input: smp_ pins at the left edge, at most 1,036 um from the FIFO's
+  write side, within the 34 ns left of the 61.094 ns sample period after
+  the 27 ns outside.
+- Clock root and balance: clk and axi_clk enter at the bottom edge under
+  u_cluster_2's west part and rise 1,327 um on TopMetal1 to the band, next to
+  the four cluster clk pins in the windows. The tree is built as in the L;
+  each cluster gets balance buffers at its clk pin until its registers are
+  within 0.1 ns of the top's registers at its ports (section 7.4).
+- Power grid: the L's rules. Metal1 rails and vertical TopMetal1 straps
+  (75.6 um pitch) in the band, horizontal TopMetal2 straps (6 um wide, 60 um
+  pitch) over the whole die, which reach both side edges and are the block's
+  supply pins. The cluster's 81 supply pins are vertical TopMetal1 straps of
+  the frame's full height at 37.8 um pitch; MX keeps their x, MY and R180
+  mirror it, and in every orientation each pin is crossed by 21 or 22
+  TopMetal2 straps. Over u_cluster_2 the top's TopMetal1 straps are cut
+  where the rising wires run, as in the L.
+- IR estimate: release 1.4's L reads 0.072% and 0.103% of the supply. The
+  derivative's straps are 2,073 um long, fed from both ends, and the band's
+  load hangs on about ten straps instead of the region's twenty, 1,036 um from
+  the nearer end, so the drop is estimated at 0.3% at most, against 1.5%.
+- Spares: section 7.6's spacing of the top, 560 um, is kept: the top logic
+  and its slacks are the L's. The lattice over the band gives about eight
+  groups, with more wherever a row point stays beyond 560 um.
+- Scan: the top's four chains are stitched by location in the band after
+  global placement, their ends at the bottom pins beside the AXI4-Lite port.
+  Each cluster's eight chains pass straight from its south-side pins (its
+  north side for the upper row as placed) to the top's pins under them at
+  the die edge, 7.56 um away.
+
+7.8.3 Pins by edge
+~~~~~~~~~~~~~~~~~~
+
+=========  ===============================================  ========================================
+Edge       Ports                                            Place
+=========  ===============================================  ========================================
+left       smp_clk, smp_rst_n, smp_valid, smp_data (11)     Metal3, at the band's middle
+bottom     s_axi_* (106), clk, axi_clk, rst_n, axi_rst_n,   TopMetal1, every second free track
+           test_mode, scan_en, scan_in[3:0],                between u_cluster_2's straps, nearest
+           scan_out[3:0] (123)                              the die's middle
+bottom     scan_in/out[12..27] of u_cluster_1, _2           under each cluster's own scan pins
+top        scan_in/out[4..11], [28..35] of u_cluster_0, _3  over each cluster's own scan pins
+right      trk_peak_valid, trk_peak_ready, trk_peak_data,   Metal3, at the band's middle
+           trk_epoch (67)
+=========  ===============================================  ========================================
+
+Hold in shift: the top's scan inputs rise 1,327 um on TopMetal1 like the
+L's and keep the L's extra hold margin at the route stage.
+
+7.8.4 Flow
+~~~~~~~~~~
+
+The L and the rectangle are laid out by the same stage scripts. What is
+special to an outline stands in its settings file: the die and core outline
+and the instance places, the pin edges, the extents of the channels, of the
+rising corridor's strap cuts and of the spine's blockages and routing
+adjustments. The scripts find the rest by query: the band or spine as the
+widest rows, the windows from the clusters' pins, the relay regions beside
+them. The derivative has no spine outside its logic, so it has no spine
+blockage and no spine routing adjustment.
+
 8. Timing budgets
 =================
 
