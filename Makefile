@@ -66,13 +66,31 @@ acq_top_CONSTRAINTS     ?= constraints/acq_top
 acq_top_FLOW            ?= flow/top
 acq_top_BLACKBOXES      ?= acq_cluster
 acq_top_RESETS          ?= rst_n axi_rst_n smp_rst_n
-acq_top_SCRIPTS         ?= $(wildcard flow/top/settings.tcl flow/top/load.tcl)
+acq_top_SCRIPTS         ?= $(wildcard flow/top/settings.tcl flow/top/load.tcl flow/top/outline_l.tcl)
 acq_top_LIBS            ?= $(wildcard build/acq_cluster/views/acq_cluster_slow.lib)
 acq_top_LEFS            ?= $(wildcard build/acq_cluster/views/acq_cluster.lef)
 acq_top_LEF_OPEN        ?=
 
+# The rectangular derivative: release 1.5's RTL in a patched copy, its top
+# module renamed, laid out by the top's flow in its own outline
+RECT_B       := build/acq_top_rect
+RECT_SRC     := $(RECT_B)/src
+RECT_PATCHES := $(sort $(wildcard eco/time_overwrite/*.patch))
+
+acq_top_rect_TOP         := acq_top_rect
+acq_top_rect_RTL         := $(subst rtl/,$(RECT_SRC)/rtl/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/cluster/acq_cluster.sv)
+acq_top_rect_CONSTRAINTS := constraints/acq_top
+acq_top_rect_FLOW        := flow/top
+acq_top_rect_BLACKBOXES  := acq_cluster
+acq_top_rect_RESETS      := rst_n axi_rst_n smp_rst_n
+acq_top_rect_SCRIPTS     := flow/top/settings.tcl flow/top/load.tcl flow/top/outline_rect.tcl
+acq_top_rect_LIBS        := $(wildcard build/acq_cluster/views/acq_cluster_slow.lib)
+acq_top_rect_LEFS        := $(RECT_B)/abstract/acq_cluster.lef
+acq_top_rect_LEF_OPEN    :=
+
 include tools/tools.mk
 -include flow/top/top.mk
+-include flow/top/rect.mk
 
 TOP         := $($(LEVEL)_TOP)
 RTL         := $($(LEVEL)_RTL)

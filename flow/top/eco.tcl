@@ -67,6 +67,20 @@ if {[llength $rerouted] > 0} {
         set_global_routing_region_adjustment [list [expr {$x0 - 20}] [expr {$y0 - 20}] [expr {$x1 + 20}] [expr {$y1 + 20}]] \
             -layer [lindex $marker 2] -adjustment 1.0
     }
+
+    # Wires that must stay on the marker's layer, such as those rising over a
+    # cluster on TopMetal1, meet the guides again at the same place, so they
+    # keep twice the layer's spacing from their neighbours there
+    set spacings {}
+    foreach marker $markers {
+        set layer [[ord::get_db_tech] findLayer [lindex $marker 2]]
+        dict set spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / [$block getDbUnitsPerMicron]}]
+    }
+    create_ndr -name marker_spacing -spacing $spacings
+    foreach name $rerouted {
+        assign_ndr -ndr marker_spacing -net $name
+    }
+
     global_route -start_incremental
     foreach name $rerouted {
         set net [$block findNet $name]

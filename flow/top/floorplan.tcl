@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl  acq_top L outline, blocks, rows and pins
+# floorplan.tcl  acq_top outline, blocks, rows and pins
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -47,58 +47,9 @@ proc snap_up {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
 
-# Lower half: three clusters side by side, separated by plain channels
-set core_left    $edge_margin_x
-set core_bottom  $edge_margin_y
-set x_cluster_1  $core_left
-set x_cluster_2  [expr {$x_cluster_1 + $cluster_width + $channel_width}]
-set x_cluster_3  [expr {$x_cluster_2 + $cluster_width + $channel_width}]
-set die_width    [expr {$x_cluster_3 + $cluster_width + $edge_margin_x}]
-set core_right   [expr {$die_width - $edge_margin_x}]
-
-# Spine on whole rows above the lower clusters. The grid cuts its TopMetal1
-# straps a spacing beyond u_cluster_2's keep-out, so rows keep one row height
-# clear of a cluster's keep-out, or their outer rail gets no vias there.
-set row_clearance [expr {$cluster_halo + $row_height}]
-set spine_bottom  [expr {$core_bottom + [snap_up [expr {$cluster_height + $row_clearance}] $row_height]}]
-set spine_top     [expr {$spine_bottom + $spine_rows * $row_height}]
-
-# Upper half: u_cluster_0 over the spine, the top region between it and the notch
-set y_cluster_0  [expr {$spine_top + [snap_up $row_clearance $row_height]}]
-set core_top     [expr {$y_cluster_0 + $cluster_height}]
-set die_height   [expr {$core_top + $edge_margin_y}]
-set region_left  [expr {$core_left + [snap_up [expr {$cluster_width + $cluster_halo}] $site_width]}]
-set upper_height [expr {$core_top - $spine_top}]
-
-# The region's width gives the target utilization over the top's rows, less
-# the queues and their keep-outs. The peak queue stands on the core's top edge,
-# so it has no keep-out above it.
-set spine_area   [expr {($core_right - $core_left) * $spine_rows * $row_height}]
-set queue_width  [expr {$sram_width + 2 * $sram_halo}]
-set queue_area   [expr {$queue_width * (2 * $sram_height + 3 * $sram_halo)}]
-set row_area     [expr {$cell_area / $target_utilization}]
-set region_width [expr {($row_area - $spine_area + $queue_area) / $upper_height}]
-set sized_width  [snap_up [expr {max($region_width, $queue_width)}] $region_step]
-set region_width $top_region_width
-if {abs($sized_width - $region_width) > 2 * $region_step} {
-    error "floorplan: the top's cells size the region at $sized_width um, far from the outline's $region_width um"
-}
-set region_right [expr {$region_left + $region_width}]
-
-set notch_x      [expr {$region_right + $edge_margin_x}]
-set notch_y      [expr {$spine_top + $edge_margin_y}]
-
-set die_outline [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y  $notch_x $die_height  0 $die_height]
-set core_outline [list $core_left $core_bottom  $core_right $core_bottom  $core_right $spine_top \
-                       $region_right $spine_top  $region_right $core_top  $core_left $core_top]
-
+outline_shape
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site CoreSite
-
-puts [format "floorplan: top cells %.0f um2 (%d flops as scan), clusters %.2f x %.2f um, region %.2f um wide (%.2f for the cells)" \
-          $cell_area $flop_count $cluster_width $cluster_height $region_width $sized_width]
-puts [format "floorplan: bounding box %.2f x %.2f um, notch from (%.2f, %.2f), L area %.3f mm2" \
-          $die_width $die_height $notch_x $notch_y \
-          [expr {($die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)) * 1e-6}]]
+outline_report
 
 # ----------------------------------------------------------------------------
 # Tracks and layers
@@ -124,12 +75,7 @@ dict for {name orient} $cluster_orients {
         error "floorplan: no instance $name"
     }
 }
-place_block $cluster(u_cluster_1) $x_cluster_1 $core_bottom [dict get $cluster_orients u_cluster_1] $cluster_halo
-place_block $cluster(u_cluster_2) $x_cluster_2 $core_bottom [dict get $cluster_orients u_cluster_2] $cluster_halo
-place_block $cluster(u_cluster_3) $x_cluster_3 $core_bottom [dict get $cluster_orients u_cluster_3] $cluster_halo
-place_block $cluster(u_cluster_0) $core_left   $y_cluster_0 [dict get $cluster_orients u_cluster_0] $cluster_halo
 
-# Queues at the top of the region, pins facing each other across their band
 set queues {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $queue_master} {
@@ -147,22 +93,16 @@ if {[llength $queues] != 2 || ![info exists peak_queue] || ![info exists job_que
     error "floorplan: expected a job queue and a peak queue, found [lmap q $queues {$q getName}]"
 }
 
-set queue_x [expr {$region_left + floor(($region_width - $sram_width) / 2 / $site_width) * $site_width}]
-set peak_y  [expr {$core_top - $sram_height}]
-set job_y   [expr {$peak_y - $queue_band - $sram_height}]
-place_block $peak_queue $queue_x $peak_y R0 $sram_halo
-place_block $job_queue  $queue_x $job_y  MX $sram_halo
+outline_blocks
 
 # ----------------------------------------------------------------------------
 # Channels and rows
 # ----------------------------------------------------------------------------
 
 # The channels carry no logic, so they are blocked for placement over their whole height.
-set channels [list [list [expr {$x_cluster_1 + $cluster_width}] $x_cluster_2] \
-                   [list [expr {$x_cluster_2 + $cluster_width}] $x_cluster_3]]
 foreach channel $channels {
-    lassign $channel x0 x1
-    odb::dbBlockage_create $block [um $x0] [um $core_bottom] [um $x1] [um $spine_bottom]
+    lassign $channel x0 y0 x1 y1
+    odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]
 }
 
 # Rows are cut at every block with its keep-out, at every placement blockage,
@@ -295,23 +235,10 @@ proc track_positions {layer_name axis} {
     }
 }
 
-# Sample input on the left edge, centred on the spine
-set sample_pins [port_names {smp_clk smp_rst_n smp_valid smp_data*}]
-set spine_tracks {}
-foreach y [track_positions $pin_layer_h y] {
-    if {$y > $spine_bottom + 1.0 && $y < $spine_top - 1.0} {
-        lappend spine_tracks $y
-    }
-}
-set stride [expr {max(4, [llength $spine_tracks] / [llength $sample_pins])}]
-set first  [expr {([llength $spine_tracks] - $stride * ([llength $sample_pins] - 1)) / 2}]
-foreach name $sample_pins {
-    place_edge_pin $name $pin_layer_h 0.0 [lindex $spine_tracks $first] left
-    incr first $stride
-}
+outline_sample_pins
 
 # AXI4-Lite, clocks, resets and the top's test ports rise on TopMetal1 over
-# u_cluster_2, so their pins sit on the bottom edge in the gaps between its straps.
+# the rising cluster, so their pins sit on the bottom edge in the gaps between its straps.
 proc rising_tracks {inst layer_name} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     set clear [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
@@ -367,10 +294,8 @@ foreach x $free_tracks {
 if {[llength $slots] < [llength $rising_pins]} {
     error "floorplan: [llength $rising_pins] rising pins, [llength $slots] free $pin_layer_rise slots under $rising_cluster"
 }
-# The pins are centred under the top region, so that their wires rise
-# straight into it and none runs along the spine
-set region_middle [expr {($region_left + $region_right) / 2}]
-set middle [lsearch -bisect -real $slots $region_middle]
+# The pins are centred where the outline's logic meets the bottom edge
+set middle [lsearch -bisect -real $slots $rising_middle]
 set first  [expr {max(0, min([llength $slots] - [llength $rising_pins], $middle - [llength $rising_pins] / 2))}]
 puts [format "floorplan: %d rising pins in %d free slots, from x %.2f to %.2f" [llength $rising_pins] [llength $slots] \
           [lindex $slots $first] [lindex $slots [expr {$first + [llength $rising_pins] - 1}]]]
@@ -382,8 +307,8 @@ foreach name $rising_pins {
 }
 
 # Scan chains of each cluster straight under its own pins, on the same layer,
-# at the die edge nearest the cluster's south side (the top edge for the
-# mirrored u_cluster_0).
+# at the die edge nearest the cluster's south side (the top edge for a
+# cluster turned upside down).
 dict for {name orient} $cluster_orients {
     set index [string range $name end end]
     set inst  $cluster($name)
@@ -399,7 +324,7 @@ dict for {name orient} $cluster_orients {
         set box  [$iterm getBBox]
         set x    [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
         set port "scan_$way\[[expr {4 + 8 * $index + $bit}]\]"
-        if {$orient eq "MX"} {
+        if {$orient in {MX R180}} {
             place_edge_pin $port [$layer getName] $x $die_height top
         } else {
             place_edge_pin $port [$layer getName] $x 0.0 bottom
@@ -407,36 +332,14 @@ dict for {name orient} $cluster_orients {
     }
 }
 
-# Hand-off on the notch's vertical edge beside the queue band, epoch on its horizontal edge
-set handoff_pins [port_names {trk_peak_valid trk_peak_ready trk_peak_data*}]
-set band_middle  [expr {($peak_y + $job_y + $sram_height) / 2}]
-set notch_tracks {}
-foreach y [track_positions $pin_layer_h y] {
-    if {$y > $notch_y + 10.0 && $y < $die_height - 10.0} {
-        lappend notch_tracks $y
-    }
-}
-set stride 4
-set middle [lsearch -bisect -real $notch_tracks $band_middle]
-set first  [expr {max(0, $middle - $stride * [llength $handoff_pins] / 2)}]
-foreach name $handoff_pins {
-    place_edge_pin $name $pin_layer_h $notch_x [lindex $notch_tracks $first] right
-    incr first $stride
-}
-place_edge_pin trk_epoch $pin_layer_v [expr {$notch_x + 20.16}] $notch_y top
+outline_tracking_pins
 
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
 set record [open $stage_out/outline.txt w]
-puts $record [format "%-24s %.1f" cell_area_scan_um2 $cell_area]
-puts $record [format "%-24s %.2f" target_utilization $target_utilization]
-puts $record [format "%-24s %.2f x %.2f" bounding_box_um $die_width $die_height]
-puts $record [format "%-24s %.2f %.2f" notch_corner_um $notch_x $notch_y]
-puts $record [format "%-24s %.3f" outline_mm2 [expr {($die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)) * 1e-6}]]
-puts $record [format "%-24s %.2f %.2f" spine_um $spine_bottom $spine_top]
-puts $record [format "%-24s %.2f %.2f" region_x_um $region_left $region_right]
+outline_record $record
 foreach inst [concat [lmap name [dict keys $cluster_orients] {set cluster($name)}] [list $job_queue $peak_queue]] {
     set box [$inst getBBox]
     puts $record [format "%-24s %s %.2f %.2f %s" block [$inst getName] [to_um [$box xMin]] [to_um [$box yMin]] [$inst getOrient]]

@@ -100,55 +100,59 @@ dict for {name orient} $cluster_orients {
 # Outer spine
 # ----------------------------------------------------------------------------
 
-# The spine beyond the top region carries the relays, their repeaters and the
-# sample wires, and has only its own height of horizontal tracks, so the bulk
-# of the logic is held to the region by partial blockages there.
-set region_left  1e12
-set region_right 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $spine_top} {
-        set region_left  [expr {min($region_left, [$box xMin])}]
-        set region_right [expr {max($region_right, [$box xMax])}]
-    }
-}
-# The blockages leave out only the relay regions themselves, not the spine's
-# height above or below them, where logic would otherwise gather far from
-# the region.
-set pieces [list [list [[$block getCoreArea] xMin] $spine_bottom [expr {$region_left - [um $spine_reach]}] $spine_top] \
-                 [list [expr {$region_right + [um $spine_reach]}] $spine_bottom [[$block getCoreArea] xMax] $spine_top]]
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        set next {}
-        foreach piece $pieces {
-            lassign $piece x0 y0 x1 y1
-            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-                lappend next $piece
-                continue
-            }
-            set left  [expr {max($x0, [$box xMin])}]
-            set right [expr {min($x1, [$box xMax])}]
-            if {[$box xMin] > $x0} {
-                lappend next [list $x0 $y0 [$box xMin] $y1]
-            }
-            if {[$box xMax] < $x1} {
-                lappend next [list [$box xMax] $y0 $x1 $y1]
-            }
-            if {[$box yMin] > $y0} {
-                lappend next [list $left $y0 $right [$box yMin]]
-            }
-            if {[$box yMax] < $y1} {
-                lappend next [list $left [$box yMax] $right $y1]
-            }
+# An outline whose spine reaches beyond its top region holds the bulk of the
+# logic to the region there
+if {$spine_blockage} {
+    # The spine beyond the top region carries the relays, their repeaters and the
+    # sample wires, and has only its own height of horizontal tracks, so the bulk
+    # of the logic is held to the region by partial blockages there.
+    set region_left  1e12
+    set region_right 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $spine_top} {
+            set region_left  [expr {min($region_left, [$box xMin])}]
+            set region_right [expr {max($region_right, [$box xMax])}]
         }
-        set pieces $next
     }
-}
-foreach piece $pieces {
-    lassign $piece x0 y0 x1 y1
-    if {$x1 > $x0 && $y1 > $y0} {
-        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-        $blockage setMaxDensity $spine_density
+    # The blockages leave out only the relay regions themselves, not the spine's
+    # height above or below them, where logic would otherwise gather far from
+    # the region.
+    set pieces [list [list [[$block getCoreArea] xMin] $spine_bottom [expr {$region_left - [um $spine_reach]}] $spine_top] \
+                     [list [expr {$region_right + [um $spine_reach]}] $spine_bottom [[$block getCoreArea] xMax] $spine_top]]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set next {}
+            foreach piece $pieces {
+                lassign $piece x0 y0 x1 y1
+                if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+                    lappend next $piece
+                    continue
+                }
+                set left  [expr {max($x0, [$box xMin])}]
+                set right [expr {min($x1, [$box xMax])}]
+                if {[$box xMin] > $x0} {
+                    lappend next [list $x0 $y0 [$box xMin] $y1]
+                }
+                if {[$box xMax] < $x1} {
+                    lappend next [list [$box xMax] $y0 $x1 $y1]
+                }
+                if {[$box yMin] > $y0} {
+                    lappend next [list $left $y0 $right [$box yMin]]
+                }
+                if {[$box yMax] < $y1} {
+                    lappend next [list $left [$box yMax] $right $y1]
+                }
+            }
+            set pieces $next
+        }
+    }
+    foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if {$x1 > $x0 && $y1 > $y0} {
+            set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+            $blockage setMaxDensity $spine_density
+        }
     }
 }
 

@@ -16,8 +16,9 @@ set dont_use         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp* 
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Instances by name, with their planned orientation
-set cluster_orients  {u_cluster_0 MX u_cluster_1 R0 u_cluster_2 MY u_cluster_3 MY}
+# Places, pins and extents of the level's outline
+source [file join [file dirname [info script]] [dict get {acq_top outline_l.tcl acq_top_rect outline_rect.tcl} $level]]
+
 set relay_pattern    {u_relay_%d[./]*}
 set job_queue_match  {*job*}
 set peak_queue_match {*peak*}
@@ -27,15 +28,6 @@ set site_width       0.48
 set row_height       3.78
 set edge_margin_x    10.08
 set edge_margin_y    7.56
-
-# Plain channels between the lower clusters are at most 30 um wide
-set channel_width    28.80
-
-# Spine of the top's rows between the lower clusters and the notch. The port
-# windows of u_cluster_0 and u_cluster_1 are 410 um wide and meet the top
-# logic across it, so about 370 wires run along it on Metal3 and Metal5 at
-# 9 tracks a row each: 28 rows give 460 tracks at the spine's adjustments.
-set spine_rows       28
 
 # Keep-outs around blocks, in um
 set cluster_halo     1.50
@@ -48,11 +40,6 @@ set queue_band       90.72
 set target_utilization 0.62
 set region_step        4.80
 
-# The region's width is held where release 1.3 sized it, so that the notch's
-# edge stays at x = 1691.52 um for the tracking engine. Each synthesis sizes
-# it again from its cells, one step either side of this.
-set top_region_width   657.60
-
 # Relay regions beside each port window, sized for this utilization
 set relay_utilization  0.40
 set relay_depth        30.24
@@ -63,7 +50,6 @@ set max_route_layer  TopMetal1
 set pin_layer_h      Metal3
 set pin_layer_v      Metal2
 set pin_layer_rise   TopMetal1
-set rising_cluster   u_cluster_2
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -91,12 +77,6 @@ set place_density     0.70
 # estimated within its 64 fF after placement reached 68 fF once routed.
 set max_wire_length   400
 set cap_margin        20
-
-# Spine beyond this reach of the top region, held to this density in percent.
-# The spine's tracks carry the far cluster's bus and the two west windows, so
-# the top logic is kept close to its region.
-set spine_reach       30.0
-set spine_density     8
 
 # Setup slack aimed for on placement estimates. The top's worst paths lost
 # 0.5 to 1.0 ns from placement to the extracted final layout, most of it on
@@ -168,8 +148,6 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # at the AXI4-Lite pins that rise over u_cluster_2.
 set cluster_adjustments {TopMetal1 0.3}
 
-# The spine's horizontal layers carry the wires along it, not pin access
-set spine_adjustments {Metal3 0.1 Metal5 0.05}
 set antenna_margin    10
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,7 @@
 
 CHECK_RUNNER ?= openroad
 
-acq_top_CHECK_SETTINGS     := flow/top/settings.tcl
+acq_top_CHECK_SETTINGS     := flow/top/settings.tcl flow/top/outline_l.tcl
 acq_cluster_CHECK_SETTINGS := flow/cluster/floorplan.tcl flow/common/platform.tcl
 
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $($(LEVEL)_LEFS)
@@ -52,16 +52,16 @@ acq_top_GDS := build/acq_cluster/views/acq_cluster.gds
 
 # Both levels as sign-off wrote them: its final netlist and its extracted
 # parasitics at each corner, slow with maximum and fast with minimum RC
-FLAT_TOP_RUN     ?= build/signoff/acq_top.full
+FLAT_TOP_RUN     ?= build/signoff/$(LEVEL).full
 FLAT_CLUSTER_RUN ?= build/signoff/acq_cluster.full
-FLAT_DIR         ?= build/acq_top/flat
+FLAT_DIR         ?= $(B)/flat
 FLAT_BUDGETS     ?= constraints/acq_cluster/ports.sdc
 FLAT_RUNS        := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
 
 flat_mode   = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
-flat_env = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_OUT=$(FLAT_DIR) \
+flat_env = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) FLAT_OUT=$(FLAT_DIR) FLAT_TOP_MODULE=$(TOP) \
            FLAT_SDC=constraints/acq_top/$(call flat_mode,$(1)).sdc FLAT_BUDGETS=$(FLAT_BUDGETS) \
            FLAT_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)' FLAT_LIBS='$(LIBS_$(call flat_corner,$(1)))' \
            FLAT_TOP_V=$(FLAT_TOP_RUN)/layout/final.v FLAT_CLUSTER_V=$(FLAT_CLUSTER_RUN)/layout/final.v \
@@ -144,31 +144,31 @@ clock-balance-refuses:
 # other shape is off grid
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 
-kit-grid: build/acq_top/final/acq_top.gds
-	mkdir -p build/acq_top/kit_grid
-	klayout -zz -rd gds=$< -rd kit_gds=$(KIT_GDS) -rd report=build/acq_top/kit_grid/report.txt \
-	  -r scripts/kit_grid_check.py > build/acq_top/kit_grid/check.log 2>&1 || { cat build/acq_top/kit_grid/check.log; exit 1; }
-	cat build/acq_top/kit_grid/report.txt
+kit-grid: $(B)/final/$(TOP).gds
+	mkdir -p $(B)/kit_grid
+	klayout -zz -rd gds=$< -rd kit_gds=$(KIT_GDS) -rd report=$(B)/kit_grid/report.txt \
+	  -r scripts/kit_grid_check.py > $(B)/kit_grid/check.log 2>&1 || { cat $(B)/kit_grid/check.log; exit 1; }
+	cat $(B)/kit_grid/report.txt
 
-kit-grid-refuses: build/acq_top/final/acq_top.gds
-	mkdir -p build/acq_top/kit_grid/refused
-	klayout -zz -rd gds=$< -rd out=build/acq_top/kit_grid/refused/bad.gds -r tests/cases/offgrid_pin/make_case.py
-	if klayout -zz -rd gds=build/acq_top/kit_grid/refused/bad.gds -rd kit_gds=$(KIT_GDS) \
-	  -rd report=build/acq_top/kit_grid/refused/report.txt -r scripts/kit_grid_check.py > build/acq_top/kit_grid/refused/check.log 2>&1; then \
+kit-grid-refuses: $(B)/final/$(TOP).gds
+	mkdir -p $(B)/kit_grid/refused
+	klayout -zz -rd gds=$< -rd out=$(B)/kit_grid/refused/bad.gds -r tests/cases/offgrid_pin/make_case.py
+	if klayout -zz -rd gds=$(B)/kit_grid/refused/bad.gds -rd kit_gds=$(KIT_GDS) \
+	  -rd report=$(B)/kit_grid/refused/report.txt -r scripts/kit_grid_check.py > $(B)/kit_grid/refused/check.log 2>&1; then \
 	  echo "the grid check passed an off-grid pin"; exit 1; fi
-	grep FAIL build/acq_top/kit_grid/refused/report.txt
+	grep FAIL $(B)/kit_grid/refused/report.txt
 	@echo "the grid check refused the off-grid pin, as it must"
 
 .PHONY: kit-grid kit-grid-refuses
 
 # Power of the top by cell group and unit, and of each clock gate with its
 # registers, from a sign-off run's power table and the final netlist
-POWER_RUN     ?= build/signoff/acq_top
+POWER_RUN     ?= build/signoff/$(LEVEL)
 POWER_CLUSTER ?= build/signoff/acq_cluster
 POWER_REPORT  ?= $(POWER_RUN)/power_breakdown.txt
 
-power-breakdown: build/acq_top/final/acq_top.odb
-	python3 scripts/power_breakdown.py $(POWER_RUN) build/acq_top/final/acq_top.v \
+power-breakdown: $(B)/final/$(LEVEL).odb
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(B)/final/$(TOP).v \
 	  --cluster $(POWER_CLUSTER) --gates --output $(POWER_REPORT)
 	cat $(POWER_REPORT)
 
