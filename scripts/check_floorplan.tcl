@@ -25,6 +25,11 @@ set targets [dict create \
         block_chains 8
         orients      {u_cluster_0 MX u_cluster_1 R0 u_cluster_2 MY u_cluster_3 MY}
     } \
+    acq_top_rect {
+        chains       4
+        block_chains 8
+        orients      {u_cluster_0 MX u_cluster_1 R0 u_cluster_2 MY u_cluster_3 R180}
+    } \
     acq_cluster {
         chains       8
     }]
@@ -33,6 +38,7 @@ if {![dict exists $targets $level]} {
     exit 1
 }
 set target [dict get $targets $level]
+set top_level [expr {$level in {acq_top acq_top_rect}}]
 
 set failures 0
 proc result {ok name detail} {
@@ -77,6 +83,8 @@ foreach file $::env(CHECK_SETTINGS) {
 # Names under which each level's flow keeps the settings that the targets bind
 set setting_names [dict create \
     acq_top     {utilization target_utilization layers max_route_layer channel channel_width
+                 orients cluster_orients relay relay_pattern} \
+    acq_top_rect {utilization target_utilization layers max_route_layer channel channel_width
                  orients cluster_orients relay relay_pattern} \
     acq_cluster {utilization utilization layers signal_layers halo halo}]
 
@@ -210,6 +218,9 @@ if {$level eq "acq_top"} {
     } else {
         result 0 notch "the outline is not an L with its notch at the upper right: $outline"
     }
+}
+if {$level eq "acq_top_rect"} {
+    result [expr {[llength $outline] == 4}] rectangle "[llength $outline] corners: $outline"
 }
 
 set stray_rows 0
@@ -382,38 +393,35 @@ result [expr {$flow_target ne "" && abs($flow_target - $utilization_target) < 1e
 # Plain channels between neighbouring blocks in one row (top level)
 # ----------------------------------------------------------------------------
 
-if {$level eq "acq_top"} {
-    set lower {}
+if {$top_level} {
+    # Clusters side by side in each row, west to east
+    set rows_of_blocks {}
     foreach inst $blocks {
         if {[[$inst getMaster] getName] eq "acq_cluster"} {
-            lappend lower [list [[$inst getBBox] xMin] $inst]
-        }
-    }
-    set row_of_blocks {}
-    foreach pair [lsort -integer -index 0 $lower] {
-        set inst [lindex $pair 1]
-        if {[[$inst getBBox] yMin] == [[[$block findInst u_cluster_1] getBBox] yMin]} {
-            lappend row_of_blocks $inst
+            dict lappend rows_of_blocks [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] $inst]
         }
     }
     set channel_count 0
-    foreach left [lrange $row_of_blocks 0 end-1] right [lrange $row_of_blocks 1 end] {
-        lassign [box_of $left]  lx0 ly0 lx1 ly1
-        lassign [box_of $right] rx0 ry0 rx1 ry1
-        set gap [to_um [expr {$rx0 - $lx1}]]
-        set channel [list $lx1 [expr {max($ly0, $ry0)}] $rx0 [expr {min($ly1, $ry1)}]]
-        set occupants 0
-        foreach cell $cells {
-            if {[overlaps [box_of $cell] $channel]} {
-                incr occupants
+    foreach y [lsort -integer [dict keys $rows_of_blocks]] {
+        set row_of_blocks [lmap pair [lsort -integer -index 0 [dict get $rows_of_blocks $y]] {lindex $pair 1}]
+        foreach left [lrange $row_of_blocks 0 end-1] right [lrange $row_of_blocks 1 end] {
+            lassign [box_of $left]  lx0 ly0 lx1 ly1
+            lassign [box_of $right] rx0 ry0 rx1 ry1
+            set gap [to_um [expr {$rx0 - $lx1}]]
+            set channel [list $lx1 [expr {max($ly0, $ry0)}] $rx0 [expr {min($ly1, $ry1)}]]
+            set occupants 0
+            foreach cell $cells {
+                if {[overlaps [box_of $cell] $channel]} {
+                    incr occupants
+                }
             }
+            set name channel/[$left getName]-[$right getName]
+            result [expr {$gap > 0 && $gap <= $channel_limit_um && $occupants == 0}] $name \
+                [format "%.2f um wide, limit %.0f um, %d cells" $gap $channel_limit_um $occupants]
+            incr channel_count
         }
-        set name channel/[$left getName]-[$right getName]
-        result [expr {$gap > 0 && $gap <= $channel_limit_um && $occupants == 0}] $name \
-            [format "%.2f um wide, limit %.0f um, %d cells" $gap $channel_limit_um $occupants]
-        incr channel_count
     }
-    result [expr {$channel_count == 2}] channels "$channel_count plain channels between the lower clusters"
+    result [expr {$channel_count == 2}] channels "$channel_count plain channels between clusters of one row"
     set flow_channel [setting channel]
     result [expr {$flow_channel ne "" && $flow_channel <= $channel_limit_um}] channels/flow "flow sets $flow_channel um"
 }
@@ -481,6 +489,26 @@ proc expected_side {name} {
                     return {top u_cluster_0}
                 }
                 return [list bottom u_cluster_$cluster]
+            }
+        }
+        return {unknown {}}
+    }
+    if {$::level eq "acq_top_rect"} {
+        switch -regexp -matchvar match -- $name {
+            {^smp_}                                      { return {left {}} }
+            {^(s_axi_|clk$|axi_clk$|rst_n$|axi_rst_n$)}  { return {bottom u_cluster_2} }
+            {^(test_mode|scan_en)$}                      { return {bottom u_cluster_2} }
+            {^trk_}                                      { return {right {}} }
+            {^scan_(in|out)\[(\d+)\]$} {
+                set bit [lindex $match 2]
+                if {$bit < 4} {
+                    return {bottom u_cluster_2}
+                }
+                set cluster u_cluster_[expr {($bit - 4) / 8}]
+                if {[dict get $::target orients $cluster] in {MX R180}} {
+                    return [list top $cluster]
+                }
+                return [list bottom $cluster]
             }
         }
         return {unknown {}}
@@ -595,7 +623,7 @@ result [expr {$high_wires == 0}] layers "$high_wires wire pieces above $top_laye
 # Top level: spine and relays
 # ----------------------------------------------------------------------------
 
-if {$level eq "acq_top"} {
+if {$top_level} {
     # The spine is the set of rows that reach from the left edge to the right edge
     set spine_rows {}
     foreach row [$block getRows] {
@@ -608,9 +636,22 @@ if {$level eq "acq_top"} {
         set spine_bottom [tcl::mathfunc::min {*}[lmap r $spine_rows {lindex $r 0}]]
         set spine_top    [tcl::mathfunc::max {*}[lmap r $spine_rows {lindex $r 1}]]
         set spine_height [to_um [expr {$spine_top - $spine_bottom}]]
-        # About 370 wires run along the spine between the two west windows and the top logic
-        result [expr {$spine_height >= 100 && $spine_height <= 110 && $spine_top <= $notch_y}] spine \
-            [format "%d rows, %.2f um high, under the notch" [llength $spine_rows] $spine_height]
+        if {$level eq "acq_top"} {
+            # About 370 wires run along the spine between the two west windows and the top logic
+            result [expr {$spine_height >= 100 && $spine_height <= 110 && $spine_top <= $notch_y}] spine \
+                [format "%d rows, %.2f um high, under the notch" [llength $spine_rows] $spine_height]
+        } else {
+            # The band holds every cell of the top's own logic
+            set astray 0
+            foreach cell $cells {
+                lassign [box_of $cell] x0 y0 x1 y1
+                if {$y0 < $spine_bottom || $y1 > $spine_top} {
+                    incr astray
+                }
+            }
+            result [expr {$astray == 0}] band \
+                [format "%d rows, %.2f um high across the die, %d cells outside it" [llength $spine_rows] $spine_height $astray]
+        }
 
         set pattern [setting relay]
         foreach index {0 1 2 3} {

@@ -31,7 +31,9 @@ foreach library $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_CLUSTER_V)
 read_verilog $::env(FLAT_TOP_V)
-link_design -hier acq_top
+# The top's module: acq_top, or acq_top_rect for the rectangular derivative
+set top_module [expr {[info exists ::env(FLAT_TOP_MODULE)] ? $::env(FLAT_TOP_MODULE) : "acq_top"}]
+link_design -hier $top_module
 
 foreach inst $instances {
     if {[get_cells -quiet $inst/*] eq ""} {

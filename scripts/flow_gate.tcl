@@ -46,7 +46,7 @@ set rules {
     setup_wns_ns           {place cts route eco final}  {>= 0}
     hold_wns_ns            {cts route eco final}        {>= 0}
     route_markers          {final}                      {== 0}
-    estimate_within_count  {acq_top/route}              {>= 19}
+    estimate_within_count  {acq_top/route acq_top_rect/route} {>= 19}
 }
 
 set failures 0

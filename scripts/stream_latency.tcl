@@ -21,7 +21,9 @@ foreach library $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_CLUSTER_V)
 read_verilog $::env(FLAT_TOP_V)
-link_design acq_top
+# The top's module: acq_top, or acq_top_rect for the rectangular derivative
+set top_module [expr {[info exists ::env(FLAT_TOP_MODULE)] ? $::env(FLAT_TOP_MODULE) : "acq_top"}]
+link_design $top_module
 
 set block [ord::get_db_block]
 

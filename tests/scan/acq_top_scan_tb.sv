@@ -2,6 +2,11 @@
 // acq_top_scan_tb.sv  scan shift of the top netlist with its clusters
 // ============================================================================
 
+// The rectangular derivative names its top module acq_top_rect
+`ifndef ACQ_TOP_MODULE
+`define ACQ_TOP_MODULE acq_top
+`endif
+
 `timescale 1ns / 10ps
 
 module acq_top_scan_tb;
@@ -65,7 +70,7 @@ module acq_top_scan_tb;
     end
 
     // Shift: test_mode and scan_en high, resets released, function inputs low
-    acq_top u_dut (
+    `ACQ_TOP_MODULE u_dut (
         .clk            (clk),
         .rst_n          (1'b1),
         .axi_clk        (axi_clk),

@@ -67,9 +67,16 @@ fi
 
 case $level in
     acq_cluster) blocks= ;;
-    acq_top)     blocks=build/acq_cluster/final/acq_cluster.v ;;
-    *)           fail "usage: tests/scan/run.sh acq_cluster|acq_top [--case DIR | --bad]" ;;
+    acq_top|acq_top_rect) blocks=build/acq_cluster/final/acq_cluster.v ;;
+    *)           fail "usage: tests/scan/run.sh acq_cluster|acq_top|acq_top_rect [--case DIR | --bad]" ;;
 esac
+# The derivative's netlist runs on the top's bench under its own module name
+bench=$level
+dut_define=
+if [ "$level" = acq_top_rect ]; then
+    bench=acq_top
+    dut_define=+define+ACQ_TOP_MODULE=acq_top_rect
+fi
 # SCAN_NETLIST and SCAN_OUT take another final netlist of the level, such as an ECO's
 netlist=${SCAN_NETLIST:-build/$level/final/$level.v}
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -127,7 +134,7 @@ fi
 
 # At the top the clusters are their own final netlist, and axi_clk and smp_clk
 # are also run at the tester's 0.5 ns skew either way from clk.
-if [ "$level" = acq_top ]; then
+if [ "$bench" = acq_top ]; then
     skews="0:0 0.5:-0.5 -0.5:0.5"
 else
     skews="0:0"
@@ -136,7 +143,7 @@ fi
 sources="-v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \
          -v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
          -v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v -v $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-         $blocks $simulated tests/scan/scan_shifter.sv tests/scan/${level}_scan_tb.sv"
+         $blocks $simulated tests/scan/scan_shifter.sv tests/scan/${bench}_scan_tb.sv"
 
 shift_failed=0
 for skew in $skews; do
@@ -144,7 +151,7 @@ for skew in $skews; do
     smp_skew=${skew##*:}
     log=$out/sim/shift_axi${axi_skew}_smp${smp_skew}.log
     status=0
-    tools/gatesim.sh "$log" "${level}_scan_tb" "$seed" +define+FUNCTIONAL $sources \
+    tools/gatesim.sh "$log" "${bench}_scan_tb" "$seed" +define+FUNCTIONAL $dut_define $sources \
         +lengths="$lengths" +axi_skew_ns="$axi_skew" +smp_skew_ns="$smp_skew" || status=$?
     grep -E "^scan_shifter: chain [ 0-9]+ cycle|mismatches +[1-9]|SHIFT|rror" "$log" | head -40
     if [ "$status" -ne 0 ] || ! grep -q "^SHIFT PASS" "$log"; then

@@ -2,6 +2,11 @@
 // acq_top_xprop_tb.sv  top outputs known after reset from all-X
 // ============================================================================
 
+// The rectangular derivative names its top module acq_top_rect
+`ifndef ACQ_TOP_MODULE
+`define ACQ_TOP_MODULE acq_top
+`endif
+
 `timescale 1ns / 10ps
 
 module acq_top_xprop_tb;
@@ -71,7 +76,7 @@ module acq_top_xprop_tb;
     int          cycle;
     logic [31:0] read_data;
 
-    acq_top u_dut (
+    `ACQ_TOP_MODULE u_dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .axi_clk        (axi_clk),

@@ -67,10 +67,18 @@ fi
 
 case $level in
     acq_cluster) blocks=         rtl="rtl/common/*.sv rtl/cluster/*.sv" ;;
-    acq_top)     blocks=build/acq_cluster/final/acq_cluster.v
+    acq_top|acq_top_rect)
+                 blocks=build/acq_cluster/final/acq_cluster.v
                  rtl="rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv" ;;
-    *)           fail "usage: tests/xprop/run.sh acq_cluster|acq_top [--case DIR | --bad]" ;;
+    *)           fail "usage: tests/xprop/run.sh acq_cluster|acq_top|acq_top_rect [--case DIR | --bad]" ;;
 esac
+# The derivative's netlist and RTL run on the top's bench under its own module name
+bench_level=$level
+dut_define=
+if [ "$level" = acq_top_rect ]; then
+    bench_level=acq_top
+    dut_define=+define+ACQ_TOP_MODULE=acq_top_rect
+fi
 # XPROP_NETLIST, XPROP_RTL and XPROP_OUT take another final netlist of the
 # level with its RTL folder, such as an ECO's and its patched copy
 netlist=${XPROP_NETLIST:-build/$level/final/$level.v}
@@ -105,7 +113,7 @@ fi
 models="+define+FUNCTIONAL -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v \
         -v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
         -v $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v -v $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-bench=tests/xprop/${level}_xprop_tb.sv
+bench=tests/xprop/${bench_level}_xprop_tb.sv
 
 runs="netlist rtl"
 if [ -n "$case_dir" ]; then
@@ -122,7 +130,7 @@ for run in $runs; do
     log=$out/$run.log
     status=0
     # shellcheck disable=SC2086
-    tools/gatesim.sh "$log" "${level}_xprop_tb" "$seed" $models $sources || status=$?
+    tools/gatesim.sh "$log" "${bench_level}_xprop_tb" "$seed" $models $dut_define $sources || status=$?
     grep -E "_xprop_tb: |XPROP|rror" "$log" | sed "s/^/$run: /" | head -30
     if [ "$status" -ne 0 ] || ! grep -q "^XPROP CHECKED" "$log"; then
         echo "xprop: the $run run of $level failed (log $log)"
