@@ -1,0 +1,171 @@
+# ============================================================================
+# acq_top_rect.toml  sign-off of the rectangular derivative
+# ============================================================================
+
+include = "signoff/acq_top_rect.limits.toml"
+design  = "designs/acq_top_rect.json"
+
+# Time-outs stay doubled, as set when the gate-level power run took most of an
+# hour, so that a loaded machine does not decide a verdict
+patience = 2
+
+# The layout's build folder; -D layout=FOLDER judges a trial run
+[vars]
+layout = "build/acq_top_rect"
+
+[files]
+synth = "$layout/synth/acq_top_rect.v"
+def   = "$layout/final/acq_top_rect.def"
+gds   = "$layout/final/acq_top_rect.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acq_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acq_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/acq_top/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's own SRAM Liberty: the platform's copy of the 512x64 view gives
+# A_DOUT a max_capacitance that no load meets
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# The cluster's memories need their entries at this level too
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "acq_cluster"
+lef  = "build/acq_top_rect/abstract/acq_cluster.lef"
+gds  = "build/acq_cluster/views/acq_cluster.gds"
+lib  = { slow = "build/acq_cluster/views/acq_cluster_slow.lib", typical = "build/acq_cluster/views/acq_cluster_typ.lib", fast = "build/acq_cluster/views/acq_cluster_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan added by the flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Port drivers, scan ports and the test modes
+# ----------------------------------------------------------------------------
+
+# Drivers and loads of every port, as the integrator's wiring
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports, on the tester's clock in every mode
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports keep their functional delays in the test modes
+[[timing.port]]
+name      = ["s_axi_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name     = ["smp_data", "smp_valid"]
+modes    = ["shift", "capture"]
+input_ns = [0.0, 27.0]
+
+[[timing.port]]
+name      = ["trk_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 2.75]
+output_ns = [0.0, 2.75]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power comes from the first 5 ms of the workload's sustained stretch, in which
+# every cluster runs its passes through the 30 ms time-mark window. The bench's
+# own workload run keeps every check and the throughput figure.
+[power]
+workload = "+test=workload +power_ms=5"
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to another, added by the scan stitching (sg13g2_dllrq_1 with RESET_B tied high)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1 and 0 are not decoded (Topshell-ACQ interface specification, section 2)"
+
+# ----------------------------------------------------------------------------
+# Clock and reset crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.read_running", "u_sample_fifo.write_running"]
+reason = "the sample FIFO's Gray-coded pointers and each side's running level, each bit into a two-stage synchronizer of the other side"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_sample_fifo.storage"]
+to     = ["scan_out*"]
+reason = "scan chain 0 ends on a FIFO word; in function mode a scan output has no defined value (Topshell-ACQ interface specification, section 1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sample_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer, so a word is stable for at least two clk edges before it is read"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n", "smp_rst_n"]
+to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it resets (Topshell-ACQ interface specification, section 3)"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+to     = ["u_axi_slave.s_axi_arready", "u_axi_slave.s_axi_awready", "u_axi_slave.s_axi_wready", "u_axi_slave.transfer_intact"]
+reason = "the reset pins clear the AXI ready registers and the transfer flag at once, so no transfer is taken during a reset; after release they load 0 until the synchronized core_alive has risen, so a release near an axi_clk edge cannot change them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_relay_*.reset_register"]
+reason = "each cluster's reset register is cleared by the pin at once and loads the synchronized core reset, which is still low when the pin releases, so every cluster leaves reset on the same clk edge"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["*"]
+reason = "in capture the tester pulses one clock port per cycle and test_mode bypasses the reset synchronizers (Topshell-ACQ specification, section 2.2), so no path between test clocks launches and captures in one cycle"
