@@ -351,11 +351,12 @@ $(H)/manifest.txt: $(HANDOFF_FILES)
 handoff: views $(H)/manifest.txt
 
 # Both levels in order, since the top reads the cluster's views, then release
-# 1.5's top from its ECO
+# 1.5's top from its ECO and the rectangular derivative
 handoff-all:
 	$(MAKE) LEVEL=acq_cluster handoff
 	$(MAKE) LEVEL=acq_top handoff
 	$(MAKE) LEVEL=acq_top eco-handoff
+	$(MAKE) LEVEL=acq_top_rect handoff
 
 .PHONY: handoff handoff-all
 
@@ -369,6 +370,14 @@ doc/images/$(LEVEL)_place.png: $(B)/place/$(LEVEL).odb flow/common/picture.tcl
 
 picture: doc/images/$(LEVEL)_place.png
 
+# Gcell edges that the global route left short of tracks, over the placed blocks
+doc/images/$(LEVEL)_congestion.png: $(B)/route/$(LEVEL).odb scripts/congestion_map.py
+	mkdir -p doc/images
+	python3 scripts/congestion_map.py $(B)/route/congestion.rpt $(B)/place/$(LEVEL).def \
+	  $(MACRO_LEFS) $(EXTRA_LEFS) --output $@
+
+congestion-map: doc/images/$(LEVEL)_congestion.png
+
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
 early: $(B)/place/$(LEVEL).odb
@@ -377,7 +386,7 @@ early: $(B)/place/$(LEVEL).odb
 equiv: $(B)/synth/$(TOP).v
 	tools/equiv.sh $(B)/synth $(TOP) $(B)/equiv $(SYNTH_LIBS)
 
-.PHONY: views picture early equiv
+.PHONY: views picture congestion-map early equiv
 
 # ----------------------------------------------------------------------------
 # Equivalence with every clock gate open
@@ -546,6 +555,10 @@ ci-layout:
 	@$(call ci_step,eco_time_overwrite,$(CI_MAKE) LEVEL=acq_top eco-all eco-equiv-refuses eco-spares)
 	@$(call ci_step,eco_signoff_bench,signoff run signoff/acq_top_time_overwrite.toml --only $(CI_ECO_CHECKS) \
 	  -j $(CI_THREADS) --out build/signoff/acq_top_time_overwrite.ci)
+	@$(call ci_step,rect_flow,$(CI_MAKE) LEVEL=acq_top_rect final)
+	@$(call ci_step,rect_checks,$(CI_MAKE) LEVEL=acq_top_rect early check-floorplan check-floorplan-refuses)
+	@$(call ci_step,rect_netlist,$(CI_MAKE) LEVEL=acq_top_rect equiv-final equiv-final-refuses)
+	@$(call ci_step,rect_gate,tclsh scripts/flow_gate.tcl acq_top_rect place cts route eco final)
 
 .PHONY: ci ci-layout
 
@@ -557,7 +570,8 @@ ci-layout:
 # cluster first, since the top's levels check reads the cluster's report. The
 # project's own checks follow on those layouts and sign-off's netlists and
 # parasitics. Every step runs whatever the others gave, and the target fails
-# at the end if any failed. SIGNOFF_FLAGS takes --release or --record (sign-off
+# at the end if any failed. Release 1.5's ECO and the rectangular derivative
+# follow in the same way. SIGNOFF_FLAGS takes --release or --record (sign-off
 # records figures only in a run that is not a release), and
 # SIGNOFF_CLEAN=0 keeps the builds that are there.
 SIGNOFF_FLAGS ?=
@@ -566,6 +580,7 @@ SIGNOFF_LOGS  := build/signoff/make_signoff
 SIGNOFF_TIMES := build/signoff/make_signoff.times
 SIGNOFF_FLAT  := FLAT_TOP_RUN=build/signoff/acq_top FLAT_CLUSTER_RUN=build/signoff/acq_cluster
 SIGNOFF_ECO   := build/signoff/acq_top_time_overwrite
+SIGNOFF_RECT  := FLAT_TOP_RUN=build/signoff/acq_top_rect FLAT_CLUSTER_RUN=build/signoff/acq_cluster
 
 # The steps call make through a variable, so that make -n lists them and runs none
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -629,6 +644,18 @@ signoff:
 	$(call signoff_step,spares_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-spares)
 	$(call signoff_step,gating_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-gating)
 	$(call signoff_step,kit_grid_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-kit-grid)
+	$(call signoff_step,build_rect,$(call signoff_rebuild,acq_top_rect))
+	$(call signoff_step,signoff_rect,signoff run signoff/acq_top_rect.toml $(SIGNOFF_FLAGS) -j $(THREADS))
+	$(call signoff_step,power_breakdown_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect power-breakdown)
+	$(call signoff_step,equiv_gating_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect equiv-gating equiv-gating-final)
+	$(call signoff_step,flat_timing_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect flat-timing $(SIGNOFF_RECT))
+	$(call signoff_step,stream_latency_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect stream-latency $(SIGNOFF_RECT))
+	$(call signoff_step,clock_balance_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect clock-balance)
+	$(call signoff_step,scan_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect scan-sim)
+	$(call signoff_step,xprop_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect xprop)
+	$(call signoff_step,floorplan_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect check-floorplan)
+	$(call signoff_step,spares_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect spares)
+	$(call signoff_step,kit_grid_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect kit-grid)
 	@printf '%-20s %-8s %8d\n' total "" $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/started) )) >> $(SIGNOFF_TIMES)
 	@echo; cat $(SIGNOFF_TIMES); echo
 	@if grep -q ' FAIL ' $(SIGNOFF_TIMES); then \

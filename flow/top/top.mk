@@ -144,13 +144,13 @@ clock-balance-refuses:
 # other shape is off grid
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 
-kit-grid: $(B)/final/$(TOP).gds
+kit-grid: build/$(LEVEL)/final/$($(LEVEL)_TOP).gds
 	mkdir -p $(B)/kit_grid
 	klayout -zz -rd gds=$< -rd kit_gds=$(KIT_GDS) -rd report=$(B)/kit_grid/report.txt \
 	  -r scripts/kit_grid_check.py > $(B)/kit_grid/check.log 2>&1 || { cat $(B)/kit_grid/check.log; exit 1; }
 	cat $(B)/kit_grid/report.txt
 
-kit-grid-refuses: $(B)/final/$(TOP).gds
+kit-grid-refuses: build/$(LEVEL)/final/$($(LEVEL)_TOP).gds
 	mkdir -p $(B)/kit_grid/refused
 	klayout -zz -rd gds=$< -rd out=$(B)/kit_grid/refused/bad.gds -r tests/cases/offgrid_pin/make_case.py
 	if klayout -zz -rd gds=$(B)/kit_grid/refused/bad.gds -rd kit_gds=$(KIT_GDS) \
@@ -167,7 +167,7 @@ POWER_RUN     ?= build/signoff/$(LEVEL)
 POWER_CLUSTER ?= build/signoff/acq_cluster
 POWER_REPORT  ?= $(POWER_RUN)/power_breakdown.txt
 
-power-breakdown: $(B)/final/$(LEVEL).odb
+power-breakdown: build/$(LEVEL)/final/$(LEVEL).odb
 	python3 scripts/power_breakdown.py $(POWER_RUN) $(B)/final/$(TOP).v \
 	  --cluster $(POWER_CLUSTER) --gates --output $(POWER_REPORT)
 	cat $(POWER_REPORT)
