@@ -863,9 +863,13 @@ longest of the top's four chains by two (chain 3 has 1,768), so a scan load
 takes two more shift cycles.
 
 Three further changes keep the top's timing and rules. The fix's nets are
-routed with twice the minimum spacing, and with a keep-out of 0.8 um on
-Metal2 to Metal4 around the wires of nets on paths within 1 ns of failing,
-which kept the result unit's closest paths within 0.03 ns of release 1.4. The
+routed with a keep-out of 0.8 um on Metal2 to Metal4 around the wires of nets
+on paths within 1 ns of failing, which kept the result unit's closest paths
+within 0.03 ns of release 1.4. They were also meant to keep twice the minimum
+spacing, but the rule was written in a form that the router does not take,
+and release 1.5's database holds it with a spacing of 0 on every layer (run
+023), so the fix's wires keep each layer's own minimum spacing. Sign-off's
+extraction and timing of release 1.5 read the layout as it is drawn. The
 ERROR decode's new load slowed the paths through it by up to 1 ns at the slow
 corner, more than the load alone, since the decode gate's output slew grew.
 Those paths pass hold buffers with room at the fast corner: two of the five
@@ -922,23 +926,25 @@ windows meet at the middle of the band, where the channels end.
                                   s_axi_, clk, axi_clk, test and top scan pins
 
 [w] is a cluster's port window, ch a plain channel. The band is drawn thin;
-it is 578.34 um of the die's 3,231.90 um.
+it is 582.12 um of the die's 3,235.68 um.
 
 =============  ====================  ===========  ============================
 Part           Lower-left corner um  Orientation  Window
 =============  ====================  ===========  ============================
 u_cluster_1    (10.08, 7.56)         R0           north-east, on the band
 u_cluster_2    (1050.72, 7.56)       MY           north-west, on the band
-u_cluster_0    (10.08, 1912.68)      MX           south-east, on the band
-u_cluster_3    (1050.72, 1912.68)    R180         south-west, on the band
-band           (10.08, 1326.78) to (2062.56, 1905.12), 153 rows
+u_cluster_0    (10.08, 1916.46)      MX           south-east, on the band
+u_cluster_3    (1050.72, 1916.46)    R180         south-west, on the band
+job queue      (1341.12, 1455.30)    MX           pins facing the peak queue
+peak queue     (1341.12, 1664.80)    R0           pins facing the job queue
+band           (10.08, 1326.78) to (2062.56, 1908.90), 154 rows
 channels       x 1021.92 to 1050.72, below and above the band
-queues         in the band's east half, facing each other across 90.72 um
 =============  ====================  ===========  ============================
 
 The cluster's window is 128 pins on its north edge from x = 879.26 to
-1005.22 um of its frame, so every window lies within 145 um of the die's
-middle line x = 1036.32 um. u_cluster_3 is the only instance turned in both
+1005.22 um of its frame, so every window lies within 147 um of the die's
+middle line x = 1036.32 um. The queues stand in the middle of the band's
+east half, their pair centred on the band's height. u_cluster_3 is the only instance turned in both
 axes. The cluster's abstract carries no SYMMETRY statement; release 1.4's L
 places MX and MY without one, but a strict reader of the abstract allows R0
 alone. The derivative's flow and sign-off read a copy of the abstract with
@@ -951,18 +957,18 @@ cluster's layout, timing views and abstract as released stay as they are.
 The sizes follow from the data flow and the views, as the floorplan stage
 computes them.
 
-- Outline: the top's cells are 662,604 um2 with every flop counted as its
-  scan twin (release 1.5's synthesis adds a few registers). At 62% they take
-  1,068,717 um2 of rows, and the two queues with their keep-outs 116,966 um2
-  more, so the band is 1,185,683 / 2,052.48 um = 577.7 um, 153 rows of
-  3.78 um. The die is 2,072.64 x 3,231.90 um, 6.699 mm2 against the 7 mm2
-  limit, with 10.08 um side and 7.56 um top and bottom margins.
+- Outline: release 1.5's synthesis gives the top 664,060 um2 of cells with
+  every flop counted as its scan twin. At 62% they take 1,071,064 um2 of
+  rows, and the two queues with their keep-outs 116,966 um2 more, so the band
+  is 1,188,030 / 2,052.48 um = 578.8 um, 154 rows of 3.78 um. The die is
+  2,072.64 x 3,235.68 um, 6.706 mm2 against the 7 mm2 limit, with 10.08 um
+  side and 7.56 um top and bottom margins.
 - Channels: 28.80 um between the clusters of each row, the L's width, a
   full placement blockage over their height: plain channels under 30 um with
   no logic.
 - Band: the whole top logic. The clusters keep one row height clear of their
   keep-outs above and below, as in the L, so the band starts at
-  1,326.78 um and the upper clusters at 1,912.68 um.
+  1,326.78 um and the upper clusters at 1,916.46 um.
 - Stream relays: each cluster's relay stage (22 cells, the RTL's last of
   four register stages from a channelizer lane to the sample buffer) stands
   in a region of 115.50 x 30.24 um (40% of its area) at the band's edge in
@@ -972,38 +978,52 @@ computes them.
   600 um from any region, so the four stages are the same in every
   instance and the latency is 4 cycles in each.
 - trk_ paths: a trk_ pin's register has the period less the 2.75 ns outside
-  and 0.235 ns uncertainty, 4.86 ns from the mean clock. From the band's
-  middle to the right edge is at most 1,036 um, about 1.0 ns of wire at
-  section 7.6's 1.0 ps per um, with 0.4 ns from clock to output and 0.2 ns
-  in the port buffer; the handoff registers may sit anywhere in the band.
+  and 0.235 ns uncertainty, 4.86 ns. The port budgets count from the mean
+  clock arrival at the top's registers (section 8.1), so the tree's
+  insertion delay is not taken from it. The farthest register in the band
+  is 2,352 um from the trk_ pins, 2.4 ns of wire at section 7.6's 1.0 ps
+  per um, with 0.4 ns from clock to output and 0.2 ns in the port buffer,
+  1.9 ns inside the budget, so the handoff registers need no region of
+  their own.
 - Sample input: smp_ pins at the left edge, at most 1,036 um from the FIFO's
   write side, within the 34 ns left of the 61.094 ns sample period after
   the 27 ns outside.
 - Clock root and balance: clk and axi_clk enter at the bottom edge under
-  u_cluster_2's west part and rise 1,327 um on TopMetal1 to the band, next to
-  the four cluster clk pins in the windows. The tree is built as in the L;
+  u_cluster_2's west part and rise 1,327 um on TopMetal1 to the band's lower
+  edge, next to the lower clusters' clk pins; the upper clusters' pins are
+  582 um farther, across the band. The tree is built as in the L;
   each cluster gets balance buffers at its clk pin until its registers are
   within 0.1 ns of the top's registers at its ports (section 7.4).
 - Power grid: the L's rules. Metal1 rails and vertical TopMetal1 straps
   (75.6 um pitch) in the band, horizontal TopMetal2 straps (6 um wide, 60 um
   pitch) over the whole die, which reach both side edges and are the block's
-  supply pins. The cluster's 81 supply pins are vertical TopMetal1 straps of
-  the frame's full height at 37.8 um pitch; MX keeps their x, MY and R180
-  mirror it, and in every orientation each pin is crossed by 21 or 22
-  TopMetal2 straps. Over u_cluster_2 the top's TopMetal1 straps are cut
-  where the rising wires run, as in the L.
+  supply pins. The cluster's supply pins are 27 vertical TopMetal1 straps (13
+  VDD, 14 VSS, 2.20 um wide) of the frame's full height, 37.8 um apart in
+  turn. MX keeps their x, MY and R180 mirror it, and in every orientation
+  each strap is crossed by 21 or 22 TopMetal2 straps of its own net. The
+  top's TopMetal1 straps run on over the clusters between the clusters' own,
+  as in the L, and over u_cluster_2 they are cut where the rising wires run.
 - IR estimate: release 1.4's L reads 0.072% and 0.103% of the supply. The
   derivative's straps are 2,073 um long, fed from both ends, and the band's
   load hangs on about ten straps instead of the region's twenty, 1,036 um from
   the nearer end, so the drop is estimated at 0.3% at most, against 1.5%.
-- Spares: section 7.6's spacing of the top, 560 um, is kept: the top logic
-  and its slacks are the L's. The lattice over the band gives about eight
-  groups, with more wherever a row point stays beyond 560 um.
+  The straps are the supply pins along their whole length; a chip grid
+  that feeds them from the left end alone would see about four times that,
+  1.2%.
+- Spares: section 7.6's spacing of the top, 560 um, is kept, since the top
+  logic is the L's. Its basis, the share of register inputs with room for a
+  two-stage fix from the nearest group, is measured again on the
+  derivative's own layout (make spare-reach). The lattice over the band
+  gives about eight groups, with more wherever a row point stays beyond
+  560 um.
 - Scan: the top's four chains are stitched by location in the band after
-  global placement, their ends at the bottom pins beside the AXI4-Lite port.
-  Each cluster's eight chains pass straight from its south-side pins (its
-  north side for the upper row as placed) to the top's pins under them at
-  the die edge, 7.56 um away.
+  global placement, their ends at the bottom pins beside the AXI4-Lite port,
+  with a lockup latch wherever a chain passes from one clock to another.
+  Each cluster's eight chains have their top pins under the cluster's own
+  scan pins at the die edge (the top edge for the upper row). Every port has
+  a buffer of the top's own, which stands in the band's nearest row, so a
+  cluster chain runs about 1,330 um to the band and back on TopMetal1, as the
+  L's lower clusters do, and its hold is repaired in the band.
 
 7.8.3 Pins by edge
 ~~~~~~~~~~~~~~~~~~
@@ -1014,7 +1034,8 @@ Edge       Ports                                            Place
 left       smp_clk, smp_rst_n, smp_valid, smp_data (11)     Metal3, at the band's middle
 bottom     s_axi_* (106), clk, axi_clk, rst_n, axi_rst_n,   TopMetal1, every second free track
            test_mode, scan_en, scan_in[3:0],                between u_cluster_2's straps, nearest
-           scan_out[3:0] (123)                              the die's middle
+           scan_out[3:0] (120, in 123 slots)                the die's middle, a slot left free
+                                                            beside each clock
 bottom     scan_in/out[12..27] of u_cluster_1, _2           under each cluster's own scan pins
 top        scan_in/out[4..11], [28..35] of u_cluster_0, _3  over each cluster's own scan pins
 right      trk_peak_valid, trk_peak_ready, trk_peak_data,   Metal3, at the band's middle
