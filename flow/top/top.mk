@@ -54,7 +54,7 @@ acq_top_GDS := build/acq_cluster/views/acq_cluster.gds
 # parasitics at each corner, slow with maximum and fast with minimum RC
 FLAT_TOP_RUN     ?= build/signoff/$(LEVEL).full
 FLAT_CLUSTER_RUN ?= build/signoff/acq_cluster.full
-FLAT_DIR         ?= $(B)/flat
+FLAT_DIR         ?= build/$(LEVEL)/flat
 FLAT_BUDGETS     ?= constraints/acq_cluster/ports.sdc
 FLAT_RUNS        := $(foreach mode,func shift capture,$(foreach corner,slow fast,$(mode)_$(corner)))
 
