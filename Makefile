@@ -246,6 +246,12 @@ doc/images/$(LEVEL)_final.png: $(B)/final/$(LEVEL).odb flow/common/picture.tcl
 
 final-picture: doc/images/$(LEVEL)_final.png
 
+# The same picture at half its width, for the README
+doc/images/$(LEVEL)_small.png: doc/images/$(LEVEL)_final.png
+	convert $< -resize 50% -colors 32 PNG8:$@
+
+small-picture: doc/images/$(LEVEL)_small.png
+
 doc/images/$(LEVEL)_spares.png: $(B)/final/$(LEVEL).odb flow/common/picture.tcl
 	mkdir -p doc/images
 	DEF=$(B)/final/$(LEVEL).def IMAGE=$@ SPARES=1 $(call picture_run,flow/common/picture.tcl,$(B)/final/spares_picture.log)
@@ -255,7 +261,7 @@ spares-picture: doc/images/$(LEVEL)_spares.png
 
 layout: final gds final-picture
 
-.PHONY: gds final-picture spares-picture layout
+.PHONY: gds final-picture small-picture spares-picture layout
 
 # ----------------------------------------------------------------------------
 # Views for the level above

@@ -429,3 +429,73 @@ The reviewer's minor findings and what became of them:
 * The plan's rule named only register outputs and chain ends as taps, while
   the forwarded epoch and the STATUS select are gates. The plan now names
   every kind of tap.
+
+6. Rectangular derivative
+=========================
+
+The plan of the rectangular derivative (design specification, section 7.8)
+was reviewed by one reviewer who read only the requirements and the chapter,
+and who worked through the area and pins against the outline, the trk\_
+budget at the right edge, the stream to each instance in four cycles, the
+sample input from the left edge, the clusters' clock balance, the strap pitch
+against the clusters' supply pins in every orientation, and hold in shift
+across the die. The four serious findings are listed below. Run 023 is the
+derivative's layout and sign-off.
+
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
++======+==========+================================================+============================================+==================================+=========+
+| R1   | high     | Each cluster chain's top pin is 7.56 um from   | Every port has a buffer of the top's own,  | run 023: sign-off hold in shift  | covered |
+|      |          | the cluster's scan pin, with no row between.   | which stands in the band's nearest row, so | at the fast corner (+0.079 ns);  |         |
+|      |          | The first scan flop captures after the top's   | each cluster chain runs through the band,  | scan shift of all 36 chains with |         |
+|      |          | clock latency to the cluster plus the          | where the flow repairs its hold. The plan  | the clocks 0.5 ns apart          |         |
+|      |          | cluster's own, so a scan input with 0 ns at    | now says so.                               |                                  |         |
+|      |          | the pin misses hold by about 0.85 ns at the    |                                            |                                  |         |
+|      |          | fast corner, and the top has no place for a    |                                            |                                  |         |
+|      |          | hold cell.                                     |                                            |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| R2   | high     | The output budget of the trk\_ ports, 4.86 ns, | The port budgets count from the mean clock | run 023: sign-off setup in func  | covered |
+|      |          | leaves out the launch clock's latency, and the | arrival at the top's registers (design     | at the slow corner, every trk\_  |         |
+|      |          | handoff registers may sit up to 2,352 um from  | specification, section 8.1), so the        | port included (+1.218 ns, the    |         |
+|      |          | the pins: with 0.4 ns to the output, 2.35 ns   | latency is not part of the 4.86 ns; the    | block's worst)                   |         |
+|      |          | of wire and 0.2 ns in the buffer, the path     | farthest place costs about 3.0 ns. The     |                                  |         |
+|      |          | fails once the latency passes 1.67 ns.         | plan now gives that sum.                   |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| R3   | medium   | The 123 bottom pins may not fit the TopMetal1  | The cluster has 27 supply straps (13 VDD,  | run 023: floorplan check (262    | covered |
+|      |          | gaps over u_cluster_2: read as 81 straps, the  | 14 VSS, 2.20 um wide, 37.8 um apart in     | pins on their edges, none too    |         |
+|      |          | gaps hold at most 80 rising wires.             | turn). The floorplan found 186 free slots  | close); routing (0 markers at    |         |
+|      |          |                                                | at every second track for 123 (120 pins    | final)                           |         |
+|      |          |                                                | and an empty slot beside each clock), x    |                                  |         |
+|      |          |                                                | 1061.84 to 1718.48 um. The plan now gives  |                                  |         |
+|      |          |                                                | the straps.                                |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| R4   | medium   | The top's chains are stitched by location      | The stitching puts a lockup latch where a  | run 023: sign-off hold in shift  | covered |
+|      |          | across clock domains: a hop from a smp_clk     | chain passes from one clock to another     | at the fast corner; scan shift   |         |
+|      |          | flop to a clk flop, whose trees are rooted     | (three in the derivative). In shift every  | with axi_clk and smp_clk 0.5 ns  |         |
+|      |          | 1,000 um apart, fails hold in shift once their | clock port is the tester's, with 0.5 ns of | either side of clk; the bypassed |         |
+|      |          | skew passes about 0.1 ns.                      | skew allowed between channels.             | lockup latch is refused          |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+
+The reviewer's minor findings and what became of them:
+
+* The bottom edge holds 120 pins, not 123. The plan now says 120 pins in 123
+  slots.
+* The windows reach 147 um from the middle line, not 145 um. Corrected.
+* The clock rise ends at the band's lower edge, and the upper clusters' clk
+  pins are a band's height farther. Corrected, and the balance buffers meet
+  it: every cluster is within 0.062 ns of its port registers (run 023).
+* The cluster's supply straps were miscounted in the plan as 81 pins. The
+  plan now gives 27 straps of two nets.
+* The IR estimate leaves out the clusters' current and assumes the straps
+  fed at both ends. Sign-off's analysis, which carries both levels' cells on
+  the straps fed along their length, reads 0.070% and 0.050%. The plan and
+  the integration notes say that a chip grid feeding one end only sees more.
+* The spare spacing was taken from the L's slacks. It is kept, and the
+  derivative's own layout is measured: every register input can take a
+  two-stage fix from its nearest group (``make spare-reach``, run 023).
+* The queues' places and the upper clusters' scan pins on the top edge are
+  now given in the plan and the integration notes (section 11).
+* An equivalence run of release 1.4's cluster netlist against release 1.5's
+  RTL was asked for. The patch of section 7.7 changes files of the top
+  alone, which a diff of the patched copy against the RTL shows, and the
+  derivative's proof takes the cluster as a black box. No such run was made.

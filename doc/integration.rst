@@ -41,6 +41,10 @@ Release     Layout
 1.5         release 1.4's final top with ERROR[4] and STATUS[6] made in
             the metal and via layers from its spare cells (section 8.1);
             the cluster is release 1.4's, commit 12a4a18
+1.6         adds acq_top_rect, a rectangular top with release 1.5's
+            function on release 1.4's cluster, for a chip whose tracking
+            engine sits beside the block's right edge (section 11);
+            releases 1.4 and 1.5 are built unchanged
 ==========  ===========================================================
 
 Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock
@@ -50,6 +54,8 @@ again with their spare cells, so every other view is new, and the figures
 below are release 1.4's where a run of 018 or later is named. ``make
 handoff-all`` writes release 1.4's views, and ``make LEVEL=acq_top
 eco-handoff`` after it release 1.5's top views in build/time_overwrite/handoff.
+``make handoff-all`` then writes the rectangular derivative's views in
+build/acq_top_rect/handoff.
 An earlier release's views are built from its commit (1.4: c38351d, 1.3:
 8803a90) with ``make handoff-all``, and release 1.2's with ``make
 LEVEL=acq_top eco-handoff`` after it at 24dca3b.
@@ -636,8 +642,8 @@ rate of each cluster.
 ============================
 
 The block is not signed off. In release 1.4's sign-offs (run 018) the top
-failed on its mutants alone, and so did release 1.5's ECO (run 020). The
-items below are open.
+failed on its mutants alone, and so did release 1.5's ECO (run 020) and the
+rectangular derivative (run 023). The items below are open.
 
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
@@ -664,6 +670,14 @@ mutants of release 1.5's ECO           25 of 30 caught, the same five survivors;
                                        control 20 of 20
 undecided proof of one ECO edit        the flag's next-state NAND made a NOR is not     run 020
                                        decided in 600 s; another edit is refused
+spacing rule of release 1.5's ECO      the fix's wires were meant to keep twice the     run 023
+                                       minimum spacing; the rule was not read, so they
+                                       keep each layer's minimum; sign-off passed on
+                                       the layout as drawn
+mutants of the derivative              25 of 30 caught, the same five survivors;        run 023
+                                       control draw all caught
+route-stage estimate, derivative       5 of the 20 worst endpoints within 0.15 ns of    run 023
+                                       extraction, 19 asked; the layout meets timing
 =====================================  ===============================================  ========
 
 The figures below are estimates, because they rest on an abstract or on one
@@ -677,3 +691,106 @@ corner alone.
   and the IR drops of section 4.2 rest on it.
 * The kit gives the SRAMs' fast view at -55 C and the cells' at -40 C, and
   both are timed together as the fast corner.
+
+11. Rectangular derivative
+==========================
+
+11.1 Block
+----------
+
+acq_top_rect is the top level for a chip whose tracking engine sits beside
+the block's right edge. Its RTL is release 1.5's (ERROR[4] TIME_OVERWRITE and
+STATUS[6] ERROR_ANY included) with the top module named acq_top_rect, so its
+ports, protocols, budgets and registers are release 1.5's. The cluster is
+release 1.4's layout with its timing views, placed four times. The outline
+is a rectangle of 2072.64 x 3235.68 um, 6.706 mm2, with the top logic in a
+band across the die between two rows of two clusters (design specification,
+section 7.8). The figures below come from run 023's layout and sign-off.
+
+Nothing differs at the ports from release 1.5 but the module's name and the
+pins' places. The derivative's LEF macro, GDS cell and Liberty cell are all
+named acq_top_rect.
+
+11.2 Cluster instances
+----------------------
+
+The cluster's abstract has no SYMMETRY statement, and u_cluster_3 is turned
+by 180 degrees, so the derivative's flow and sign-off read a copy of it with
+``SYMMETRY X Y`` added (``build/acq_top_rect/abstract/acq_cluster.lef``). A
+chip-level tool that checks orientations against the abstract needs the same
+copy. The instances are listed below.
+
+===========  ======================  ===========  ===============================
+Instance     Lower-left corner (um)  Orientation  Window and scan pins
+===========  ======================  ===========  ===============================
+u_cluster_0  (10.08, 1916.46)        MX           window south-east; scan on top
+u_cluster_1  (10.08, 7.56)           R0           window north-east; scan on bottom
+u_cluster_2  (1050.72, 7.56)         MY           window north-west; scan on bottom
+u_cluster_3  (1050.72, 1916.46)      R180         window south-west; scan on top
+===========  ======================  ===========  ===============================
+
+11.3 Pins
+---------
+
+The pins are listed below by edge. Coordinates are those of the block, and
+each range gives the pins' centres.
+
+=======  ==============  ===============================  ====================================
+Edge     Layers          Pins                             Place
+=======  ==============  ===============================  ====================================
+left     Metal3          smp_clk, smp_rst_n, smp_valid,   x 0, y 1608.60 to 1625.40 um
+                         smp_data
+bottom   TopMetal1       clk, axi_clk, rst_n, axi_rst_n,  y 0, x 1061.84 to 1675.16 um, under
+                         s_axi\_, test_mode, scan_en      u_cluster_2
+bottom   TopMetal1       scan_in[3:0], scan_out[3:0]      y 0, x 1679.72 to 1718.48 um
+bottom   Metal2, Metal4  scan_in/out[19:12] (u_cluster_1) y 0, x 819.36 to 1017.12 um
+bottom   Metal2, Metal4  scan_in/out[27:20] (u_cluster_2) y 0, x 1055.52 to 1253.28 um
+top      Metal2, Metal4  scan_in/out[11:4] (u_cluster_0)  y 3235.68, x 819.36 to 1017.12 um
+top      Metal2, Metal4  scan_in/out[35:28] (u_cluster_3) y 3235.68, x 1055.52 to 1253.28 um
+right    Metal3          trk_peak_valid, trk_peak_ready,  x 2072.64, y 1561.56 to 1672.44 um
+                         trk_peak_data, trk_epoch
+all      TopMetal2       VDD, VSS                         53 VDD and 54 VSS horizontal
+                                                          straps, 6.0 um wide, 30 um apart
+                                                          in turn, across the whole width
+=======  ==============  ===============================  ====================================
+
+The abstract obstructs the whole rectangle on every layer, TopMetal2 around
+its supply straps included. The supply straps are pins along their whole
+length. Sign-off's static analysis feeds them along their length; a chip grid
+that feeds them from one end only would see a larger drop than the figures
+below.
+
+11.4 Timing views and figures
+-----------------------------
+
+``make LEVEL=acq_top_rect handoff`` writes the views of section 2.1 into
+build/acq_top_rect/handoff/. The mean insertion delay to the registers is
+given below in ns.
+
+=======  =======  =======  =======
+Corner   clk      axi_clk  smp_clk
+=======  =======  =======  =======
+slow     2.831    2.684    0.390
+fast     1.158    1.100    0.171
+=======  =======  =======  =======
+
+The figures of the derivative's sign-off are listed below.
+
+===============================  ===============================================
+Figure                           Value
+===============================  ===============================================
+setup, every mode                +1.218 ns (func, slow)
+hold, every mode                 +0.079 ns (fast)
+cluster ports, flat              every port within budget in all four
+                                 instances; worst margins +1.107 and +0.057 ns
+cluster balance                  within 0.062 ns of the top's port registers
+stream latency                   4 cycles in every instance
+static IR drop                   VDD 0.070%, VSS 0.050%
+power, typical corner            59.50 mW; the top's own 15.66 mW
+scan                             4 chains of 1,768 flops and 32 through the
+                                 clusters
+===============================  ===============================================
+
+The derivative is not signed off: its sign-off fails on its mutants alone,
+25 of 30, the same five survivors inside the clusters' RTL as releases 1.4
+and 1.5 (section 10).

@@ -917,7 +917,7 @@ windows meet at the middle of the band, where the channels end.
     |   u_cluster_0   MX    |ch|   u_cluster_3  R180   | scan pins of 0 and 3 on the top edge
     |                    [w]|  |[w]                    |
     +=======================+==+=======================+
-  smp_      top logic band: 153 rows, queues east     trk_
+  smp_      top logic band: 154 rows, queues east     trk_
     +=======================+==+=======================+
     |                    [w]|  |[w]                    |
     |   u_cluster_1   R0    |ch|   u_cluster_2   MY    |
@@ -977,15 +977,15 @@ computes them.
   lanes feed all four from the middle of the band, no more than about
   600 um from any region, so the four stages are the same in every
   instance and the latency is 4 cycles in each.
-- trk_ paths: a trk_ pin's register has the period less the 2.75 ns outside
+- trk\_ paths: a trk\_ pin's register has the period less the 2.75 ns outside
   and 0.235 ns uncertainty, 4.86 ns. The port budgets count from the mean
   clock arrival at the top's registers (section 8.1), so the tree's
   insertion delay is not taken from it. The farthest register in the band
-  is 2,352 um from the trk_ pins, 2.4 ns of wire at section 7.6's 1.0 ps
+  is 2,352 um from the trk\_ pins, 2.4 ns of wire at section 7.6's 1.0 ps
   per um, with 0.4 ns from clock to output and 0.2 ns in the port buffer,
   1.9 ns inside the budget, so the handoff registers need no region of
   their own.
-- Sample input: smp_ pins at the left edge, at most 1,036 um from the FIFO's
+- Sample input: smp\_ pins at the left edge, at most 1,036 um from the FIFO's
   write side, within the 34 ns left of the 61.094 ns sample period after
   the 27 ns outside.
 - Clock root and balance: clk and axi_clk enter at the bottom edge under

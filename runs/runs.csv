@@ -56,3 +56,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 021,acq_top_time_overwrite,flat,0.755,,0.022,,,,release 1.5 run: every cluster port within budget in all four instances; clusters within 0.066 ns of the port registers; stream latency 4 in every instance
 021,acq_top_time_overwrite,signoff,0.830,0.000,0.088,,0,744258,release bars again on the release clone at e3913f3 (the same build inputs as 12a4a18, with run 020's records): 31 checks pass, record included; FAIL on mutants alone (25 of 30, control 20 of 20)
 022,acq_cluster,equiv,,,,,,,CI refusal case: the first AND gate made an OR gate refused in 3 of 9 proof runs and undecided in 6; the job_ready D-pin NAND made a NOR refused in 9 of 9 (18 to 21 s) and taken as the case
+023,acq_top,rebuild,,,,,,,clean clones of bffefa4 and 9de0272 (stage scripts split by outline): cluster, release 1.4 top and release 1.5 ECO final DEFs equal run 021 byte for byte
+023,acq_top_rect,place,1.514,0.000,-0.273,,,700148,first placement of the rectangle: band of 154 rows between two rows of two clusters; 62.1% at the start
+023,acq_top_rect,cts,0.037,0.000,0.100,,,737906,worst path AXI slave address to register file bias across the clk and axi_clk trees
+023,acq_top_rect,route,1.252,0.000,0.101,4710,,745118,4710 tracks over adjusted capacity (TopMetal1 over u_cluster_2 as in the L); estimate 5 of 20 within 0.15 ns
+023,acq_top_rect,final,1.157,0.000,0.289,,0,747181,one TopMetal1 marker between two rising AXI nets cleared by the ECO reroute with twice the spacing
+023,acq_top_rect,signoff,1.218,0.000,0.079,,0,747181,29 checks pass; FAIL on mutants alone (25 of 30, control all caught); IR 0.070%/0.050%; 59.50 mW
+023,acq_top_rect,flat,0.933,,0.079,,,,every cluster port within budget in all four instances; balance within 0.062 ns; stream latency 4

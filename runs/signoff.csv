@@ -49,6 +49,23 @@ acq_top_epoch_late_bound,setup_slack_ns,0.256728
 acq_top_epoch_late_bound,synth_cells,30811
 acq_top_epoch_late_bound,timed_endpoints,64951
 acq_top_epoch_late_bound,wire_length_um,2.71897e+06
+acq_top_rect,bench_channel_ms_cycles,4088
+acq_top_rect,bench_sustained_from_ns,3.17449e+06
+acq_top_rect,bench_sustained_to_ns,3.31968e+07
+acq_top_rect,bench_tail_cycles,41
+acq_top_rect,cell_area_um2,747181
+acq_top_rect,core_area_um2,1.19479e+06
+acq_top_rect,die_area_um2,6.7064e+06
+acq_top_rect,excepted_endpoints,28388
+acq_top_rect,exceptions,12
+acq_top_rect,hold_slack_ns,0.07879
+acq_top_rect,max_delays_ns,47.843
+acq_top_rect,period_ns,7.843
+acq_top_rect,power_mw,59.5034
+acq_top_rect,setup_slack_ns,1.21782
+acq_top_rect,synth_cells,31064
+acq_top_rect,timed_endpoints,65209
+acq_top_rect,wire_length_um,3.0952e+06
 acq_top_time_overwrite,bench_channel_ms_cycles,4088
 acq_top_time_overwrite,bench_sustained_from_ns,3.17449e+06
 acq_top_time_overwrite,bench_sustained_to_ns,3.31968e+07

@@ -14,6 +14,15 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
+Release 1.6 adds acq_top_rect, a rectangular top level with release 1.5's
+function on release 1.4's cluster, for a chip whose tracking engine sits
+beside the block's right edge (section "Release 1.6" below). Releases 1.4
+and 1.5 are built unchanged, byte for byte. The derivative's figures in the
+table come from its layout and its whole sign-off with `--record` (run 023):
+it passes 29 checks and fails on its mutants alone (25 of 30, the same five
+survivors), so it is **not signed off** either. Its release run is recorded
+in run 024.
+
 Release 1.5 is commit 12a4a18. It adds ERROR[4] TIME_OVERWRITE and STATUS[6]
 ERROR_ANY to release 1.4's top in the metal and via layers alone, from the
 top's spare cells (section "Release 1.5" below); the cluster is release 1.4's,
@@ -35,27 +44,80 @@ the release commit; with them, the ECO's sign-off at the release bars passes
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns (1.3: +0.416/+0.037); top: setup +0.873 ns, hold +0.093 ns (1.3: +0.782/+0.043); release 1.5's top +0.830/+0.088 ns (run 020); every mode at every corner | sign-off slack |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns (1.3: +0.416/+0.037); top: setup +0.873 ns, hold +0.093 ns (1.3: +0.782/+0.043); release 1.5's top +0.830/+0.088 ns (run 020); rectangular derivative +1.218/+0.079 ns (run 023); every mode at every corner | sign-off slack |
 | Register fix in metal (1.5) | base layers frozen, no cell added, removed, moved or resized; setup within 0.1 ns and hold within 0.03 ns of 1.4 | 27 spares of two groups; frozen base layers, pins, outline and TopMetal1 and above unchanged; 0 cells added, removed, moved or resized; 71 nets rerouted (bound 106); masks Metal1 to Metal5 and Via1 to Via4 cut again | sign-off frozen and goals, run 020 |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.792 ns (max) and +0.017 ns (min); release 1.5 +0.755/+0.022 ns | `make LEVEL=acq_top flat-timing`, `eco-flat`, `doc/budgets.rst` |
-| Cluster clocks against the top's port registers | balanced within 0.1 ns | within 0.068 ns at both corners (release 1.5: 0.066 ns) | `make LEVEL=acq_top clock-balance`, `eco-clock-balance` |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.792 ns (max) and +0.017 ns (min); release 1.5 +0.755/+0.022 ns; derivative +1.107/+0.057 ns | `make LEVEL=acq_top flat-timing`, `eco-flat`, `make LEVEL=acq_top_rect flat-timing`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced within 0.1 ns | within 0.068 ns at both corners (release 1.5: 0.066 ns; derivative: 0.062 ns) | `make LEVEL=<level> clock-balance`, `eco-clock-balance` |
 | Clock gating | full, specification section 7.5 | cluster engine gated; top: 5,850 of 7,069 flops behind 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
-| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells (2.23% of its cells), farthest register 234 of 245 um; top 11 (0.53%), 531 of 560 um; 99.2% and 99.4% of the register inputs can take a two-stage fix from their nearest group | `make spares`, `make spare-reach` |
-| Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster | 6.715 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2) | sign-off goals |
-| Starting utilization | 62% | top 62.0%, cluster 63.1% of rows (with the spares 65.8% and 67.4% once placed) | floorplan check |
-| Plain channels | at most 30 um, no logic | 28.8 um, no cells | floorplan check |
+| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells (2.23% of its cells), farthest register 234 of 245 um; top 11 (0.53%), 531 of 560 um; 99.2% and 99.4% of the register inputs can take a two-stage fix from their nearest group; derivative 11 groups, 464.5 of 560 um, 100% | `make spares`, `make spare-reach` |
+| Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster; the derivative a rectangle of at most 7,000,000 um2 | 6.715 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2); derivative 2072.64 x 3235.68 um (6,706,400 um2) | sign-off goals |
+| Starting utilization | 62% | top 62.0%, cluster 63.1% of rows (with the spares 65.8% and 67.4% once placed); derivative 62.1% (65.5% placed) | floorplan check |
+| Plain channels | at most 30 um, no logic | 28.8 um, no cells (two in the L's lower row, one in each row of the derivative) | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
 | Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,066 at synthesis (28,788 and 39,801 placed with the tree, repair and spares) | sign-off size |
 | Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768 (release 1.5: chain 1 has 1,770), and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim`, `eco-scan` |
-| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; top's own 15.74 mW, 59.58 mW in all (1.3: 14.77 and 58.50; 1.5: 59.62); spares 0.13 uW a cluster, 0.05 uW at the top | sign-off power, `make LEVEL=acq_top power-breakdown` |
-| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, top 0.072% / 0.103% (VDD / VSS) | sign-off ir |
-| Channelizer to buffer latency | 4 cycles, every instance | 4 in all four | tests/latency, `make stream-latency` |
-| Final netlist against the RTL | equivalent | both levels equivalent; release 1.5's netlist equals the patched RTL | `make equiv-final`, `eco-equiv` |
+| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; top's own 15.74 mW, 59.58 mW in all (1.3: 14.77 and 58.50; 1.5: 59.62; derivative 15.66 and 59.50); spares 0.13 uW a cluster, 0.05 uW at the top | sign-off power, `make LEVEL=<level> power-breakdown` |
+| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, top 0.072% / 0.103%, derivative 0.070% / 0.050% (VDD / VSS) | sign-off ir |
+| Channelizer to buffer latency | 4 cycles, every instance | 4 in all four, in the L and in the derivative | tests/latency, `make stream-latency` |
+| Final netlist against the RTL | equivalent | both levels equivalent; release 1.5's netlist and the derivative's equal the patched RTL | `make equiv-final`, `eco-equiv` |
 | DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
-| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20; release 1.5 25 of 30, control 20 of 20 | sign-off mutants |
+| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20; release 1.5 25 of 30, control 20 of 20; derivative 25 of 30, control all caught | sign-off mutants |
 | Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
 | CI time | about 30 minutes, at most release 1.3's 42 | 32.7 minutes for a clean `.ci/run` of e70d5d3 with HOME empty, every step rc 0; the mutant runs take 28 (top) and 33 (cluster) of them at 6 and 7 jobs, beside the flows and checks at 2 threads, with release 1.5's ECO steps (8 minutes) among them; a CI run of 76ed873 had failed on the cluster's refusal case of the final-netlist proof (run 022) | clean clone, e70d5d3 |
+
+## Release 1.6
+
+![The rectangular derivative, routed: two rows of two clusters, the band of top logic between them, the rising AXI4-Lite wires over u_cluster_2](doc/images/acq_top_rect_small.png)
+
+Release 1.6 adds a second top level, acq_top_rect, for a receiver whose
+tracking engine sits beside the block's right edge, so the block is a
+rectangle with no notch. Its RTL is release 1.5's, patched in a copy as the
+ECO's is, with the top module named acq_top_rect; its ports are release
+1.5's. The cluster is release 1.4's layout and timing views, placed four
+times; the flow reads a copy of its abstract with `SYMMETRY X Y`, since
+u_cluster_3 is turned by 180 degrees. The derivative is synthesized and laid
+out from the start by the same stage scripts as the L: what belongs to an
+outline (its shape, instance places, pin edges, the rising corridor and the
+spine's blockages) stands in `flow/top/outline_l.tcl` and
+`flow/top/outline_rect.tcl`, and the scripts find the rest by query.
+
+The plan (design specification, section 7.8) puts the top logic in a band of
+154 rows across the die between two rows of two clusters, with a plain
+channel in each row and all four port windows at the band's middle; a column
+through the middle, the first idea, cannot hold the 416.64 um queues at 62%
+utilization. One design review of the plan gave four serious findings
+(design review, section 6), each answered and covered by run 023. The
+first route left one TopMetal1 spacing marker between two rising AXI4-Lite
+wires, which the ECO stage's reroute now clears by giving such nets twice the
+layer's spacing. Writing that rule showed that release 1.5's ECO had asked
+for twice the spacing in a form that the router does not read; its layout
+keeps each layer's minimum spacing and is left as released (specification,
+section 7.7).
+
+| Figure | acq_top_rect (run 023) |
+|---|---|
+| Outline | 2072.64 x 3235.68 um, 6.706 mm2 |
+| Setup, hold (every mode, both corners) | +1.218 ns, +0.079 ns |
+| Flat port margins, cluster balance | +1.107 / +0.057 ns; within 0.062 ns |
+| IR drop, power | 0.070% / 0.050%; 59.50 mW, the top's own 15.66 mW |
+| DRC, LVS, antenna | pass |
+| Route-stage estimate | 5 of 20 within 0.15 ns (pending, as the L's) |
+| Sign-off | 29 checks pass; FAIL on mutants alone (25 of 30) |
+
+`make LEVEL=acq_top_rect all` lays it out, `make LEVEL=acq_top_rect handoff`
+writes its views into `build/acq_top_rect/handoff`, and `make handoff-all`
+and `make signoff` include it. The integration notes, section 11, give its
+pins by edge, supply pins and timing views.
+
+Open at 1.6 (each with its figure and cause in `signoff/pending`):
+
+- Mutants: 25 of 30 at the derivative, as at the L's tops.
+- The route stage's estimate of the derivative, 5 of 20.
+- The bench's five runs took 99 s in the derivative's sign-off, against 40 s.
+- Release 1.5's ECO keeps minimum spacing on its wires, against what its
+  plan said; no check of the project or of sign-off failed on it.
+- Every item open at 1.5 stays open.
 
 ## Release 1.5
 
@@ -287,20 +349,21 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown, and release 1.5's ECO (`eco-all`, its proof's bad case, its spare check and its sign-off bench); step times in `build/ci.times` |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown, release 1.5's ECO (`eco-all`, its proof's bad case, its spare check and its sign-off bench), and the rectangular derivative's flow to GDS with its flow gate, early sign-off, floorplan check and final-netlist proof, each with its bad case; step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
-| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first, then release 1.5's top views from the ECO in `build/time_overwrite/handoff/` |
+| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first, then release 1.5's top views from the ECO in `build/time_overwrite/handoff/` and the rectangular derivative's in `build/acq_top_rect/handoff/` |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; then release 1.5's ECO built, signed off (`signoff/acq_top_time_overwrite.toml`) and checked in the same way; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; then release 1.5's ECO built, signed off (`signoff/acq_top_time_overwrite.toml`) and checked in the same way, and the rectangular derivative (`signoff/acq_top_rect.toml`) after it; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make LEVEL=acq_top gating` | the open share of every clock gate over the workload (`gating-refuses`: a gate held open and a failed run must be refused) |
 | `make LEVEL=acq_top equiv-gating` | the synthesized netlist proved equal to the RTL with every clock gate open; `equiv-gating-final` for the final netlist, `equiv-gating-refuses` for a copy with one enable short of a term |
 | `make LEVEL=acq_top power-breakdown` | the top's sign-off power by cell group, unit and clock gate (`scripts/power_breakdown.py`) |
 | `make LEVEL=<level> spares` | the spare groups of the final layout: make-up, ties, scan and clock isolation, open outputs and spread (`spares-refuses`: seven edited layouts must be refused); `spare-reach` gives the registers within a two-stage fix, `spares-picture` a picture with the groups highlighted |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
-| `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top |
-| `make LEVEL=acq_top check-floorplan` | the project's floorplan and scan target check |
+| `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top, `LEVEL=acq_top_rect` for the rectangular derivative (its patched copy made by `rect-src`) |
+| `make LEVEL=<level> congestion-map` | a picture of the gcell edges that the global route left short of tracks (`scripts/congestion_map.py`) |
+| `make LEVEL=<level> check-floorplan` | the project's floorplan and scan target check |
 | `make LEVEL=acq_top eco-all` | release 1.5: the patched copy (`eco-src`), its synthesis, the ECO stage on release 1.4's final top with its GDS (`eco-layout`), the proof of its netlist against the patched RTL (`eco-equiv`, `eco-equiv-refuses` for an edited copy) and the patched bench (`eco-bench`); `eco-handoff` writes release 1.5's top views, and `eco-flat`, `eco-clock-balance`, `eco-stream-latency`, `eco-scan`, `eco-xprop`, `eco-spares`, `eco-gating`, `eco-floorplan` and `eco-kit-grid` run the project's checks on its layout |
 
 `build/` is a link to a folder outside the repository; a clean clone makes it
