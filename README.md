@@ -64,7 +64,7 @@ the release commit; with them, the ECO's sign-off at the release bars passes
 | DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20; release 1.5 25 of 30, control 20 of 20; derivative 25 of 30, control all caught | sign-off mutants |
 | Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
-| CI time | about 30 minutes, at most release 1.3's 42 | 32.7 minutes for a clean `.ci/run` of e70d5d3 with HOME empty, every step rc 0; the mutant runs take 28 (top) and 33 (cluster) of them at 6 and 7 jobs, beside the flows and checks at 2 threads, with release 1.5's ECO steps (8 minutes) among them; a CI run of 76ed873 had failed on the cluster's refusal case of the final-netlist proof (run 022) | clean clone, e70d5d3 |
+| CI time | about 30 minutes, at most 42 | 26.6 minutes for a clean `.ci/run` of 50ad4f8 with HOME empty, every step rc 0; the mutant runs take 24 (top) and 27 (cluster) of them at 6 and 7 jobs, beside the flows and checks at 2 threads (26.4 minutes, the derivative's steps 8.3 of them, release 1.5's ECO 6.4) | clean clone, 50ad4f8 |
 
 ## Release 1.6
 
