@@ -44,7 +44,7 @@ Release     Layout
 1.6         adds acq_top_rect, a rectangular top with release 1.5's
             function on release 1.4's cluster, for a chip whose tracking
             engine sits beside the block's right edge (section 11);
-            releases 1.4 and 1.5 are built unchanged
+            releases 1.4 and 1.5 are built unchanged, commit 3da8f98
 ==========  ===========================================================
 
 Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock

@@ -63,3 +63,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 023,acq_top_rect,final,1.157,0.000,0.289,,0,747181,one TopMetal1 marker between two rising AXI nets cleared by the ECO reroute with twice the spacing
 023,acq_top_rect,signoff,1.218,0.000,0.079,,0,747181,29 checks pass; FAIL on mutants alone (25 of 30, control all caught); IR 0.070%/0.050%; 59.50 mW
 023,acq_top_rect,flat,0.933,,0.079,,,,every cluster port within budget in all four instances; balance within 0.062 ns; stream latency 4
+024,acq_top_rect,signoff,1.218,0.000,0.079,,0,747181,release 1.6 run on a clean clone of 3da8f98 (121.5 min): every project step PASS; 30 checks pass, record included; FAIL on mutants alone (25 of 30, control all caught); final DEF equal to run 023
+024,acq_top,signoff,0.873,0.000,0.093,,0,744258,release 1.6 run: release 1.4's top rebuilt byte for byte (and the ECO, 31 pass); FAIL on mutants alone; cluster SIGNOFF PASS

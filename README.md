@@ -20,8 +20,13 @@ beside the block's right edge (section "Release 1.6" below). Releases 1.4
 and 1.5 are built unchanged, byte for byte. The derivative's figures in the
 table come from its layout and its whole sign-off with `--record` (run 023):
 it passes 29 checks and fails on its mutants alone (25 of 30, the same five
-survivors), so it is **not signed off** either. Its release run is recorded
-in run 024.
+survivors), so it is **not signed off** either. Release 1.6 is commit
+3da8f98. Its release run (run 024: `make signoff THREADS=14
+SIGNOFF_FLAGS=--release` on a clean clone, 121.5 minutes) passed every
+project step, rebuilt the cluster, release 1.4's top and release 1.5's ECO
+byte for byte against run 021 and the derivative against run 023, gave the
+cluster SIGNOFF PASS, and failed each top on its mutants alone, record
+checks included.
 
 Release 1.5 is commit 12a4a18. It adds ERROR[4] TIME_OVERWRITE and STATUS[6]
 ERROR_ANY to release 1.4's top in the metal and via layers alone, from the
