@@ -604,7 +604,7 @@ is high, as measured by ``make LEVEL=acq_top gating``.
 ==================================  =====  =====  ================================================  ==============
 Gate                                Gates  Flops  Load condition                                    Open share
 ==================================  =====  =====  ================================================  ==============
-channel phase, per lane and channel 16     64     stage 1 holds the channel's slot, or the epoch    12.81%
+channel phase, per lane, channel    16     64     stage 1 holds the channel's slot, or the epoch    12.81%
                                                   is applied with a job pending for it
 channel sums, per lane and channel  16     24     stage 2 holds the channel's slot, or the epoch    12.81%
                                                   is applied with a job pending for it

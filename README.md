@@ -119,7 +119,8 @@ Open at 1.6 (each with its figure and cause in `signoff/pending`):
 
 - Mutants: 25 of 30 at the derivative, as at the L's tops.
 - The route stage's estimate of the derivative, 5 of 20.
-- The bench's five runs took 99 s in the derivative's sign-off, against 40 s.
+- The bench's five runs took 99 s in the derivative's first sign-off and 76.5 s in the
+  release run, against 40 s.
 - Release 1.5's ECO keeps minimum spacing on its wires, against what its
   plan said; no check of the project or of sign-off failed on it.
 - Every item open at 1.5 stays open.
