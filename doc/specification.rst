@@ -937,15 +937,16 @@ u_cluster_0    (10.08, 1916.46)      MX           south-east, on the band
 u_cluster_3    (1050.72, 1916.46)    R180         south-west, on the band
 job queue      (1341.12, 1455.30)    MX           pins facing the peak queue
 peak queue     (1341.12, 1664.80)    R0           pins facing the job queue
-band           (10.08, 1326.78) to (2062.56, 1908.90), 154 rows
-channels       x 1021.92 to 1050.72, below and above the band
+band           (10.08, 1326.78)      -            to (2062.56, 1908.90), 154 rows
+channels       (1021.92, 7.56)       -            28.80 um wide, one per row
 =============  ====================  ===========  ============================
 
 The cluster's window is 128 pins on its north edge from x = 879.26 to
 1005.22 um of its frame, so every window lies within 147 um of the die's
 middle line x = 1036.32 um. The queues stand in the middle of the band's
-east half, their pair centred on the band's height. u_cluster_3 is the only instance turned in both
-axes. The cluster's abstract carries no SYMMETRY statement; release 1.4's L
+east half, their pair centred on the band's height. u_cluster_3 is the only
+instance turned in both axes. The cluster's abstract carries no SYMMETRY
+statement; release 1.4's L
 places MX and MY without one, but a strict reader of the abstract allows R0
 alone. The derivative's flow and sign-off read a copy of the abstract with
 ``SYMMETRY X Y`` added, written by the build from release 1.4's view; the
