@@ -71,11 +71,10 @@ acq_top_LIBS            ?= $(wildcard build/acq_cluster/views/acq_cluster_slow.l
 acq_top_LEFS            ?= $(wildcard build/acq_cluster/views/acq_cluster.lef)
 acq_top_LEF_OPEN        ?=
 
-# The rectangular derivative: release 1.5's RTL in a patched copy, its top
-# module renamed, laid out by the top's flow in its own outline
+# The rectangular derivative: the same RTL in a copy with its top module
+# renamed, laid out by the top's flow in its own outline
 RECT_B       := build/acq_top_rect
 RECT_SRC     := $(RECT_B)/src
-RECT_PATCHES := $(sort $(wildcard eco/time_overwrite/*.patch))
 
 acq_top_rect_TOP         := acq_top_rect
 acq_top_rect_RTL         := $(subst rtl/,$(RECT_SRC)/rtl/,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/cluster/acq_cluster.sv)
@@ -356,12 +355,11 @@ $(H)/manifest.txt: $(HANDOFF_FILES)
 
 handoff: views $(H)/manifest.txt
 
-# Both levels in order, since the top reads the cluster's views, then release
-# 1.5's top from its ECO and the rectangular derivative
+# Both levels in order, since the top reads the cluster's views, then the
+# rectangular derivative
 handoff-all:
 	$(MAKE) LEVEL=acq_cluster handoff
 	$(MAKE) LEVEL=acq_top handoff
-	$(MAKE) LEVEL=acq_top eco-handoff
 	$(MAKE) LEVEL=acq_top_rect handoff
 
 .PHONY: handoff handoff-all
@@ -512,7 +510,6 @@ CI_JOBS_acq_cluster ?= 7
 CI_JOBS_acq_top     ?= 6
 CI_THREADS          ?= 2
 CI_TIMES            := build/ci.times
-CI_ECO_CHECKS       := lock,design,bench
 
 # Called through a variable, so that make -n lists the steps and starts none
 CI_MAKE = $(MAKE) --no-print-directory
@@ -558,9 +555,6 @@ ci-layout:
 	  echo "flow_gate passed its bad case"; exit 1; fi)
 	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
 	@$(call ci_step,latency,tests/latency/run.sh)
-	@$(call ci_step,eco_time_overwrite,$(CI_MAKE) LEVEL=acq_top eco-all eco-equiv-refuses eco-spares)
-	@$(call ci_step,eco_signoff_bench,signoff run signoff/acq_top_time_overwrite.toml --only $(CI_ECO_CHECKS) \
-	  -j $(CI_THREADS) --out build/signoff/acq_top_time_overwrite.ci)
 	@$(call ci_step,rect_flow,$(CI_MAKE) LEVEL=acq_top_rect final)
 	@$(call ci_step,rect_checks,$(CI_MAKE) LEVEL=acq_top_rect early check-floorplan check-floorplan-refuses)
 	@$(call ci_step,rect_netlist,$(CI_MAKE) LEVEL=acq_top_rect equiv-final equiv-final-refuses)
@@ -576,8 +570,8 @@ ci-layout:
 # cluster first, since the top's levels check reads the cluster's report. The
 # project's own checks follow on those layouts and sign-off's netlists and
 # parasitics. Every step runs whatever the others gave, and the target fails
-# at the end if any failed. Release 1.5's ECO and the rectangular derivative
-# follow in the same way. SIGNOFF_FLAGS takes --release or --record (sign-off
+# at the end if any failed. The rectangular derivative follows in the same
+# way. SIGNOFF_FLAGS takes --release or --record (sign-off
 # records figures only in a run that is not a release), and
 # SIGNOFF_CLEAN=0 keeps the builds that are there.
 SIGNOFF_FLAGS ?=
@@ -585,7 +579,6 @@ SIGNOFF_CLEAN ?= 1
 SIGNOFF_LOGS  := build/signoff/make_signoff
 SIGNOFF_TIMES := build/signoff/make_signoff.times
 SIGNOFF_FLAT  := FLAT_TOP_RUN=build/signoff/acq_top FLAT_CLUSTER_RUN=build/signoff/acq_cluster
-SIGNOFF_ECO   := build/signoff/acq_top_time_overwrite
 SIGNOFF_RECT  := FLAT_TOP_RUN=build/signoff/acq_top_rect FLAT_CLUSTER_RUN=build/signoff/acq_cluster
 
 # The steps call make through a variable, so that make -n lists them and runs none
@@ -594,7 +587,6 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 # signoff_rebuild LEVEL: the level from nothing to its hand-off views
 signoff_clean   = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/$(1)/handoff && $(SIGNOFF_MAKE) LEVEL=$(1) clean-level && )
 signoff_rebuild = $(call signoff_clean,$(1))$(SIGNOFF_MAKE) LEVEL=$(1) handoff
-signoff_eco_clean = $(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf build/time_overwrite && )
 
 # This run's table of budgets against flat slack, beside the rebudget's first
 # run. The committed table is made from figures committed under runs/.
@@ -639,17 +631,6 @@ signoff:
 	$(call signoff_step,stream_latency,$(SIGNOFF_MAKE) LEVEL=acq_top stream-latency $(SIGNOFF_FLAT))
 	$(call signoff_step,clock_balance,$(SIGNOFF_MAKE) LEVEL=acq_top clock-balance)
 	$(call signoff_step,kit_grid,$(SIGNOFF_MAKE) LEVEL=acq_top kit-grid)
-	$(call signoff_step,build_eco,$(call signoff_eco_clean)$(SIGNOFF_MAKE) LEVEL=acq_top eco-all eco-handoff)
-	$(call signoff_step,signoff_eco,signoff run signoff/acq_top_time_overwrite.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_ECO))
-	$(call signoff_step,flat_timing_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-flat ECO_SIGNOFF=$(SIGNOFF_ECO))
-	$(call signoff_step,stream_latency_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-stream-latency ECO_SIGNOFF=$(SIGNOFF_ECO))
-	$(call signoff_step,clock_balance_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-clock-balance ECO_SIGNOFF=$(SIGNOFF_ECO))
-	$(call signoff_step,scan_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-scan)
-	$(call signoff_step,xprop_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-xprop)
-	$(call signoff_step,floorplan_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-floorplan)
-	$(call signoff_step,spares_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-spares)
-	$(call signoff_step,gating_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-gating)
-	$(call signoff_step,kit_grid_eco,$(SIGNOFF_MAKE) LEVEL=acq_top eco-kit-grid)
 	$(call signoff_step,build_rect,$(call signoff_rebuild,acq_top_rect))
 	$(call signoff_step,signoff_rect,signoff run signoff/acq_top_rect.toml $(SIGNOFF_FLAGS) -j $(THREADS))
 	$(call signoff_step,power_breakdown_rect,$(SIGNOFF_MAKE) LEVEL=acq_top_rect power-breakdown)
@@ -687,5 +668,3 @@ clean-level:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/scan $(B)/pdn $(B)/place $(B)/cts $(B)/route $(B)/eco $(B)/final $(B)/views
 
 .PHONY: clean-level
-
--include eco/time_overwrite/eco.mk

@@ -60,6 +60,7 @@ OP_END = 0x10
 OP_READ_RANGE = 0x11
 OP_MARK = 0x12
 OP_PLACE_EPOCH = 0x13
+OP_TIME_AT_EPOCH = 0x14
 
 # Slot events
 EV_EPOCH = 1
@@ -311,6 +312,17 @@ class Case:
         self.emit((OP_PLACE_EPOCH << 24) | cycles, int(kept))
         if kept:
             self.placed_cycles += cycles
+
+    def time_at_epoch(self, cycles, offset, value, kept=True, loose=False):
+        """TIME write whose handshake comes `offset` clk cycles before an epoch placed as by place_epoch.
+
+        A loose epoch may come one cycle later, so that the handshake falls on an axi_clk edge."""
+        assert self.position == len(self.epoch_slots) and not self._running()
+        self.emit((OP_TIME_AT_EPOCH << 24) | cycles, value, (int(loose) << 16) | (int(kept) << 8) | (offset & 0xFF))
+        self._advance(AXI_OP_CYCLES)
+        self.time_writes.append((self.position, value & 0x7FF))
+        if kept:
+            self.placed_cycles += cycles + int(loose)
 
     def end(self):
         self.emit(OP_END << 24)

@@ -273,11 +273,16 @@ def workload():
 # Every reset pulse of the power-on ends before the first clock edge
 TEST_MODE_POWER_ON_PS = (2000, 2000, 2000)
 
+# A TIME write whose handshake falls at the clk edge where the bench drives
+# trk_epoch is accepted one cycle before that epoch is forwarded, and the epoch
+# still takes the pending time. Offsets of other writes count from this one.
+TIME_MEETS_EPOCH = 0
+
 
 def registers():
     case = Case("registers", "register map, reset values and SLVERR cases", satellites=[], noise_amplitude=256,
                 power_on_ps=TEST_MODE_POWER_ON_PS, test_mode_power_on=True)
-    case.epochs(3, slots=QUICK_MS, start=1500)
+    case.epochs(2, slots=QUICK_MS, start=1500)
     case.label("reset values after a test-mode reset")
     reset_values(case)
     case.reset(RESET_CORE | RESET_AXI | RESET_SMP, RESET_MIN_CORE_PS)
@@ -340,19 +345,40 @@ def registers():
     case.write(JOB, 0xDEAD, response=SLVERR)
     case.read(LEVELS, 256)
     case.read(ERROR, 0x8)
+    case.read(STATUS, 0x48, 0x4C)
     case.write(ERROR, 0x7)
     case.read(ERROR, 0x8)
     case.write(ERROR, 0x8)
     case.read(ERROR, 0)
+    case.read(STATUS, 0x08, 0x4C)
 
     case.label("time")
     case.wait_epoch(1, 500)
+    case.write(TIME, 1111)
+    case.read(STATUS, 0x2, 0x43)
+    case.read(ERROR, 0)
+    case.label("time written over a pending time")
     case.write(TIME, 1234)
-    case.read(STATUS, 0x2, 0x3)
+    case.read(ERROR, 0x10)
+    case.read(STATUS, 0x42, 0x43)
+    case.write(ERROR, 0x0F)
+    case.write(ERROR, 0)
+    case.read(ERROR, 0x10)
+    case.write(ERROR, 0x10)
+    case.read(ERROR, 0)
+    case.read(STATUS, 0x2, 0x43)
     case.wait_epoch(2, 500)
-    case.read(STATUS, 0x1, 0x3)
+    case.read(STATUS, 0x1, 0x43)
     case.read(TIME, 1234)
-    case.wait_epoch(3, 500)
+    case.label("time written after the epoch")
+    case.write(TIME, 1235)
+    case.read(ERROR, 0)
+    case.read(STATUS, 0x3, 0x43)
+    # An epoch forwarded in the cycle in which the write is accepted takes the pending time
+    case.label("time accepted in the epoch's cycle")
+    case.time_at_epoch(EARLY_CYCLES, TIME_MEETS_EPOCH - 1, 1998, loose=True)
+    case.read(ERROR, 0)
+    case.read(STATUS, 0x3, 0x43)
     case.read(TIME, 1235)
 
     case.label("clear")
@@ -361,11 +387,21 @@ def registers():
     case.read(pass_counter(2), 0)
     case.read(ERROR, 0)
 
+    # A dropped epoch takes no pending time
+    case.label("time written at a dropped epoch")
+    case.time_at_epoch(20_000, TIME_MEETS_EPOCH, 1999, kept=False, loose=True)
+    case.read(ERROR, 0x14)
+    case.read(TIME, 1235)
+    case.write(ERROR, 0x14)
+    case.read(ERROR, 0)
+
     # One cycle inside each bound of the epoch monitor, timed from the last forwarded epoch
     case.label("early bound")
     case.place_epoch(EARLY_CYCLES - 1, kept=False)
     case.read(ERROR, 0x4)
+    case.read(STATUS, 0x40, 0x40)
     case.write(ERROR, 0x4)
+    case.read(STATUS, 0, 0x40)
     case.read(TIME, 1235)
     case.label("reserved addresses")
     for address in reserved_addresses():
@@ -374,24 +410,29 @@ def registers():
 
     # The epochs at the late bound also carry the time count through its wrap.
     # The first one would have been late under the bound of 128,500 cycles.
-    case.label("late bound")
-    case.write(TIME, 1999)
-    case.place_epoch(128_501)
+    # The first comes a cycle after a TIME write is accepted and still takes the
+    # pending 1,999. The second comes two cycles after its write, which has
+    # replaced the pending time by then.
+    case.label("late bound, time accepted a cycle before")
+    case.time_at_epoch(128_501, TIME_MEETS_EPOCH, 1500)
     case.read(ERROR, 0)
-    case.read(STATUS, 0x1, 0x3)
+    case.read(STATUS, 0x3, 0x43)
     case.read(TIME, 1999)
-    case.write(TIME, 2047)
-    case.place_epoch(LATE_CYCLES)
-    case.read(ERROR, 0)
-    case.read(STATUS, 0x1, 0x3)
+    case.label("late bound, time accepted two cycles before")
+    case.time_at_epoch(LATE_CYCLES, TIME_MEETS_EPOCH + 1, 2047)
+    case.read(ERROR, 0x10)
+    case.read(STATUS, 0x41, 0x43)
     case.read(TIME, 47)
+    case.write(ERROR, 0x10)
+    case.read(ERROR, 0)
     case.label("late epoch")
     case.place_epoch(LATE_CYCLES + 1)
     case.read(ERROR, 0x2)
-    case.read(STATUS, 0x0, 0x3)
+    case.read(STATUS, 0x40, 0x43)
     case.read(TIME, 48)
     case.write(ERROR, 0x2)
     case.read(ERROR, 0)
+    case.read(STATUS, 0, 0x40)
     case.read(CTRL, 0)
     case.read(QUANT, 64)
     case.read(LEVELS, 256)
@@ -664,9 +705,11 @@ def epoch_faults():
     case.check_order(12)
     for pending in wave[4:]:
         case.job_done(pending, records_pulse)
+    case.label("invalid millisecond flag alone")
     case.read(ERROR, 0x1)
+    case.read(STATUS, 0x41, 0x43)
     case.write(ERROR, 0x1)
-    case.read(STATUS, 0x1, 0x3)
+    case.read(STATUS, 0x1, 0x43)
 
     # Cluster 0's jobs end here too, in their second window
     case.label("missing epoch")
@@ -726,7 +769,12 @@ def reset_min():
     case.write(BIAS0, 7)
     case.write(CTRL, 1)
     case.write(JOB, 1)
-    case.reset_access(RESET_CORE, RESET_MIN_CORE_PS, QUANT, 64)
+    case.write(TIME, 5)
+    case.write(TIME, 6)
+    case.read(ERROR, 0x10)
+    case.read(STATUS, 0x42, 0x43)
+    case.reset_access(RESET_CORE, RESET_MIN_CORE_PS, ERROR, 0)
+    case.read(STATUS, STATUS_IDLE, 0xFFFF007F)
     expect_reset_state(case)
     case.label("AXI reset alone")
     case.write(QUANT, 99)

@@ -478,6 +478,8 @@ module acq_tb;
     // ========================================================================
 
     longint response_cycle;
+    longint raise_cycle;
+    longint accept_cycle;
 
     task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                              output logic [1:0] response, output logic done);
@@ -485,6 +487,7 @@ module acq_tb;
         done = 1'b0;
         response = 2'b11;
         @(posedge axi_clk);
+        raise_cycle = cycle;
         s_axi_awaddr <= #(DRIVE_NS) address;
         s_axi_wdata <= #(DRIVE_NS) data;
         s_axi_wstrb <= #(DRIVE_NS) strobe;
@@ -495,6 +498,7 @@ module acq_tb;
             @(posedge axi_clk);
             waited = waited + 1;
         end while (!(s_axi_awready && s_axi_awvalid) && waited < AXI_TIMEOUT && axi_rst_n);
+        accept_cycle = cycle;
         s_axi_awvalid <= #(DRIVE_NS) 1'b0;
         s_axi_wvalid <= #(DRIVE_NS) 1'b0;
         if (!axi_rst_n) begin
@@ -1059,6 +1063,40 @@ module acq_tb;
         placed_epoch_cycle = -1;
     endtask
 
+    // TIME write whose handshake comes `offset` clk cycles before an epoch placed as by
+    // place_epoch. The write is raised as many cycles ahead as the last write took to be
+    // accepted. Handshakes fall on axi_clk edges only, so a loose placement moves the
+    // epoch one cycle later where the offset needs it.
+    task automatic time_at_epoch(input int cycles, input logic kept, input logic loose, input int offset,
+                                 input logic [31:0] value);
+        longint target;
+        longint accept;
+        longint raise;
+        target = epoch_cycle + longint'(cycles);
+        if (loose && ((target - longint'(offset) - accept_cycle) % 2 != 0)) begin
+            target = target + 1;
+        end
+        accept = target - longint'(offset);
+        raise = accept - (accept_cycle - raise_cycle);
+        if (raise_cycle <= 0 || (raise - raise_cycle) % 2 != 0 || raise - 2 <= cycle) begin
+            fail($sformatf("TIME write %0d cycles before the epoch cannot be placed", offset));
+            return;
+        end
+        placed_epoch_kept = kept;
+        placed_epoch_cycle = target;
+        while (cycle < raise - 2) begin
+            @(posedge axi_clk);
+        end
+        write_check(12'h010, value, 4'hF, 2'b00);
+        if (accept_cycle != accept) begin
+            fail($sformatf("TIME write accepted %0d cycles before the epoch, not %0d", target - accept_cycle, offset));
+        end
+        while (cycle <= target) begin
+            @(posedge clk);
+        end
+        placed_epoch_cycle = -1;
+    endtask
+
     // ========================================================================
     // Program
     // ========================================================================
@@ -1184,6 +1222,11 @@ module acq_tb;
                     place_epoch(immediate, case_words[pc + 1][0]);
                     pc = pc + 2;
                 end
+                8'h14: begin
+                    time_at_epoch(immediate, case_words[pc + 2][8], case_words[pc + 2][16],
+                                  int'($signed(case_words[pc + 2][7:0])), case_words[pc + 1]);
+                    pc = pc + 3;
+                end
                 8'h11: begin
                     read_range(12'(immediate), int'(case_words[pc + 1][15:8]), int'(case_words[pc + 1][7:0]),
                                case_words[pc + 2], case_words[pc + 3]);
@@ -1221,6 +1264,8 @@ module acq_tb;
         epoch_cycle = 0;
         placed_epoch_cycle = -1;
         placed_epoch_kept = 1'b1;
+        raise_cycle = 0;
+        accept_cycle = 0;
         cycle = 0;
         ready_mode = 0;
         ready_lfsr = 16'hACE1;

@@ -7,25 +7,21 @@ acq_top_rect_STAGE_DEPS     := $(acq_top_STAGE_DEPS)
 acq_top_rect_GDS            := $(acq_top_GDS)
 
 # ----------------------------------------------------------------------------
-# Patched copy
+# Renamed copy
 # ----------------------------------------------------------------------------
 
-# The copy holds all that synthesis and the bench read: release 1.5's patches
-# applied, then the top module and the bench's instance of it renamed
+# The copy holds all that synthesis and the bench read, with the top module
+# and the bench's instance of it renamed
 RECT_COPIED := rtl tb model tests/cases
 RECT_COPIED_FILES = $(shell find $(RECT_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 
 $(RECT_B)/src.sha: FORCE
-	$(call stamp,$(RECT_PATCHES) $(RECT_COPIED_FILES),$(RECT_COPIED) acq_top_rect)
+	$(call stamp,$(RECT_COPIED_FILES),$(RECT_COPIED) acq_top_rect)
 
 $(RECT_B)/src.done: $(RECT_B)/src.sha
 	rm -rf $(RECT_SRC)
 	mkdir -p $(RECT_SRC)
 	cp -r --parents $(RECT_COPIED) $(RECT_SRC)/
-	for patch in $(RECT_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(RECT_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
 	sed -i 's/^module acq_top (/module acq_top_rect (/' $(RECT_SRC)/rtl/top/acq_top.sv
 	sed -i 's/^    acq_top dut (/    acq_top_rect dut (/' $(RECT_SRC)/tb/acq_tb.sv
 	grep -q '^module acq_top_rect (' $(RECT_SRC)/rtl/top/acq_top.sv
@@ -51,7 +47,7 @@ $(RECT_B)/abstract/acq_cluster.lef: build/acq_cluster/views/acq_cluster.lef
 	sed '/^  SIZE .* ;$$/a\  SYMMETRY X Y ;' $< > $@
 	test $$(grep -c '^  SYMMETRY X Y ;$$' $@) = 1
 
-# The four-state run of the RTL reads the patched copy
+# The four-state run of the RTL reads the renamed copy
 ifeq ($(LEVEL),acq_top_rect)
 xprop xprop-refuses: export XPROP_RTL := $(RECT_SRC)/rtl
 endif

@@ -120,6 +120,7 @@ module acq_top (
 
     logic             time_valid;
     logic             time_pending;
+    logic             epoch_forward;
     logic [10:0]      millisecond;
     logic [8:0]       job_level;
     logic [8:0]       peak_level;
@@ -141,7 +142,7 @@ module acq_top (
         .request_data     (request_data),
         .acknowledge      (acknowledge),
         .response_error   (response_error),
-        .response_data    (response_data),
+        .read_data        (response_data),
         .running          (core_running),
         .deal_enable      (deal_enable),
         .counter_clear    (counter_clear),
@@ -153,6 +154,7 @@ module acq_top (
         .job_push_data    (job_push_data),
         .time_valid       (time_valid),
         .time_pending     (time_pending),
+        .epoch_forward    (epoch_forward),
         .millisecond      (millisecond),
         .job_level        (job_level),
         .peak_level       (peak_level),
@@ -201,6 +203,7 @@ module acq_top (
         .millisecond      (millisecond),
         .time_valid       (time_valid),
         .time_pending     (time_pending),
+        .epoch_forward    (epoch_forward),
         .epoch_early      (epoch_early),
         .epoch_late       (epoch_late)
     );

@@ -15,6 +15,7 @@ module epoch_monitor (
     output logic [10:0] millisecond,
     output logic        time_valid,
     output logic        time_pending,
+    output logic        epoch_forward,
     output logic        epoch_early,
     output logic        epoch_late
 );
@@ -38,6 +39,10 @@ module epoch_monitor (
     assign early   = epoch_input & armed & (since_epoch < EARLY_LIMIT);
     assign forward = epoch_input & ~early;
     assign late    = armed & ~epoch_input & (since_epoch == LATE_LIMIT);
+
+    // The forwarded epoch in the cycle that it takes a pending time, for the
+    // register file's overwrite flag
+    assign epoch_forward = forward;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -13,7 +13,7 @@ module register_file (
     input  logic [31:0]      request_data,
     output logic             acknowledge,
     output logic             response_error,
-    output logic [31:0]      response_data,
+    output logic [31:0]      read_data,
     output logic             running,
 
     output logic             deal_enable,
@@ -27,6 +27,7 @@ module register_file (
 
     input  logic             time_valid,
     input  logic             time_pending,
+    input  logic             epoch_forward,
     input  logic [10:0]      millisecond,
     input  logic [8:0]       job_level,
     input  logic [8:0]       peak_level,
@@ -154,17 +155,24 @@ module register_file (
     // Error flags
     // ------------------------------------------------------------------------
 
-    // A new event in the cycle of a clearing write keeps its flag set
-    logic [3:0] errors;
-    logic [3:0] error_set;
-    logic [3:0] error_clear;
+    // A new event in the cycle of a clearing write keeps its flag set.
+    // TIME_OVERWRITE (bit 4) is set when a TIME write replaces a pending time
+    // that no epoch has taken: time_write is the accepted write one cycle on,
+    // as the epoch monitor sees it, and an epoch forwarded in that cycle takes
+    // the pending time first, so nothing is lost.
+    logic [4:0] errors;
+    logic [4:0] error_set;
+    logic [4:0] error_clear;
+    logic       error_any;
 
-    assign error_set   = {job_overflow, epoch_early, epoch_late, ms_invalid != 4'd0};
-    assign error_clear = (write_access && request_address == ADDRESS_ERROR) ? request_data[3:0] : 4'd0;
+    assign error_set   = {time_write & time_pending & ~epoch_forward,
+                          job_overflow, epoch_early, epoch_late, ms_invalid != 4'd0};
+    assign error_clear = (write_access && request_address == ADDRESS_ERROR) ? request_data[4:0] : 5'd0;
+    assign error_any   = |errors;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            errors <= 4'd0;
+            errors <= 5'd0;
         end else begin
             errors <= (errors & ~error_clear) | error_set;
         end
@@ -205,7 +213,7 @@ module register_file (
                 ADDRESS_ID:     read_value = IDENTITY;
                 ADDRESS_CTRL:   read_value = {31'd0, deal_enable};
                 ADDRESS_STATUS: read_value = status;
-                ADDRESS_ERROR:  read_value = {28'd0, errors};
+                ADDRESS_ERROR:  read_value = {28'd0, errors[3:0]};
                 ADDRESS_TIME:   read_value = {21'd0, millisecond};
                 ADDRESS_LEVELS: read_value = {7'd0, peak_level, 7'd0, job_level};
                 ADDRESS_QUANT:  read_value = {21'd0, threshold};
@@ -225,11 +233,22 @@ module register_file (
         .gated_clk   (response_clk)
     );
 
+    // ERROR[4] and STATUS[6] are held in registers of their own beside the
+    // response word and joined to it on the way out, which keeps them off the
+    // response word's read multiplexer
+    logic [31:0] response_data;
+    logic        response_overwrite;
+    logic        response_error_any;
+
     always_ff @(posedge response_clk) begin
         if (start) begin
-            response_error <= job_overflow;
-            response_data  <= read_access ? read_value : 32'd0;
+            response_error     <= job_overflow;
+            response_data      <= read_access ? read_value : 32'd0;
+            response_overwrite <= read_access & (request_address == ADDRESS_ERROR) & errors[4];
+            response_error_any <= read_access & (request_address == ADDRESS_STATUS) & error_any;
         end
     end
+
+    assign read_data = response_data | {25'd0, response_error_any, 1'b0, response_overwrite, 4'd0};
 
 endmodule
