@@ -65,3 +65,13 @@ proc count_route_markers {report} {
 proc mend_route {} {
     finish_route
 }
+
+# ----------------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------------
+
+# Opens, dead ends, rings and joints of the routed wires, judged by metal
+# alone; returns their count
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
