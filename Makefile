@@ -551,8 +551,7 @@ ci-layout:
 	@$(call ci_step,top_gating,$(CI_MAKE) LEVEL=acq_top equiv-gating equiv-gating-final equiv-gating-refuses power-breakdown-refuses gating-refuses)
 	@$(call ci_step,kit_grid,$(CI_MAKE) LEVEL=acq_top kit-grid kit-grid-refuses)
 	@$(call ci_step,top_gate,tclsh scripts/flow_gate.tcl acq_top place cts route eco final)
-	@$(call ci_step,gate_refuses,if FLOW_GATE_ROOT=tests/cases/flow_gate_bad tclsh scripts/flow_gate.tcl acq_cluster place final; then \
-	  echo "flow_gate passed its bad case"; exit 1; fi)
+	@$(call ci_step,gate_refuses,$(CI_MAKE) flow-gate-refuses)
 	@$(call ci_step,clock_balance_refuses,$(CI_MAKE) LEVEL=acq_top clock-balance-refuses)
 	@$(call ci_step,latency,tests/latency/run.sh)
 	@$(call ci_step,rect_flow,$(CI_MAKE) LEVEL=acq_top_rect final)
@@ -561,6 +560,27 @@ ci-layout:
 	@$(call ci_step,rect_gate,tclsh scripts/flow_gate.tcl acq_top_rect place cts route eco final)
 
 .PHONY: ci ci-layout
+
+# The flow gate on each hand-written case of tests/cases/flow_gate_bad, which
+# must fail on the figure that the case's expect file names
+FLOW_GATE_CASES := $(sort $(dir $(wildcard tests/cases/flow_gate_bad/*/expect)))
+
+flow-gate-refuses:
+	@test -n "$(FLOW_GATE_CASES)" || { echo "flow-gate-refuses: no cases"; exit 1; }
+	@mkdir -p build/flow_gate_refuses
+	@for case in $(FLOW_GATE_CASES); do \
+	  read level stage figure < $$case/expect || exit 1; \
+	  log=build/flow_gate_refuses/$$(basename $$case).log; \
+	  if FLOW_GATE_ROOT=$$case tclsh scripts/flow_gate.tcl $$level $$stage > $$log 2>&1; then \
+	    echo "flow-gate-refuses: $$case passed"; cat $$log; exit 1; \
+	  elif ! grep -q "^FAIL $$level/$$stage: $$figure " $$log; then \
+	    echo "flow-gate-refuses: $$case failed without a FAIL line on $$figure"; cat $$log; exit 1; \
+	  else \
+	    echo "flow-gate-refuses: $$case refused: $$(grep "^FAIL $$level/$$stage: $$figure " $$log)"; \
+	  fi; \
+	done
+
+.PHONY: flow-gate-refuses
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -26,6 +26,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 set route_markers [count_route_markers $stage_out/drc.rpt]
+set wiring_faults [count_wiring_faults]
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -42,4 +43,5 @@ source [file join [file dirname [info script]] .. common report.tcl]
 
 set summary [open $stage_out/summary.txt a]
 puts $summary [format "%-24s %d" route_markers $route_markers]
+puts $summary [format "%-24s %d" wiring_faults $wiring_faults]
 close $summary

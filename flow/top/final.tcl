@@ -20,7 +20,7 @@ check_placement
 # ----------------------------------------------------------------------------
 
 check_antennas -report_file $stage_out/antenna.txt
-set faults [check_wiring]
+set faults [count_wiring_faults]
 detailed_route -check_only -output_drc $stage_out/drc.rpt
 
 save_stage
@@ -72,12 +72,46 @@ write_spef $stage_out/$level.spef
 write_sdc $stage_out/$level.sdc
 source [file join [file dirname [info script]] .. common report.tcl]
 
-# The router marks each trk_ pin on the notch's edges as touching the outside
-# of the L; sign-off's own routing check passes them. They are counted here all the same.
+# The router marks each trk_ pin on the L's notch edges as touching the
+# outside of the die; sign-off's own routing check passes them. Those markers,
+# named by a trk_ port's net and lying on that port's pin, are counted apart
+# from every other marker.
+set dbu [$block getDbUnitsPerMicron]
+set route_markers 0
+set notch_markers 0
+set nets {}
 set handle [open $stage_out/drc.rpt]
-set route_markers [regexp -all {violation type} [read $handle]]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*violation type} $line]} {
+        incr route_markers
+        set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+        set nets [regexp -all -inline {net:trk_[^\s]+} $line]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        set on_pin 0
+        foreach source $nets {
+            set bterm [$block findBTerm [string map {\\ {}} [string range $source 4 end]]]
+            if {$bterm eq "NULL"} {
+                continue
+            }
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {$x0 * $dbu <= [$box xMax] + $dbu && $x1 * $dbu >= [$box xMin] - $dbu &&
+                        $y0 * $dbu <= [$box yMax] + $dbu && $y1 * $dbu >= [$box yMin] - $dbu} {
+                        set on_pin 1
+                    }
+                }
+            }
+        }
+        incr notch_markers $on_pin
+        set nets {}
+    }
+}
 close $handle
+
 set summary [open $stage_out/summary.txt a]
 puts $summary [format "%-24s %d" route_markers $route_markers]
+puts $summary [format "%-24s %d" route_markers_notch $notch_markers]
+puts $summary [format "%-24s %d" route_markers_other [expr {$route_markers - $notch_markers}]]
 puts $summary [format "%-24s %d" wiring_faults $faults]
 close $summary
