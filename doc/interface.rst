@@ -77,12 +77,14 @@ A write to a read-only or reserved address changes nothing and returns OKAY.
 A read of a reserved address returns zero with OKAY. Address bits [1:0] are
 ignored.
 
-The ready signals are held low while ``axi_rst_n`` or ``rst_n`` is low, from
-the moment either is asserted, and while the core is in reset. A transfer that
-has been accepted but whose response is not yet valid when the core enters
-reset completes with SLVERR and, for a read, zero data. A response already
-valid on the bus completes as given, because AXI forbids changing it. The bus
-therefore never hangs.
+Every output of the slave changes only at a rising ``axi_clk`` edge. The ready
+signals are low from the second ``axi_clk`` edge after ``axi_rst_n`` falls
+until the fifth after it rises. They are low from the fourth ``axi_clk`` edge
+after ``rst_n`` falls, and can rise again from the fourth after it rises. A
+transfer that has been accepted but whose response is not yet valid at the
+fourth ``axi_clk`` edge after ``rst_n`` falls completes with SLVERR and, for a
+read, zero data. A response already valid on the bus completes as given,
+because AXI forbids changing it. The bus therefore never hangs.
 
 2.2 Register map
 ----------------
@@ -139,10 +141,16 @@ it takes the first 8 samples that arrive, and a sample that arrives while it
 holds 8 is dropped. Dropped samples are missing from their channel-millisecond
 (section 6.2).
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. In test_mode the synchronizers are bypassed.
-The minimum assertion lengths and the effect of each reset alone are given in
-the table below.
+``rst_n`` and ``axi_rst_n`` are each taken by a two-stage synchronizer on
+their own clock, for the assertion and the release alike. The logic that each
+resets enters reset at the second rising edge of its clock after the pin falls
+and leaves it at the second after the pin rises, so its registers change only
+at edges of their clock. These clocks must run while the reset is asserted.
+The sample FIFO's reset, the AND of ``rst_n`` and ``smp_rst_n``, is asserted
+asynchronously on both sides and released through a two-stage synchronizer in
+each, so it acts while either clock is stopped. In test_mode the synchronizers
+are bypassed. The minimum assertion lengths and the effect of each reset alone
+are given in the table below.
 
 ==========  ==================  ============================================================
 Reset       Minimum length      Effect of this reset alone
@@ -155,14 +163,15 @@ rst_n       8 clk cycles and    Resets the channelizer, scheduler, both queues' 
 axi_rst_n   4 axi_clk cycles    Resets the AXI4-Lite slave alone. An access already passed to
                                 clk completes there, and its response is dropped.
 smp_rst_n   4 smp_clk cycles    Resets the sample FIFO on both sides. Samples are dropped
-                                until both sides are out of reset, so running jobs see
-                                invalid milliseconds.
+                                until both sides are out of reset, and the milliseconds in
+                                which they are lost are invalid for every channel (section
+                                6.1).
 ==========  ==================  ============================================================
 
 While smp_clk is stopped the FIFO's write side stays in reset after rst_n
 until smp_clk runs again, and the read side sees no samples. A record on offer
-on trk_peak_data when rst_n is asserted is withdrawn and lost, the one
-exception to the valid/ready rule of section 5.
+on trk_peak_data when the core enters reset is withdrawn whole at that clk
+edge and lost, the one exception to the valid/ready rule of section 5.
 
 The sample FIFO's reset is the AND of both resets. Each side resumes only when
 it sees the other out of reset. No port accepts a transfer while the logic
@@ -246,8 +255,10 @@ value becomes the count of the millisecond that starts there, TIME_VALID is set
 and TIME_PENDING cleared. While TIME_VALID is clear no job is dealt. The clusters see TIME_VALID on
 epoch_time_valid, and every running job ends at the next epoch at which it is
 low (or was low at the epoch that opened the millisecond just closed), with
-the TIME_INVALID and NO_RESULT flags and a time tag of zero. While epochs are
-missing, jobs end at the first epoch that arrives.
+the TIME_INVALID and NO_RESULT flags and a time tag of zero. At the first
+epoch after EPOCH_LATE was set the clusters see epoch_time_valid low, even
+when a time written in the gap sets TIME_VALID there, so every running job
+ends at the first epoch that arrives after missing ones.
 
 4.4 Time overwrite (release 1.5)
 --------------------------------
@@ -372,6 +383,14 @@ An output component v is requantized to two bits {sign, magnitude}: sign is 1
 for v < 0, and magnitude is 1 for abs(v) > T. Its value is (magnitude ? 3 : 1)
 with the sign applied. The first output sample that a channel emits from an
 input sample taken in after an epoch carries the first-sample marker.
+
+When the sample FIFO starts losing samples (section 3), every channel is sent
+a marked sample of value (1, 1) at once, and then no sample until the first
+epoch after the loss has ended. The millisecond in which the loss began then
+closes early, and the one that the marked sample opens holds one sample, so
+every millisecond that the loss touches is invalid for every channel (section
+6.2). A loss that begins within two clk cycles after an epoch is forwarded
+can also make the millisecond before that epoch invalid.
 
 6.2 Search
 ----------

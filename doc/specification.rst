@@ -129,37 +129,47 @@ no hold check, is never launched and captured by the same tester edge.
 ----------
 
 Each clock domain has an active-low reset: rst_n on clk, axi_rst_n on
-axi_clk and smp_rst_n on smp_clk. The registers that a reset clears are
-cleared asynchronously, and release passes a two-stage synchronizer in the
-domain. The sample FIFO has one reset made from rst_n and smp_rst_n together,
-released through a synchronizer in each domain, so both pointers and both
-pointer synchronizers clear together, and each side resumes only when it sees
-the other out of reset. The top sends its synchronized core reset to each
-cluster from one register per instance, timed on clk, and each cluster
-registers it once more before use. All four instances leave reset in the same
-cycle, two clk cycles after the top logic, which sends nothing on job\_
-before the first epoch after time is aided.
+axi_clk and smp_rst_n on smp_clk. rst_n and axi_rst_n each pass a two-stage
+synchronizer on their own clock, for the assertion as well as the release, so
+the core and the AXI4-Lite slave enter and leave reset just after an edge of
+their clock. Every path from a synchronizer through its reset tree to the
+registers and on to the ports is then timed like any other path, and each
+output that a port partner samples (the AXI4-Lite channels, trk_peak_valid and
+trk_peak_data) changes only at an edge of its own clock. A record on offer on
+trk\_ is withdrawn whole at the edge at which the core enters reset. A request
+that the slave passes to clk is taken whole or not at all, because its address,
+data and direction carry no reset and its flag falls only at an axi_clk edge.
+Both clocks must therefore run while their reset is asserted, which the
+minimum lengths in clock cycles already imply.
 
-The minimum length of each reset and the effect of each reset alone are given
-in the interface specification, section 3. A reset clears the registers of its
-domain the moment it is asserted, whatever its clock is doing, and a pipeline
-or handshake needs no clock edge to clear, because its valid and control
-registers are reset and a data register without reset is not read while its
-valid bit is clear. The length is needed only where another unit samples the
-reset's state on a clock edge. Because that state is asserted asynchronously,
-such an observer sees it for certain only after two edges of its clock. The
-observers are listed below.
+The sample FIFO has one reset made from rst_n and smp_rst_n together. It
+clears both sides asynchronously, so that it acts while either clock is
+stopped, and is released through a synchronizer in each domain, so both
+pointers and both pointer synchronizers clear together, and each side resumes
+only when it sees the other out of reset. While either side is down, samples
+are lost. The loss reaches the channelizer through one more two-stage
+synchronizer on clk, and the channelizer marks every channel's millisecond as
+cut (section 3.1).
+
+The top sends its core reset to each cluster from one register per instance,
+timed on clk, and each cluster registers it once more before use. All four
+instances leave reset in the same cycle, two clk cycles after the top logic,
+which sends nothing on job\_ before the first epoch after time is aided.
+
+The minimum length of each reset is given in the interface specification,
+section 3. A unit that samples the state of a reset from another domain sees
+it for certain only after two edges of its own clock. The observers are listed
+below.
 
 ==========  ============================================================  ==================
 Reset       Observer that samples it                                      Edges needed
 ==========  ============================================================  ==================
-rst_n       top register that drives each cluster's rst_n                 2 clk
-rst_n       AXI4-Lite slave, which drops ready and ends an accepted       2 axi_clk (4 clk)
-            transfer with SLVERR
+rst_n       core reset synchronizer                                       2 clk
+rst_n       AXI4-Lite slave, through core_running, which drops ready      2 axi_clk (4 clk)
+            and ends an accepted transfer with SLVERR
 rst_n       sample side of the FIFO, through the shared reset             2 smp_clk
-axi_rst_n   register access handshake on clk, which drops the response    2 clk
-axi_rst_n   release synchronizer of the AXI4-Lite slave                   2 axi_clk
-smp_rst_n   core side of the FIFO, through the shared reset               2 clk
+axi_rst_n   AXI4-Lite reset synchronizer                                  2 axi_clk
+smp_rst_n   core side of the FIFO and its loss synchronizer               2 clk
 smp_rst_n   release synchronizer of the sample side                       2 smp_clk
 ==========  ============================================================  ==================
 
@@ -197,6 +207,16 @@ meander edges and the time mark from the shared epoch and the aided time. Each
 relay stands in the spine beside the port window of its instance. The far
 instance's long run around the notch's corner thus lies inside the top,
 between the channelizer and the relay.
+
+When the sample FIFO loses samples, each lane sends every one of its channels
+a marked sample of value (1, 1) in the next free output cycle and then drops
+that channel's samples, its pending first-sample marker included, until the
+first epoch after the loss has ended. The cluster's running millisecond then
+closes short, and the one that the mark opens holds a single sample when the
+epoch closes it, so the cluster judges the cut millisecond invalid by its
+own rules. An epoch is applied no earlier than two cycles after it is
+forwarded and never while a mark is pending, so a loss that began before the
+epoch marks the millisecond before it.
 
 Each channel-millisecond of 1,022 samples of 4 bits fills 128 words, and the
 four channels of a cluster take 512 words, two banks of 256. Banks 0 and 1 form

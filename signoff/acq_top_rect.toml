@@ -150,19 +150,13 @@ reason = "FIFO words, read only behind the synchronized Gray write pointer, so a
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n", "smp_rst_n"]
 to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it resets (Topshell-ACQ interface specification, section 3)"
+reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own clock that takes the assertion and the release alike, so the logic behind them enters and leaves reset at clock edges and every output that a port partner samples changes only at an edge; the sample FIFO's reset is asserted asynchronously on both sides, so that it acts while either clock is stopped, and released through a two-stage synchronizer in each (Topshell-ACQ interface specification, section 3)"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-to     = ["u_axi_slave.s_axi_arready", "u_axi_slave.s_axi_awready", "u_axi_slave.s_axi_wready", "u_axi_slave.transfer_intact"]
-reason = "the reset pins clear the AXI ready registers and the transfer flag at once, so no transfer is taken during a reset; after release they load 0 until the synchronized core_alive has risen, so a release near an axi_clk edge cannot change them"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_relay_*.reset_register"]
-reason = "each cluster's reset register is cleared by the pin at once and loads the synchronized core reset, which is still low when the pin releases, so every cluster leaves reset on the same clk edge"
+scheme = "synchroniser"
+from   = ["u_sample_fifo.read_running", "u_sample_fifo.u_write_side_up.*"]
+to     = ["u_sample_fifo.u_fifo_up.*"]
+reason = "the FIFO's running flags clear at once when its reset is asserted, so the sample loss that the channelizer marks is taken through a two-stage synchronizer on clk under the core reset"
 
 [[crossing]]
 scheme = "other"

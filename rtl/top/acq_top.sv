@@ -46,22 +46,31 @@ module acq_top (
     // Resets
     // ------------------------------------------------------------------------
 
+    // The core and host resets are asserted and released on their own clock's
+    // edges, so every register that they clear changes just after an edge and
+    // every path from them is timed. Their clocks must run while they are low.
+    // In test_mode the pins act directly.
+    logic core_reset_synced_n;
+    logic axi_reset_synced_n;
     logic core_rst_n;
     logic axi_reset_n;
 
-    reset_sync u_core_reset (
-        .clk       (clk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (core_rst_n)
+    sync_bit u_core_reset (
+        .clk      (clk),
+        .rst_n    (1'b1),
+        .data_in  (rst_n),
+        .data_out (core_reset_synced_n)
     );
 
-    reset_sync u_axi_reset (
-        .clk       (axi_clk),
-        .rst_n_in  (axi_rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (axi_reset_n)
+    sync_bit u_axi_reset (
+        .clk      (axi_clk),
+        .rst_n    (1'b1),
+        .data_in  (axi_rst_n),
+        .data_out (axi_reset_synced_n)
     );
+
+    assign core_rst_n  = test_mode ? rst_n : core_reset_synced_n;
+    assign axi_reset_n = test_mode ? axi_rst_n : axi_reset_synced_n;
 
     // ------------------------------------------------------------------------
     // Host interface
@@ -88,8 +97,6 @@ module acq_top (
     axi_slave u_axi_slave (
         .axi_clk         (axi_clk),
         .axi_rst_n       (axi_reset_n),
-        .axi_pin_rst_n   (axi_rst_n),
-        .core_pin_rst_n  (rst_n),
         .core_running    (core_running),
         .scan_en         (scan_en),
         .s_axi_awaddr    (s_axi_awaddr),
@@ -119,6 +126,7 @@ module acq_top (
     );
 
     logic             time_valid;
+    logic             epoch_time_valid;
     logic             time_pending;
     logic             epoch_forward;
     logic [10:0]      millisecond;
@@ -174,6 +182,7 @@ module acq_top (
     logic       sample_available;
     logic [7:0] sample_data;
     logic       sample_pop;
+    logic       sample_loss;
 
     sample_fifo u_sample_fifo (
         .smp_clk          (smp_clk),
@@ -182,10 +191,12 @@ module acq_top (
         .smp_valid        (smp_valid),
         .clk              (clk),
         .rst_n            (rst_n),
+        .core_rst_n       (core_rst_n),
         .test_mode        (test_mode),
         .sample_available (sample_available),
         .sample_data      (sample_data),
-        .sample_pop       (sample_pop)
+        .sample_pop       (sample_pop),
+        .sample_loss      (sample_loss)
     );
 
     logic        epoch_event;
@@ -202,6 +213,7 @@ module acq_top (
         .epoch_event      (epoch_event),
         .millisecond      (millisecond),
         .time_valid       (time_valid),
+        .epoch_time_valid (epoch_time_valid),
         .time_pending     (time_pending),
         .epoch_forward    (epoch_forward),
         .epoch_early      (epoch_early),
@@ -228,10 +240,11 @@ module acq_top (
         .sample_available        (sample_available),
         .sample_data             (sample_data),
         .sample_pop              (sample_pop),
+        .sample_loss             (sample_loss),
         .threshold               (threshold),
         .epoch_event             (epoch_event),
         .epoch_ms                (millisecond),
-        .epoch_time_valid        (time_valid),
+        .epoch_time_valid        (epoch_time_valid),
         .epoch_applied           (epoch_applied),
         .loaded                  (loaded),
         .commit_valid            (commit_valid),
@@ -380,7 +393,7 @@ module acq_top (
     stream_relay u_relay_0 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (rst_n),
+        .core_pin_rst_n      (core_rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[0]),
         .in_index            (lane_index[0]),
@@ -441,7 +454,7 @@ module acq_top (
     stream_relay u_relay_1 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (rst_n),
+        .core_pin_rst_n      (core_rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[1]),
         .in_index            (lane_index[1]),
@@ -502,7 +515,7 @@ module acq_top (
     stream_relay u_relay_2 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (rst_n),
+        .core_pin_rst_n      (core_rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[2]),
         .in_index            (lane_index[2]),
@@ -563,7 +576,7 @@ module acq_top (
     stream_relay u_relay_3 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (rst_n),
+        .core_pin_rst_n      (core_rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[3]),
         .in_index            (lane_index[3]),

@@ -5,8 +5,6 @@
 module axi_slave (
     input  logic        axi_clk,
     input  logic        axi_rst_n,
-    input  logic        axi_pin_rst_n,
-    input  logic        core_pin_rst_n,
     input  logic        core_running,
     input  logic        scan_en,
 
@@ -51,11 +49,12 @@ module axi_slave (
     slave_state_t state;
 
     // ------------------------------------------------------------------------
-    // Core reset seen on axi_clk
+    // Core state seen on axi_clk
     // ------------------------------------------------------------------------
 
-    // Both signals from clk can change at any time when the core reset is
-    // asserted, so each is sampled by one register before use.
+    // A core reset clears core_running for at least 9 clk cycles, so
+    // core_alive is low at two axi_clk edges or more, and a transfer in
+    // progress then ends with SLVERR.
     logic core_alive;
     logic acknowledge_seen;
     logic can_accept;
@@ -83,21 +82,14 @@ module axi_slave (
     // Ready signals
     // ------------------------------------------------------------------------
 
-    // Both reset pins clear the ready registers directly, so ready is low
-    // for as long as either pin is, and no transfer is taken in the cycles
-    // that core_alive needs to fall. Their next value stays low until
-    // core_alive has risen again, so the release of a pin cannot catch them
-    // mid-change.
-    logic ready_reset_n;
     logic take_write;
     logic take_read;
 
-    assign ready_reset_n = axi_pin_rst_n & core_pin_rst_n;
-    assign take_write    = (state == SLAVE_IDLE) & can_accept & s_axi_awvalid & s_axi_wvalid;
-    assign take_read     = (state == SLAVE_IDLE) & can_accept & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
+    assign take_write = (state == SLAVE_IDLE) & can_accept & s_axi_awvalid & s_axi_wvalid;
+    assign take_read  = (state == SLAVE_IDLE) & can_accept & s_axi_arvalid & ~(s_axi_awvalid & s_axi_wvalid);
 
-    always_ff @(posedge axi_clk or negedge ready_reset_n) begin
-        if (!ready_reset_n) begin
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
             s_axi_awready <= 1'b0;
             s_axi_wready  <= 1'b0;
             s_axi_arready <= 1'b0;
@@ -108,27 +100,9 @@ module axi_slave (
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Core reset during a transfer
-    // ------------------------------------------------------------------------
-
-    // Set by the handshake and cleared by the pin itself, so a core reset at
-    // any time between the handshake and the response turns it into SLVERR.
-    // The synchronized core_alive falls two edges too late for that.
-    logic handshake;
-    logic transfer_intact;
     logic response_bad;
 
-    assign handshake    = ((state == SLAVE_ACCEPT_WRITE) & s_axi_awready) | ((state == SLAVE_ACCEPT_READ) & s_axi_arready);
-    assign response_bad = ~transfer_intact | ~core_alive;
-
-    always_ff @(posedge axi_clk or negedge core_pin_rst_n) begin
-        if (!core_pin_rst_n) begin
-            transfer_intact <= 1'b0;
-        end else if (handshake) begin
-            transfer_intact <= 1'b1;
-        end
-    end
+    assign response_bad = ~core_alive;
 
     // ------------------------------------------------------------------------
     // Request and read data
@@ -147,32 +121,29 @@ module axi_slave (
         .gated_clk   (data_clk)
     );
 
+    // The request's fields carry no reset, so a host reset leaves them as
+    // they were while the register file may still be taking them
+    always_ff @(posedge data_clk) begin
+        case (state)
+            SLAVE_ACCEPT_WRITE: begin
+                request_write   <= 1'b1;
+                request_address <= s_axi_awaddr[11:2];
+                request_data    <= s_axi_wdata;
+            end
+            SLAVE_ACCEPT_READ: begin
+                request_write   <= 1'b0;
+                request_address <= s_axi_araddr[11:2];
+            end
+            default: begin
+            end
+        endcase
+    end
+
     always_ff @(posedge data_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            request_address <= 10'd0;
-            request_data    <= 32'd0;
-            s_axi_rdata     <= 32'd0;
-        end else begin
-            case (state)
-                SLAVE_ACCEPT_WRITE: begin
-                    if (s_axi_awready) begin
-                        request_address <= s_axi_awaddr[11:2];
-                        request_data    <= s_axi_wdata;
-                    end
-                end
-                SLAVE_ACCEPT_READ: begin
-                    if (s_axi_arready) begin
-                        request_address <= s_axi_araddr[11:2];
-                    end
-                end
-                SLAVE_BUSY: begin
-                    if ((!core_alive || acknowledge_seen) && !request_write) begin
-                        s_axi_rdata <= response_bad ? 32'd0 : response_data;
-                    end
-                end
-                default: begin
-                end
-            endcase
+            s_axi_rdata <= 32'd0;
+        end else if (state == SLAVE_BUSY && (!core_alive || acknowledge_seen) && !request_write) begin
+            s_axi_rdata <= response_bad ? 32'd0 : response_data;
         end
     end
 
@@ -188,7 +159,6 @@ module axi_slave (
             s_axi_rvalid    <= 1'b0;
             s_axi_rresp     <= RESPONSE_OKAY;
             request         <= 1'b0;
-            request_write   <= 1'b0;
         end else begin
             case (state)
                 SLAVE_IDLE: begin
@@ -199,31 +169,20 @@ module axi_slave (
                     end
                 end
 
-                // A core reset may have taken ready away before the edge
                 SLAVE_ACCEPT_WRITE: begin
-                    if (!s_axi_awready) begin
-                        state <= SLAVE_IDLE;
+                    if (s_axi_wstrb != 4'hF) begin
+                        state        <= SLAVE_RESPOND;
+                        s_axi_bvalid <= 1'b1;
+                        s_axi_bresp  <= RESPONSE_SLVERR;
                     end else begin
-                        request_write   <= 1'b1;
-                        if (s_axi_wstrb != 4'hF) begin
-                            state        <= SLAVE_RESPOND;
-                            s_axi_bvalid <= 1'b1;
-                            s_axi_bresp  <= RESPONSE_SLVERR;
-                        end else begin
-                            state        <= SLAVE_BUSY;
-                            request      <= 1'b1;
-                        end
+                        state        <= SLAVE_BUSY;
+                        request      <= 1'b1;
                     end
                 end
 
                 SLAVE_ACCEPT_READ: begin
-                    if (!s_axi_arready) begin
-                        state <= SLAVE_IDLE;
-                    end else begin
-                        state           <= SLAVE_BUSY;
-                        request         <= 1'b1;
-                        request_write   <= 1'b0;
-                    end
+                    state   <= SLAVE_BUSY;
+                    request <= 1'b1;
                 end
 
                 SLAVE_BUSY: begin

@@ -10,6 +10,7 @@ module channelizer (
     input  logic             sample_available,
     input  logic [7:0]       sample_data,
     output logic             sample_pop,
+    input  logic             sample_loss,
     input  logic [10:0]      threshold,
 
     input  logic             epoch_event,
@@ -47,12 +48,21 @@ module channelizer (
     logic        pending_time_valid;
     logic        last_slot;
     logic        apply;
+    logic [1:0]  epoch_age;
+    logic        loss_seen;
+    logic        sample_cut;
+    logic [3:0]  lane_marking;
 
-    assign last_slot = feeding & (slot == 2'd3);
+    assign last_slot  = feeding & (slot == 2'd3);
+    assign sample_cut = sample_loss & ~loss_seen;
 
     // An epoch waits until the sample in flight has left every stage, so
-    // every channel sees it between the same two input samples.
-    assign apply      = epoch_pending & ~feeding & (occupancy == 3'd0);
+    // every channel sees it between the same two input samples. It also
+    // waits two cycles, the sample loss synchronizer's delay, and for the
+    // lanes' loss markers, so that a loss before the epoch marks the
+    // millisecond before it.
+    assign apply      = epoch_pending & (epoch_age == 2'd2) & ~feeding & (occupancy == 3'd0)
+                      & ~sample_cut & (lane_marking == 4'd0);
     assign sample_pop = sample_available & ~epoch_pending & (~feeding | last_slot);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -77,11 +87,17 @@ module channelizer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_pending <= 1'b0;
+            epoch_age     <= 2'd0;
+            loss_seen     <= 1'b1;
         end else begin
+            loss_seen <= sample_loss;
             if (epoch_event) begin
                 epoch_pending <= 1'b1;
+                epoch_age     <= 2'd0;
             end else if (apply) begin
                 epoch_pending <= 1'b0;
+            end else if (epoch_pending && epoch_age != 2'd2) begin
+                epoch_age <= epoch_age + 2'd1;
             end
         end
     end
@@ -137,6 +153,9 @@ module channelizer (
             .sample_i             (sample_i),
             .sample_q             (sample_q),
             .threshold            (threshold),
+            .sample_cut           (sample_cut),
+            .sample_loss          (sample_loss),
+            .marking              (lane_marking[lane]),
             .epoch_apply          (apply),
             .epoch_ms             (pending_ms),
             .epoch_time_valid     (pending_time_valid),

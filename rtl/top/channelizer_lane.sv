@@ -12,6 +12,9 @@ module channelizer_lane (
     input  logic [3:0]  sample_i,
     input  logic [3:0]  sample_q,
     input  logic [10:0] threshold,
+    input  logic        sample_cut,
+    input  logic        sample_loss,
+    output logic        marking,
 
     input  logic        epoch_apply,
     input  logic [10:0] epoch_ms,
@@ -47,6 +50,8 @@ module channelizer_lane (
     logic [3:0][11:0] sum_i;
     logic [3:0][11:0] sum_q;
     logic [3:0]       first_pending;
+    logic [3:0]       muted;
+    logic [3:0]       mark_pending;
 
     logic [3:0]       pending_valid;
 
@@ -214,12 +219,60 @@ module channelizer_lane (
     logic [11:0] stage3_total_i;
     logic [11:0] stage3_total_q;
     logic        stage3_first;
+    logic        stage2_sent;
+
+    // A muted channel's samples are dropped here, its first-sample marker
+    // included, which stays pending
+    assign stage2_sent = stage2_emit & ~muted[stage2_channel];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage3_valid <= 1'b0;
         end else begin
-            stage3_valid <= stage2_emit;
+            stage3_valid <= stage2_sent;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sample loss marks
+    // ------------------------------------------------------------------------
+
+    // When the sample FIFO starts losing samples, each channel gets a marker
+    // of its own in the next free output cycle, followed by no sample until
+    // the first epoch after the loss has ended. The cluster's running
+    // millisecond then closes short and the one after the marker holds one
+    // sample, so both are invalid whatever the loss's length and place.
+    logic       mark;
+    logic [1:0] mark_channel;
+
+    assign marking = |mark_pending;
+    assign mark    = marking & ~stage3_valid;
+
+    always_comb begin
+        mark_channel = 2'd3;
+        for (int channel = 2; channel >= 0; channel--) begin
+            if (mark_pending[channel]) begin
+                mark_channel = 2'(channel);
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_pending <= '0;
+            muted        <= '0;
+        end else begin
+            if (sample_cut) begin
+                mark_pending <= 4'b1111;
+                muted        <= 4'b1111;
+            end else begin
+                if (mark) begin
+                    mark_pending[mark_channel] <= 1'b0;
+                end
+                if (epoch_apply) begin
+                    muted <= {4{sample_loss}};
+                end
+            end
         end
     end
 
@@ -227,7 +280,7 @@ module channelizer_lane (
     logic output_enable;
     logic output_clk;
 
-    assign output_enable = stage2_emit | stage3_valid | epoch_apply;
+    assign output_enable = stage2_emit | stage3_valid | epoch_apply | mark;
 
     clock_gate u_output_gate (
         .clk         (clk),
@@ -262,7 +315,7 @@ module channelizer_lane (
             for (int channel = 0; channel < 4; channel++) begin
                 if (epoch_apply) begin
                     first_pending[channel] <= 1'b1;
-                end else if (stage2_select[channel] && stage2_emit) begin
+                end else if (stage2_select[channel] && stage2_sent) begin
                     first_pending[channel] <= 1'b0;
                 end
 
@@ -396,7 +449,7 @@ module channelizer_lane (
             out_valid <= 1'b0;
             out_epoch <= 1'b0;
         end else begin
-            out_valid <= stage3_valid;
+            out_valid <= stage3_valid | mark;
             out_epoch <= epoch_apply;
         end
     end
@@ -415,6 +468,11 @@ module channelizer_lane (
                 out_i     <= {stage3_total_i[11], i_magnitude};
                 out_q     <= {stage3_total_q[11], q_magnitude};
                 out_first <= stage3_first;
+            end else if (mark) begin
+                out_index <= mark_channel;
+                out_i     <= 2'd0;
+                out_q     <= 2'd0;
+                out_first <= 1'b1;
             end
             if (epoch_apply) begin
                 out_epoch_ms         <= epoch_ms;

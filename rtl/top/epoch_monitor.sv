@@ -14,6 +14,7 @@ module epoch_monitor (
     output logic        epoch_event,
     output logic [10:0] millisecond,
     output logic        time_valid,
+    output logic        epoch_time_valid,
     output logic        time_pending,
     output logic        epoch_forward,
     output logic        epoch_early,
@@ -73,17 +74,27 @@ module epoch_monitor (
     assign count_next     = (count_plus_one >= 12'd2000) ? 11'(count_plus_one - 12'd2000) : count_plus_one[10:0];
     assign written_value  = (time_write_value >= 11'd2000) ? (time_write_value - 11'd2000) : time_write_value;
 
+    // The first epoch after missing ones ends every running job, so the
+    // clusters are given time invalid with it even when a time written in the
+    // gap makes TIME_VALID rise at that epoch
+    logic late_passed;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            time_valid   <= 1'b0;
-            time_pending <= 1'b0;
+            time_valid       <= 1'b0;
+            time_pending     <= 1'b0;
+            late_passed      <= 1'b0;
+            epoch_time_valid <= 1'b0;
         end else begin
             if (forward) begin
-                time_valid   <= time_pending | time_valid;
-                time_pending <= time_write;
+                time_valid       <= time_pending | time_valid;
+                time_pending     <= time_write;
+                late_passed      <= 1'b0;
+                epoch_time_valid <= (time_pending | time_valid) & ~late_passed;
             end else begin
                 if (late) begin
-                    time_valid <= 1'b0;
+                    time_valid  <= 1'b0;
+                    late_passed <= 1'b1;
                 end
                 if (time_write) begin
                     time_pending <= 1'b1;

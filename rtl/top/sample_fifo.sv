@@ -10,11 +10,13 @@ module sample_fifo (
 
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       core_rst_n,
     input  logic       test_mode,
 
     output logic       sample_available,
     output logic [7:0] sample_data,
-    input  logic       sample_pop
+    input  logic       sample_pop,
+    output logic       sample_loss
 );
 
     // ------------------------------------------------------------------------
@@ -160,5 +162,25 @@ module sample_fifo (
             read_gray   <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Sample loss
+    // ------------------------------------------------------------------------
+
+    // Samples are lost from the moment either side enters reset until both
+    // run again. The read side's flags clear at once, so they are taken
+    // through a synchronizer of the core's own before the channelizer sees them.
+    logic fifo_up;
+    logic fifo_up_synced;
+
+    assign fifo_up     = read_running & write_side_up;
+    assign sample_loss = ~fifo_up_synced;
+
+    sync_bit u_fifo_up (
+        .clk      (clk),
+        .rst_n    (core_rst_n),
+        .data_in  (fifo_up),
+        .data_out (fifo_up_synced)
+    );
 
 endmodule
