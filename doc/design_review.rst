@@ -50,7 +50,7 @@ RTL are checked in every one of them.
 |      |          | per channel-millisecond against 2,044.         |                                            | (channel_ms_cycles 4,088 at TAPS |         |
 |      |          |                                                |                                            | 16)                              |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
-| R5   | high     | The last partial word of a millisecond is      | The correlator starts 256 cycles after the | SVA assertion in                 | covered |
+| R5   | high     | The last partial word of a millisecond is      | The correlator starts 272 cycles after the | SVA assertion in                 | covered |
 |      |          | written up to about 140 cycles after the       | epoch, after the closed half's last write. | sample_buffer.sv (no bank read   |         |
 |      |          | epoch, into the bank that the correlator       |                                            | and written in one cycle) in     |         |
 |      |          | starts reading there, so about one millisecond |                                            | every bench run, +test=workload  |         |

@@ -105,7 +105,8 @@ Offset  Name         Access  Fields
                              [3] JOB_OVERFLOW, [4] TIME_OVERWRITE (release 1.5).
                              Sticky, cleared by writing 1
 0x010   TIME         RW      write [10:0]: millisecond count of the millisecond that
-                             starts at the next epoch. Read [10:0]: current count
+                             starts at the next epoch. Read [10:0]: current count,
+                             reset 0
 0x014   JOB          WO      push one job word (section 4.1)
 0x018   LEVELS       RO      [8:0] words in the job queue, [24:16] words in the peak
                              queue
@@ -126,6 +127,13 @@ reset or CLEAR, and wrap. A read returns the value that the counter holds in
 the clk cycle of the access, so a read while the counter counts returns one
 consistent value.
 
+LEVELS[24:16], PEAKQ_EMPTY and PEAKQ_FULL count the words in the peak queue's
+SRAM. Up to two records that have left it wait in the hand-off stage, one of
+them on trk_peak_data, and are not counted, so 130 records can wait before a
+cluster's record is held back.
+
+A QUANT or BIAS write takes effect in the clk cycle after its access.
+
 3. Clocks, resets and modes
 ===========================
 
@@ -138,7 +146,9 @@ The clock generator may stop ``clk`` and ``axi_clk`` together, low, while
 samples. At the rate of ``clk`` the channelizer takes a sample every 4 cycles,
 faster than samples arrive, so the FIFO never fills. While ``clk`` is stopped
 it takes the first 8 samples that arrive, and a sample that arrives while it
-holds 8 is dropped. Dropped samples are missing from their channel-millisecond
+holds 8 is dropped. After ``clk`` restarts, up to 4 more samples can be
+dropped until the first read has passed the read pointer's synchronizer on
+``smp_clk``. Dropped samples are missing from their channel-millisecond
 (section 6.2).
 
 ``rst_n`` and ``axi_rst_n`` are each taken by a two-stage synchronizer on
@@ -229,11 +239,15 @@ first millisecond.
 ------------------
 
 ``trk_epoch`` is registered at the port. The epoch monitor counts clk cycles
-between epochs. An epoch less than 32,768 cycles after the previous one is
-dropped and sets ERROR.EPOCH_EARLY. An epoch up to the late bound after the
-previous one is on time. When more than the late bound passes without an
-epoch, ERROR.EPOCH_LATE is set and TIME_VALID is cleared. Every forwarded
-epoch moves the millisecond count on by one, modulo 2,000.
+between epochs, from one trk_epoch pulse to the next. An epoch less than
+32,768 cycles after the previous forwarded one is dropped and sets
+ERROR.EPOCH_EARLY. An epoch up to the late bound after the previous forwarded
+one is on time. When none has come by then, ERROR.EPOCH_LATE is set and
+TIME_VALID is cleared, so at a late bound of 128,775 cycles an epoch 128,776
+cycles after the previous forwarded one is late. The late check starts at the
+first forwarded epoch after reset, so EPOCH_LATE is not set while no epoch has
+come. Every forwarded epoch moves the millisecond count on by one, modulo
+2,000.
 
 =========  ==========================================  =====================
 Release    Late bound                                  Layout
@@ -255,10 +269,12 @@ value becomes the count of the millisecond that starts there, TIME_VALID is set
 and TIME_PENDING cleared. While TIME_VALID is clear no job is dealt. The clusters see TIME_VALID on
 epoch_time_valid, and every running job ends at the next epoch at which it is
 low (or was low at the epoch that opened the millisecond just closed), with
-the TIME_INVALID and NO_RESULT flags and a time tag of zero. At the first
-epoch after EPOCH_LATE was set the clusters see epoch_time_valid low, even
-when a time written in the gap sets TIME_VALID there, so every running job
-ends at the first epoch that arrives after missing ones.
+the TIME_INVALID and NO_RESULT flags and a time tag of zero. The millisecond
+closed by that epoch is not judged, so it neither sets VOID nor raises
+ERROR.MS_INVALID. At the first epoch after EPOCH_LATE was set the clusters see
+epoch_time_valid low, even when a time written in the gap sets TIME_VALID
+there, so every running job ends at the first epoch that arrives after missing
+ones.
 
 4.4 Time overwrite (release 1.5)
 --------------------------------
@@ -326,9 +342,11 @@ Bits     Field
 [55:44]  code phase in 1/8 chip, 0 to 4,087, with the slot's bias applied
 [43:42]  Doppler bin, 0 to 3
 [41:31]  time tag: millisecond count of the last millisecond of the last window
-[30]     VOID: at least one window was voided by an invalid millisecond
+[30]     VOID: at least one window was voided by an invalid millisecond. An
+         invalid millisecond before the job's first window raises
+         ERROR.MS_INVALID but sets no VOID
 [29]     NO_RESULT: no window was valid, or the job was ended early; the
-         phase, bin and energy fields are zero
+         phase (with no bias), bin and energy fields are zero
 [28]     TIME_INVALID: the job ended because time was not valid
 [27:18]  largest energy, compressed with a 5-bit exponent and 5-bit mantissa
 [17:9]   second largest energy, 5-bit exponent and 4-bit mantissa
@@ -437,12 +455,13 @@ energy adds ((I^2 + Q^2) div 2^shift) with saturation to 32 bits, where I and Q
 are the coherent sums after that dump. The job's first valid window sets the
 energies in place of adding.
 
-An invalid millisecond voids its window: its passes are skipped and the
-window adds no energy. After the job's last window the 256 energies E(b, H) are
-scanned in the order of b, then H. The largest is the first of the maximum
-values, the second largest is the largest of the other 255, and the noise sum is
-the 40-bit sum of all 256. When no window was valid, the record has NO_RESULT
-and no scan is made.
+An invalid millisecond voids its window: its passes and those of the
+window's later milliseconds, valid or not, are skipped, so these milliseconds
+add to neither PASS nor CHMS, and the window adds no energy. After the job's
+last window the 256 energies E(b, H) are scanned in the order of b, then H.
+The largest is the first of the maximum values, the second largest is the
+largest of the other 255, and the noise sum is the 40-bit sum of all 256.
+When no window was valid, the record has NO_RESULT and no scan is made.
 
 7. Search cluster ports
 =======================

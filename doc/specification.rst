@@ -227,36 +227,41 @@ word.
 3.2 Cycle budget of a millisecond
 ---------------------------------
 
-A millisecond is 127,500 clk cycles. After each epoch a cluster waits 256
-cycles and then works through its four channels back to back, four passes
-each at the chosen TAPS of 16 (section 3.4). The schedule is shown below,
-counted from the epoch.
+A millisecond is 127,500 clk cycles. After epoch_strobe at its port a cluster
+waits 272 cycles and then works through its four channels back to back, four
+passes each at the chosen TAPS of 16 (section 3.4). The schedule is shown
+below, counted from epoch_strobe at the cluster's port.
 
 ==================================================  ==================  ==========
 Step                                                Cycles              Ends at
 ==================================================  ==================  ==========
-wait for the closed half's last write               256                 256
-16 passes of 1,022 cycles (4 channels x 4)          16,352              16,608
-last pass's dump (4 bins staggered by 32)           128                 16,736
-peak scans, 128 reads per finished job              at most 512         17,248
-clock gated                                         at least 110,252    127,500
+wait for the closed half's last write               272                 272
+16 passes of 1,022 cycles (4 channels x 4)          16,352              16,624
+last pass's dump (4 bins staggered by 32)           122                 16,746
+peak scans, 301 cycles per finished job             at most 1,204       17,966
+clock gated                                         at least 109,534    127,500
 ==================================================  ==================  ==========
+
+A scan starts only when the previous record has left the cluster's port and no
+pass runs. With the hand-off free this adds 16 cycles to four scans, and a
+held hand-off can move a scan past a later epoch.
 
 The last partial word of millisecond n - 1 is written when the first-sample
 marker of millisecond n arrives. That marker comes with the first output that
 a channel computes from an input sample taken after the epoch, at most 17
 input samples (133 clk cycles) after it, and reaches the buffer at most about
-140 cycles after the epoch. Starting the correlator at cycle 256 keeps more
+140 cycles after the epoch. Starting the correlator at cycle 272 keeps more
 than 100 cycles between that write and the first read of the same bank.
 
 A pass is one code period of 1,022 samples at one sample per cycle, so a
 channel-millisecond of a 256-hypothesis window takes 4,088 cycles at TAPS 16
-(2,044 at the planned 32). The dump of
-a pass runs during the first 128 cycles of the next pass. The peak detector
-reads the energy grid only outside those dump cycles, so the grid's single
-port never has two users. A channel without a job, or whose closed millisecond
-is invalid, is skipped. The throughput counters count pass cycles and
-channel-milliseconds alone, and the dump and scan tail is counted apart.
+(2,044 at the planned 32). The dump of a pass runs during the first
+3 x 32 + TAPS + 10 cycles of the next pass (122 at TAPS 16, 138 at 32). The
+peak detector reads the energy grid only outside those dump cycles, so the
+grid's single port never has two users. A channel without a job, or whose
+closed millisecond is invalid, is skipped. The throughput counters count pass
+cycles and channel-milliseconds alone, and the dump and scan tail is counted
+apart.
 
 3.3 Correlator, code generator and dump
 ---------------------------------------
@@ -271,10 +276,13 @@ The code generator holds the 9-bit state of the next pass's first phase before
 the current pass ends, and loads a bin's whole delay line from it in one
 cycle, because every chip after a state is a fixed XOR of its bits. The next
 pass of the same channel starts TAPS / 2 chips later, a fixed advance of the
-state, and a new channel's start state is derived from its job's code start
-long before its first pass. No pass starts with a partly filled delay line. A
-serial refill would cost TAPS - 1 cycles per pass, 2,106 cycles per
-channel-millisecond at TAPS 32.
+state. A new job's start state is derived from its code start within 511
+cycles of taking its words, and the passes of a millisecond do not begin
+while a derivation runs. When a job's words arrive at an epoch, the first pass
+after that epoch waits for the start state and begins after cycle 272,
+depending on the code start (at cycle 464 or 497, for example). No pass starts
+with a partly filled delay line. A serial refill would cost TAPS - 1 cycles per
+pass, 2,106 cycles per channel-millisecond at TAPS 32.
 
 At the end of its pass a bin copies its accumulators into the shadow set and
 clears them in the same cycle. The shadow shifts one grid word (two
