@@ -152,9 +152,12 @@ synchronizer on clk, and the channelizer marks every channel's millisecond as
 cut (section 3.1).
 
 The top sends its core reset to each cluster from one register per instance,
-timed on clk, and each cluster registers it once more before use. All four
-instances leave reset in the same cycle, two clk cycles after the top logic,
-which sends nothing on job\_ before the first epoch after time is aided.
+timed on clk, and each cluster registers it once more before use. The rst_n
+pin clears those registers directly, so the clusters enter reset as the pin
+falls, two clk edges before the top logic. No cluster output reaches a port in
+those two cycles. All four instances leave reset in the same cycle, two clk
+cycles after the top logic, which sends nothing on job\_ before the first
+epoch after time is aided.
 
 The minimum length of each reset is given in the interface specification,
 section 3. A unit that samples the state of a reset from another domain sees

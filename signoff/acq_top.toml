@@ -137,9 +137,9 @@ reason = "the sample FIFO's Gray-coded pointers and each side's running level, e
 
 [[crossing]]
 scheme = "other"
-from   = ["u_sample_fifo.storage"]
+from   = ["u_sample_fifo.*"]
 to     = ["scan_out*"]
-reason = "scan chain 0 ends on a FIFO word; in function mode a scan output has no defined value (Topshell-ACQ interface specification, section 1)"
+reason = "scan chain 0 ends on a register of the sample FIFO, whichever the stitching by location puts last; in function mode a scan output has no defined value (Topshell-ACQ interface specification, section 1)"
 
 [[crossing]]
 scheme = "qualified"
@@ -153,10 +153,10 @@ to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_
 reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own clock that takes the assertion and the release alike, so the logic behind them enters and leaves reset at clock edges and every output that a port partner samples changes only at an edge; the sample FIFO's reset is asserted asynchronously on both sides, so that it acts while either clock is stopped, and released through a two-stage synchronizer in each (Topshell-ACQ interface specification, section 3)"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_sample_fifo.read_running", "u_sample_fifo.u_write_side_up.*"]
-to     = ["u_sample_fifo.u_fifo_up.*"]
-reason = "the FIFO's running flags clear at once when its reset is asserted, so the sample loss that the channelizer marks is taken through a two-stage synchronizer on clk under the core reset"
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_relay_*.reset_register"]
+reason = "each cluster's reset register is cleared by the pin at once, so every cluster holds its outputs cleared from the moment rst_n falls, and loads the synchronized core reset, which is still low when the pin releases, so every cluster leaves reset on the same clk edge; no cluster output reaches a port within the two cycles before the top logic enters reset"
 
 [[crossing]]
 scheme = "other"

@@ -393,7 +393,7 @@ module acq_top (
     stream_relay u_relay_0 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (core_rst_n),
+        .core_pin_rst_n      (rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[0]),
         .in_index            (lane_index[0]),
@@ -454,7 +454,7 @@ module acq_top (
     stream_relay u_relay_1 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (core_rst_n),
+        .core_pin_rst_n      (rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[1]),
         .in_index            (lane_index[1]),
@@ -515,7 +515,7 @@ module acq_top (
     stream_relay u_relay_2 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (core_rst_n),
+        .core_pin_rst_n      (rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[2]),
         .in_index            (lane_index[2]),
@@ -576,7 +576,7 @@ module acq_top (
     stream_relay u_relay_3 (
         .clk                 (clk),
         .rst_n               (core_rst_n),
-        .core_pin_rst_n      (core_rst_n),
+        .core_pin_rst_n      (rst_n),
         .test_mode           (test_mode),
         .in_valid            (lane_valid[3]),
         .in_index            (lane_index[3]),
