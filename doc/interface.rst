@@ -402,9 +402,11 @@ for v < 0, and magnitude is 1 for abs(v) > T. Its value is (magnitude ? 3 : 1)
 with the sign applied. The first output sample that a channel emits from an
 input sample taken in after an epoch carries the first-sample marker.
 
-When the sample FIFO starts losing samples (section 3), every channel is sent
-a marked sample of value (1, 1) at once, and then no sample until the first
-epoch after the loss has ended. The millisecond in which the loss began then
+The sample FIFO loses samples when a valid sample arrives while either of its
+sides is in reset or waiting for the other (section 3), and counts a sample
+written in the smp_clk cycle before it went down as lost. When it starts
+losing samples, every channel is sent a marked sample of value (1, 1) at once,
+and then no sample until the first epoch after the loss has ended. The millisecond in which the loss began then
 closes early, and the one that the marked sample opens holds one sample, so
 every millisecond that the loss touches is invalid for every channel (section
 6.2). A loss that begins within two clk cycles after an epoch is forwarded

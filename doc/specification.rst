@@ -146,10 +146,12 @@ The sample FIFO has one reset made from rst_n and smp_rst_n together. It
 clears both sides asynchronously, so that it acts while either clock is
 stopped, and is released through a synchronizer in each domain, so both
 pointers and both pointer synchronizers clear together, and each side resumes
-only when it sees the other out of reset. While either side is down, samples
-are lost. The loss reaches the channelizer through one more two-stage
-synchronizer on clk, and the channelizer marks every channel's millisecond as
-cut (section 3.1).
+only when it sees the other out of reset. A valid sample that arrives while
+either side is down is lost, and so may be one written in the smp_clk cycle
+before. Registers on smp_clk that only the core reset clears watch for such a
+loss, which reaches the channelizer through a two-stage synchronizer on clk,
+and the channelizer marks every channel's millisecond as cut (section 3.1). A
+reset while no sample arrives loses nothing and marks nothing.
 
 The top sends its core reset to each cluster from one register per instance,
 timed on clk, and each cluster registers it once more before use. The rst_n

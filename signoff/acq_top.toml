@@ -136,6 +136,12 @@ from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.
 reason = "the sample FIFO's Gray-coded pointers and each side's running level, each bit into a two-stage synchronizer of the other side"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_sample_fifo.dropping"]
+to     = ["u_sample_fifo.u_dropping.*"]
+reason = "the sample FIFO's loss level on smp_clk, into a two-stage synchronizer on clk; each of its pulses lasts at least one smp_clk cycle, 7.8 clk cycles"
+
+[[crossing]]
 scheme = "other"
 from   = ["u_sample_fifo.*"]
 to     = ["scan_out*"]
@@ -149,7 +155,7 @@ reason = "FIFO words, read only behind the synchronized Gray write pointer, so a
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n", "smp_rst_n"]
-to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*"]
+to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*", "u_sample_fifo.u_loss_reset.*"]
 reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own clock that takes the assertion and the release alike, so the logic behind them enters and leaves reset at clock edges and every output that a port partner samples changes only at an edge; the sample FIFO's reset is asserted asynchronously on both sides, so that it acts while either clock is stopped, and released through a two-stage synchronizer in each (Topshell-ACQ interface specification, section 3)"
 
 [[crossing]]

@@ -84,6 +84,12 @@ if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_remap
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers on the host request's paths into the register file, which the
+# test modes' 0.55 ns of port skew asks for, can take those paths below zero
+if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin $setup_margin -skip_remap
+}
 detailed_placement
 check_placement
 

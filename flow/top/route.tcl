@@ -185,6 +185,12 @@ if {[sta::worst_slack -max] < $route_setup_margin} {
 set_input_delay {*}[at_mean_arrival clk] -min -0.2 [get_ports scan_in*]
 repair_timing -hold -hold_margin $hold_margin
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_in*]
+
+# Hold buffers on the host request's paths into the register file, which the
+# test modes' 0.55 ns of port skew asks for, can take those paths below zero
+if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -setup_margin $route_setup_margin -skip_remap
+}
 detailed_placement
 global_route -end_incremental
 

@@ -167,20 +167,39 @@ module sample_fifo (
     // Sample loss
     // ------------------------------------------------------------------------
 
-    // Samples are lost from the moment either side enters reset until both
-    // run again. The read side's flags clear at once, so they are taken
-    // through a synchronizer of the core's own before the channelizer sees them.
-    logic fifo_up;
-    logic fifo_up_synced;
+    // A loss is a valid sample that arrives while either side is down, or a
+    // sample written in the smp_clk cycle before the FIFO went down, which may
+    // not have been read. These registers see the core reset alone, so they
+    // keep watching while the FIFO is in reset.
+    logic loss_reset_n;
+    logic arrival;
+    logic written;
+    logic dropping;
 
-    assign fifo_up     = read_running & write_side_up;
-    assign sample_loss = ~fifo_up_synced;
+    reset_sync u_loss_reset (
+        .clk       (smp_clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (loss_reset_n)
+    );
 
-    sync_bit u_fifo_up (
+    always_ff @(posedge smp_clk or negedge loss_reset_n) begin
+        if (!loss_reset_n) begin
+            arrival  <= 1'b0;
+            written  <= 1'b0;
+            dropping <= 1'b0;
+        end else begin
+            arrival  <= smp_valid;
+            written  <= write;
+            dropping <= ~(write_running & read_side_up) & (arrival | written);
+        end
+    end
+
+    sync_bit u_dropping (
         .clk      (clk),
         .rst_n    (core_rst_n),
-        .data_in  (fifo_up),
-        .data_out (fifo_up_synced)
+        .data_in  (dropping),
+        .data_out (sample_loss)
     );
 
 endmodule
