@@ -359,10 +359,15 @@ block                       96.44 mW     58.50 mW     59.58 mW
 5.1 Resets
 ----------
 
-Each clock domain has an active-low reset, asserted asynchronously and
-released through a two-stage synchronizer inside the block. The resets may be
-asserted and released in any order. Their minimum lengths at the ports are
-given below.
+Each clock domain has an active-low reset. rst_n and axi_rst_n are each taken
+by a two-stage synchronizer on their own clock for the assertion and the
+release alike, so the logic behind them enters reset at the second rising
+edge of its clock after the pin falls and leaves it at the second after the
+pin rises, and clk and axi_clk must run while either is low. The clusters'
+reset registers are cleared by the rst_n pin directly. The sample FIFO's
+reset is asserted asynchronously and released through a two-stage
+synchronizer on each side. The resets may be asserted and released in any
+order. Their minimum lengths at the ports are given below.
 
 ==========  =====================================  ===================================
 Reset       Minimum length                         Clocks on which it is sampled
@@ -372,9 +377,13 @@ axi_rst_n   4 axi_clk cycles                       axi_clk, clk
 smp_rst_n   4 smp_clk cycles                       smp_clk, clk
 ==========  =====================================  ===================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
-ready signals stay low until axi_rst_n and the core are both out of reset,
-trk_peak_valid stays low, and trk_epoch and smp_valid are ignored. The
+No port accepts a transfer while the logic behind it is in reset, and every
+output that a port partner samples changes only at a rising edge of its own
+clock. The AXI4-Lite ready signals are low from the second axi_clk edge after
+axi_rst_n falls and from the fourth after rst_n falls (interface
+specification, section 2.1), a record on trk_peak_data is withdrawn whole at
+the clk edge at which the core enters reset, and trk_epoch and smp_valid are
+ignored. The
 clusters leave reset two clk cycles after the top's logic, all in the same
 cycle. A core reset clears TIME_VALID, and the host must aid time again
 (section 9). While smp_clk is stopped, the sample side stays in reset after
@@ -735,24 +744,24 @@ u_cluster_3  (1050.72, 1916.46)      R180         window south-west; scan on top
 The pins are listed below by edge. Coordinates are those of the block, and
 each range gives the pins' centres.
 
-=======  ==============  ===============================  ====================================
-Edge     Layers          Pins                             Place
-=======  ==============  ===============================  ====================================
-left     Metal3          smp_clk, smp_rst_n, smp_valid,   x 0, y 1608.60 to 1625.40 um
+=======  ==============  ==================================  ====================================
+Edge     Layers          Pins                                Place
+=======  ==============  ==================================  ====================================
+left     Metal3          smp_clk, smp_rst_n, smp_valid,      x 0, y 1608.60 to 1625.40 um
                          smp_data
-bottom   TopMetal1       clk, axi_clk, rst_n, axi_rst_n,  y 0, x 1061.84 to 1675.16 um, under
-                         s_axi\_, test_mode, scan_en      u_cluster_2
-bottom   TopMetal1       scan_in[3:0], scan_out[3:0]      y 0, x 1679.72 to 1718.48 um
-bottom   Metal2, Metal4  scan_in/out[19:12] (u_cluster_1) y 0, x 819.36 to 1017.12 um
-bottom   Metal2, Metal4  scan_in/out[27:20] (u_cluster_2) y 0, x 1055.52 to 1253.28 um
-top      Metal2, Metal4  scan_in/out[11:4] (u_cluster_0)  y 3235.68, x 819.36 to 1017.12 um
-top      Metal2, Metal4  scan_in/out[35:28] (u_cluster_3) y 3235.68, x 1055.52 to 1253.28 um
-right    Metal3          trk_peak_valid, trk_peak_ready,  x 2072.64, y 1561.56 to 1672.44 um
+bottom   TopMetal1       clk, axi_clk, rst_n, axi_rst_n,     y 0, x 1061.84 to 1675.16 um, under
+                         s_axi\_, test_mode, scan_en         u_cluster_2
+bottom   TopMetal1       scan_in[3:0], scan_out[3:0]         y 0, x 1679.72 to 1718.48 um
+bottom   Metal2, Metal4  scan_in/out[19:12] (u_cluster_1)    y 0, x 819.36 to 1017.12 um
+bottom   Metal2, Metal4  scan_in/out[27:20] (u_cluster_2)    y 0, x 1055.52 to 1253.28 um
+top      Metal2, Metal4  scan_in/out[11:4] (u_cluster_0)     y 3235.68, x 819.36 to 1017.12 um
+top      Metal2, Metal4  scan_in/out[35:28] (u_cluster_3)    y 3235.68, x 1055.52 to 1253.28 um
+right    Metal3          trk_peak_valid, trk_peak_ready,     x 2072.64, y 1561.56 to 1672.44 um
                          trk_peak_data, trk_epoch
-all      TopMetal2       VDD, VSS                         53 VDD and 54 VSS horizontal
-                                                          straps, 6.0 um wide, 30 um apart
-                                                          in turn, across the whole width
-=======  ==============  ===============================  ====================================
+all      TopMetal2       VDD, VSS                            53 VDD and 54 VSS horizontal
+                                                             straps, 6.0 um wide, 30 um apart
+                                                             in turn, across the whole width
+=======  ==============  ==================================  ====================================
 
 The abstract obstructs the whole rectangle on every layer, TopMetal2 around
 its supply straps included. The supply straps are pins along their whole
