@@ -2,9 +2,9 @@
 .. 004_acq_top_route.rst  top clock tree, routing, ECO and final stages
 .. ===========================================================================
 
-=========================================
+============================================
 Run 004: acq_top routed on the cluster views
-=========================================
+============================================
 
 The top was taken through the clock tree, routing, ECO and final stages, first
 on the placed cluster views and then on the routed ones. Each stage takes
@@ -62,7 +62,7 @@ eco         0.049      0.000      0.066      67        713,932
 final       0.049      0.000      0.231      67        713,932
 ==========  =========  =========  =========  ========  ==============
 
-The 67 router markers are the trk_ pins on the notch's edges, each reported as
+The 67 router markers are the trk\_ pins on the notch's edges, each reported as
 touching the outside of the L. Sign-off's own routing check passed the routed
 DEF (6 of 6 items, 139 s). The scan enable tree reaches 7,078 pins with a
 fanout of 8 at most, but in 53 levels of buffers.

@@ -22,15 +22,15 @@ scan_in, -0.2 ns for scan_out. On the new RTL the cluster's reset tree of 15
 to 17 stages then missed its 2.0 ns share by 0.52 ns after the clock tree, so
 rst_n got 3.0 ns outside and 4.6 ns inside.
 
-=======================  ===============  ===============
-Figure                   before (run 006) after
-=======================  ===============  ===============
-flow setup, final        +0.445 ns        +0.326 ns
-flow hold, final         +0.095 ns        +0.059 ns
-sign-off setup           +0.445 ns        +0.416 ns
-sign-off hold            +0.095 ns        +0.037 ns
-cell area                506,679 um2      506,871 um2
-=======================  ===============  ===============
+=======================  ================  ===============
+Figure                   before (run 006)  after
+=======================  ================  ===============
+flow setup, final        +0.445 ns         +0.326 ns
+flow hold, final         +0.095 ns         +0.059 ns
+sign-off setup           +0.445 ns         +0.416 ns
+sign-off hold            +0.095 ns         +0.037 ns
+cell area                506,679 um2       506,871 um2
+=======================  ================  ===============
 
 The sign-off figures of the new layout come from ``--only
 slack,electrical,clocks`` (all 106 items pass) and ``--only sdc`` (29 of
@@ -57,6 +57,6 @@ Both final netlists with their sign-off parasitics, the top's last layout
 
 In shift and capture the tester's rst_n goes straight into u_cluster_3's
 reset tree, and the path misses setup by 0.186 ns. Eleven ports, mostly the
-cluster's stat_ and job_ready outputs at the slow corner, miss their minimum
+cluster's stat\_ and job_ready outputs at the slow corner, miss their minimum
 budgets by up to 0.155 ns, while flat hold slack is 0.118 ns or more at every
 port. Both stay open.

@@ -41,7 +41,7 @@ flat-timing``, top_e and the cluster's run 009 sign-off):
    u_cluster_3       0.274      0.041      1.944      0.225   -0.481
 
 Flat setup and hold are met in every mode at both corners. Nine cluster
-outputs (job_ready, peak_data[5] and the stat_ pulses) still miss their
+outputs (job_ready, peak_data[5] and the stat\_ pulses) still miss their
 minimum budget of 0.0 ns by up to 0.155 ns at the slow corner, where the top's
 registers are clocked 0.34 to 0.42 ns after the clusters' mean arrival. Flat
 hold at those ports is 0.118 ns or more, so the miss is in the split of the

@@ -81,7 +81,7 @@ fixed in the flow before the sign-off runs:
   tried first and dropped, since it moved the output hold of the 32 scan
   ports onto 2,100 hold buffers.
 * Synthesis against the new cluster views sized the top's region one 4.8 um
-  step narrower, which moved the notch's edge to x = 1686.72 um and the trk_
+  step narrower, which moved the notch's edge to x = 1686.72 um and the trk\_
   pins with it. The region's width is now held at release 1.3's 657.60 um, and
   both abstracts equal release 1.3's but for their antenna figures.
 * The route stage read hold from scan_in[0] to its chain's first flop at

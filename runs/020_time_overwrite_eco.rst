@@ -2,9 +2,9 @@
 .. 020_time_overwrite_eco.rst  release 1.5 register fix in metal
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 020: TIME_OVERWRITE and ERROR_ANY in metal
-=============================================
+==============================================
 
 Release 1.5 adds ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY to release
 1.4's top in the metal and via layers alone, from the top's spare cells
@@ -230,7 +230,8 @@ Check                               Result                                      
                                     600 s, listed in signoff/pending
 ``make eco-bench``                  registers and epoch_faults pass on the patched      pass
                                     RTL; registers, epoch_faults and reset_min fail on
-                                    release 1.4's RTL at their first check of a new bit
+                                    release 1.4's RTL at their first check of a new
+                                    bit
 ``make eco-flat``                   every cluster port within budget in all four        pass
                                     instances, worst margins +0.755 ns (max) and
                                     +0.022 ns (min)

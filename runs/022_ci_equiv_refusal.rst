@@ -2,9 +2,9 @@
 .. 022_ci_equiv_refusal.rst  CI's refusal case of the cluster's final proof
 .. ===========================================================================
 
-=============================================================
+==============================================================
 Run 022: the cluster's refusal case of the final-netlist proof
-=============================================================
+==============================================================
 
 Cause
 =====
