@@ -402,11 +402,14 @@ for v < 0, and magnitude is 1 for abs(v) > T. Its value is (magnitude ? 3 : 1)
 with the sign applied. The first output sample that a channel emits from an
 input sample taken in after an epoch carries the first-sample marker.
 
-The sample FIFO loses samples when a valid sample arrives while either of its
-sides is in reset or waiting for the other (section 3), and counts a sample
-written in the smp_clk cycle before it went down as lost. When it starts
-losing samples, every channel is sent a marked sample of value (1, 1) at once,
-and then no sample until the first epoch after the loss has ended. The millisecond in which the loss began then
+The sample FIFO marks a loss when a valid sample arrives at an smp_clk edge
+while its reset (section 3) is asserted, or when its reset is asserted in the
+smp_clk cycle after it wrote a sample. When it starts losing samples, every
+channel is sent a marked sample of value (1, 1) at once, and then no sample
+until the first epoch after the loss has ended. The samples that arrive in the
+first three smp_clk cycles after the reset is released are dropped without a
+mark, so a source that restarts at once after a silent reset loses them from
+the millisecond's count. The millisecond in which the loss began then
 closes early, and the one that the marked sample opens holds one sample, so
 every millisecond that the loss touches is invalid for every channel (section
 6.2). A loss that begins within two clk cycles after an epoch is forwarded

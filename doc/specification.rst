@@ -147,11 +147,12 @@ clears both sides asynchronously, so that it acts while either clock is
 stopped, and is released through a synchronizer in each domain, so both
 pointers and both pointer synchronizers clear together, and each side resumes
 only when it sees the other out of reset. A valid sample that arrives while
-either side is down is lost, and so may be one written in the smp_clk cycle
+the reset is asserted is lost, and so may be one written in the smp_clk cycle
 before. Registers on smp_clk that only the core reset clears watch for such a
 loss, which reaches the channelizer through a two-stage synchronizer on clk,
-and the channelizer marks every channel's millisecond as cut (section 3.1). A
-reset while no sample arrives loses nothing and marks nothing.
+and the channelizer marks every channel's millisecond as cut (section 3.1).
+The up to three samples that the release synchronizers drop are not marked,
+so a reset while the source is silent marks nothing.
 
 The top sends its core reset to each cluster from one register per instance,
 timed on clk, and each cluster registers it once more before use. The rst_n

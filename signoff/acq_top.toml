@@ -155,7 +155,7 @@ reason = "FIFO words, read only behind the synchronized Gray write pointer, so a
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n", "smp_rst_n"]
-to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*", "u_sample_fifo.u_loss_reset.*"]
+to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*", "u_sample_fifo.u_loss_reset.*", "u_sample_fifo.reset_released"]
 reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own clock that takes the assertion and the release alike, so the logic behind them enters and leaves reset at clock edges and every output that a port partner samples changes only at an edge; the sample FIFO's reset is asserted asynchronously on both sides, so that it acts while either clock is stopped, and released through a two-stage synchronizer in each (Topshell-ACQ interface specification, section 3)"
 
 [[crossing]]

@@ -169,8 +169,12 @@ module axi_slave (
                     end
                 end
 
+                // A master in reset may drop valid before the handshake edge,
+                // and then no transfer takes place
                 SLAVE_ACCEPT_WRITE: begin
-                    if (s_axi_wstrb != 4'hF) begin
+                    if (!(s_axi_awvalid && s_axi_wvalid)) begin
+                        state        <= SLAVE_IDLE;
+                    end else if (s_axi_wstrb != 4'hF) begin
                         state        <= SLAVE_RESPOND;
                         s_axi_bvalid <= 1'b1;
                         s_axi_bresp  <= RESPONSE_SLVERR;
@@ -181,8 +185,12 @@ module axi_slave (
                 end
 
                 SLAVE_ACCEPT_READ: begin
-                    state   <= SLAVE_BUSY;
-                    request <= 1'b1;
+                    if (!s_axi_arvalid) begin
+                        state   <= SLAVE_IDLE;
+                    end else begin
+                        state   <= SLAVE_BUSY;
+                        request <= 1'b1;
+                    end
                 end
 
                 SLAVE_BUSY: begin

@@ -167,11 +167,15 @@ module sample_fifo (
     // Sample loss
     // ------------------------------------------------------------------------
 
-    // A loss is a valid sample that arrives while either side is down, or a
-    // sample written in the smp_clk cycle before the FIFO went down, which may
-    // not have been read. These registers see the core reset alone, so they
-    // keep watching while the FIFO is in reset.
+    // A loss is a valid sample that arrives while the FIFO's reset is
+    // asserted, or one written in the smp_clk cycle before it was asserted,
+    // which may not have been read. The samples that the release
+    // synchronizers drop are not counted, so a source that stays silent
+    // through a reset loses nothing that marks its millisecond. These
+    // registers see the core reset alone, so they keep watching while the
+    // FIFO is in reset.
     logic loss_reset_n;
+    logic reset_released;
     logic arrival;
     logic written;
     logic dropping;
@@ -183,6 +187,14 @@ module sample_fifo (
         .rst_n_out (loss_reset_n)
     );
 
+    always_ff @(posedge smp_clk or negedge fifo_reset_n) begin
+        if (!fifo_reset_n) begin
+            reset_released <= 1'b0;
+        end else begin
+            reset_released <= 1'b1;
+        end
+    end
+
     always_ff @(posedge smp_clk or negedge loss_reset_n) begin
         if (!loss_reset_n) begin
             arrival  <= 1'b0;
@@ -191,7 +203,7 @@ module sample_fifo (
         end else begin
             arrival  <= smp_valid;
             written  <= write;
-            dropping <= ~(write_running & read_side_up) & (arrival | written);
+            dropping <= ~reset_released & (arrival | written);
         end
     end
 
