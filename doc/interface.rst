@@ -406,10 +406,10 @@ The sample FIFO marks a loss when a valid sample arrives at an smp_clk edge
 while its reset (section 3) is asserted, or when its reset is asserted in the
 smp_clk cycle after it wrote a sample. When it starts losing samples, every
 channel is sent a marked sample of value (1, 1) at once, and then no sample
-until the first epoch after the loss has ended. The samples that arrive in the
-first three smp_clk cycles after the reset is released are dropped without a
-mark, so a source that restarts at once after a silent reset loses them from
-the millisecond's count. The millisecond in which the loss began then
+until the first epoch after the loss has ended. Up to three samples that
+arrive just after the reset is released, while the FIFO's synchronizers fill,
+are dropped without a mark, so a source that restarts at once after a silent
+reset loses them from the millisecond's count. The millisecond in which the loss began then
 closes early, and the one that the marked sample opens holds one sample, so
 every millisecond that the loss touches is invalid for every channel (section
 6.2). A loss that begins within two clk cycles after an epoch is forwarded
