@@ -381,9 +381,9 @@ No port accepts a transfer while the logic behind it is in reset, and every
 output that a port partner samples changes only at a rising edge of its own
 clock. The AXI4-Lite ready signals are low from the second axi_clk edge after
 axi_rst_n falls and from the fourth after rst_n falls (interface
-specification, section 2.1), a record on trk_peak_data is withdrawn whole at
-the clk edge at which the core enters reset, and trk_epoch and smp_valid are
-ignored. The
+specification, section 2.1), a record on trk_peak_data that is not taken at
+the clk edge at which the core enters reset is withdrawn whole just after it,
+and trk_epoch and smp_valid are ignored. The
 clusters leave reset two clk cycles after the top's logic, all in the same
 cycle. A core reset clears TIME_VALID, and the host must aid time again
 (section 9). While smp_clk is stopped, the sample side stays in reset after

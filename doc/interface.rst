@@ -180,8 +180,9 @@ smp_rst_n   4 smp_clk cycles    Resets the sample FIFO on both sides. Samples ar
 
 While smp_clk is stopped the FIFO's write side stays in reset after rst_n
 until smp_clk runs again, and the read side sees no samples. A record on offer
-on trk_peak_data when the core enters reset is withdrawn whole at that clk
-edge and lost, the one exception to the valid/ready rule of section 5.
+on trk_peak_data when the core enters reset, and not taken at that clk edge,
+is withdrawn whole just after it and lost, the one exception to the
+valid/ready rule of section 5.
 
 The sample FIFO's reset is the AND of both resets. Each side resumes only when
 it sees the other out of reset. No port accepts a transfer while the logic
@@ -403,8 +404,10 @@ with the sign applied. The first output sample that a channel emits from an
 input sample taken in after an epoch carries the first-sample marker.
 
 The sample FIFO marks a loss when a valid sample arrives at an smp_clk edge
-while its reset (section 3) is asserted, or when its reset is asserted in the
-smp_clk cycle after it wrote a sample. When it starts losing samples, every
+at which its reset (section 3) is asserted, or when its reset is asserted in
+the smp_clk cycle after it wrote a sample into its storage. A sample that
+arrives at the edge just before the reset is asserted may be lost without a
+mark. When it starts losing samples, every
 channel is sent a marked sample of value (1, 1) at once, and then no sample
 until the first epoch after the loss has ended. Up to three samples that
 arrive just after the reset is released, while the FIFO's synchronizers fill,

@@ -136,7 +136,8 @@ their clock. Every path from a synchronizer through its reset tree to the
 registers and on to the ports is then timed like any other path, and each
 output that a port partner samples (the AXI4-Lite channels, trk_peak_valid and
 trk_peak_data) changes only at an edge of its own clock. A record on offer on
-trk\_ is withdrawn whole at the edge at which the core enters reset. A request
+trk\_ that is not taken at the edge at which the core enters reset is
+withdrawn whole just after it. A request
 that the slave passes to clk is taken whole or not at all, because its address,
 data and direction carry no reset and its flag falls only at an axi_clk edge.
 Both clocks must therefore run while their reset is asserted, which the
@@ -146,9 +147,9 @@ The sample FIFO has one reset made from rst_n and smp_rst_n together. It
 clears both sides asynchronously, so that it acts while either clock is
 stopped, and is released through a synchronizer in each domain, so both
 pointers and both pointer synchronizers clear together, and each side resumes
-only when it sees the other out of reset. A valid sample that arrives while
-the reset is asserted is lost, and so may be one written in the smp_clk cycle
-before. Registers on smp_clk that only the core reset clears watch for such a
+only when it sees the other out of reset. A valid sample that arrives at an
+edge at which the reset is asserted is lost, and so may be one written at the
+edge before. Registers on smp_clk that only the core reset clears watch for such a
 loss, which reaches the channelizer through a two-stage synchronizer on clk,
 and the channelizer marks every channel's millisecond as cut (section 3.1).
 The up to three samples that the release synchronizers drop are not marked,

@@ -155,9 +155,9 @@ reason = "FIFO words, read only behind the synchronized Gray write pointer, so a
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n", "smp_rst_n"]
-to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*", "u_sample_fifo.u_loss_reset.*", "u_sample_fifo.reset_released"]
+to     = ["u_core_reset.*", "u_axi_reset.*", "u_sample_fifo.u_read_reset.*", "u_sample_fifo.u_write_reset.*", "u_sample_fifo.u_loss_reset.*", "u_sample_fifo.reset_released", "u_sample_fifo.reset_seen"]
 gated_by = ["u_sample_fifo.arrival", "u_sample_fifo.written"]
-reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own clock that takes the assertion and the release alike, so the logic behind them enters and leaves reset at clock edges and every output that a port partner samples changes only at an edge; the sample FIFO's reset is asserted asynchronously on both sides, so that it acts while either clock is stopped, and released through a two-stage synchronizer in each; the FIFO's loss watch takes the level of that reset on smp_clk in reset_released, and passes it to dropping only with a sample arriving or just written, which is the enable of that stage (Topshell-ACQ interface specification, sections 3 and 6.1)"
+reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own clock that takes the assertion and the release alike, so the logic behind them enters and leaves reset at clock edges and every output that a port partner samples changes only at an edge; the sample FIFO's reset is asserted asynchronously on both sides, so that it acts while either clock is stopped, and released through a two-stage synchronizer in each; the FIFO's loss watch takes the level of that reset on smp_clk in reset_seen and reset_released, and passes it to dropping only with a sample arriving or just written, which is the enable of that stage (Topshell-ACQ interface specification, sections 3 and 6.1)"
 
 [[crossing]]
 scheme = "other"

@@ -167,15 +167,16 @@ module sample_fifo (
     // Sample loss
     // ------------------------------------------------------------------------
 
-    // A loss is a valid sample that arrives while the FIFO's reset is
-    // asserted, or one written in the smp_clk cycle before it was asserted,
-    // which may not have been read. The samples that the release
-    // synchronizers drop are not counted, so a source that stays silent
-    // through a reset loses nothing that marks its millisecond. These
-    // registers see the core reset alone, so they keep watching while the
-    // FIFO is in reset.
+    // A loss is a valid sample that arrives at an edge at which the FIFO's
+    // reset is asserted, or one written at the edge before the reset was
+    // asserted, which may not have been read. A sample whose edge comes just
+    // before the reset, and the samples that the release synchronizers drop,
+    // are not counted, so a source that stays silent through a reset loses
+    // nothing that marks its millisecond. These registers see the core reset
+    // alone, so they keep watching while the FIFO is in reset.
     logic loss_reset_n;
     logic reset_released;
+    logic reset_seen;
     logic arrival;
     logic written;
     logic dropping;
@@ -197,13 +198,15 @@ module sample_fifo (
 
     always_ff @(posedge smp_clk or negedge loss_reset_n) begin
         if (!loss_reset_n) begin
-            arrival  <= 1'b0;
-            written  <= 1'b0;
-            dropping <= 1'b0;
+            reset_seen <= 1'b0;
+            arrival    <= 1'b0;
+            written    <= 1'b0;
+            dropping   <= 1'b0;
         end else begin
-            arrival  <= smp_valid;
-            written  <= write;
-            dropping <= ~reset_released & (arrival | written);
+            reset_seen <= ~fifo_reset_n;
+            arrival    <= smp_valid;
+            written    <= write;
+            dropping   <= (arrival & reset_seen) | (written & ~reset_released);
         end
     end
 
