@@ -82,7 +82,8 @@
       "tests/cases/registers",
       "tests/cases/epoch_faults",
       "tests/cases/reset_min",
-      "tests/cases/reset_cross"
+      "tests/cases/reset_cross",
+      "tests/cases/window_faults"
     ],
     "seconds": 40,
     "plusargs": [
@@ -90,7 +91,8 @@
       "+test=registers",
       "+test=epoch_faults",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_cross"
+      "+test=reset_cross",
+      "+test=window_faults"
     ],
     "timescale": "1ns/1ps"
   },

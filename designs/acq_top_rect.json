@@ -82,7 +82,8 @@
       "build/acq_top_rect/src/tests/cases/registers",
       "build/acq_top_rect/src/tests/cases/epoch_faults",
       "build/acq_top_rect/src/tests/cases/reset_min",
-      "build/acq_top_rect/src/tests/cases/reset_cross"
+      "build/acq_top_rect/src/tests/cases/reset_cross",
+      "build/acq_top_rect/src/tests/cases/window_faults"
     ],
     "seconds": 40,
     "plusargs": [
@@ -90,7 +91,8 @@
       "+test=registers +cases=build/acq_top_rect/src/tests/cases",
       "+test=epoch_faults +cases=build/acq_top_rect/src/tests/cases",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+1 +cases=build/acq_top_rect/src/tests/cases",
-      "+test=reset_cross +cases=build/acq_top_rect/src/tests/cases"
+      "+test=reset_cross +cases=build/acq_top_rect/src/tests/cases",
+      "+test=window_faults +cases=build/acq_top_rect/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -273,7 +273,8 @@ def apply_bias(phase, slot, bias_table):
 class Epoch:
     sample: int          # index of the first input sample after this epoch
     count: int           # millisecond count of the millisecond that starts here
-    time_valid: bool
+    time_valid: bool     # as the clusters see it at this epoch
+    cut: bool = False    # a sample reset falls in the millisecond that starts here
 
 
 def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace=None):
@@ -318,7 +319,7 @@ def run_job(job, channel, load, epochs, in_i, in_q, threshold, bias_table, trace
         position = index - window_first
         selected = np.nonzero(millisecond == index)[0]
         samples = len(selected)
-        valid = VALID_MIN <= samples <= VALID_MAX
+        valid = VALID_MIN <= samples <= VALID_MAX and not epoch.cut
         if trace is not None:
             trace.append((channel, epoch.count, samples, valid))
         if not valid:

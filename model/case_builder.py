@@ -61,6 +61,9 @@ OP_READ_RANGE = 0x11
 OP_MARK = 0x12
 OP_PLACE_EPOCH = 0x13
 OP_TIME_AT_EPOCH = 0x14
+OP_HANDSHAKE_RESET = 0x15
+OP_RECORD_RESET = 0x16
+OP_REQUEST_RESET = 0x17
 
 # Slot events
 EV_EPOCH = 1
@@ -110,6 +113,7 @@ class Case:
         self.jobs = []
         self.time_writes = []       # (pulse after which it is written, value)
         self.core_resets = []       # pulse after which a core reset happens
+        self.cut_slots = []         # sample resets with samples flowing
         self.threshold = 64
         self.bias = [0] * 14
         self.position = 0           # pulse that the program last waited for
@@ -297,6 +301,25 @@ class Case:
         self.emit((OP_CROSS_AXI << 24) | (kind << 8) | offset)
         self._advance(200)
 
+    def handshake_reset(self, offset_ps, length_ps, read=False):
+        """Core reset offset_ps before the axi_clk edge that completes a QUANT transfer's handshake."""
+        self.emit((OP_HANDSHAKE_RESET << 24) | (int(read) << 16) | offset_ps, length_ps)
+        self._advance(length_ps // CLK_PS + 200)
+        self._core_reset()
+
+    def record_reset(self, offset_ps, length_ps, address, expect, expect_mask=0xFFFFFFFF):
+        """Core reset offset_ps before the first clk edge at which trk_peak_ready is high under a record
+        on offer, then a read in the first axi_clk cycle after the release."""
+        self.emit((OP_RECORD_RESET << 24) | offset_ps, length_ps, address, expect, expect_mask)
+        self._advance(length_ps // CLK_PS + 60)
+        self._core_reset()
+
+    def request_reset(self, offset_ps, address, data, length_ps):
+        """AXI reset offset_ps before the clk edge at which the register file starts a write."""
+        assert address in (JOB, QUANT)
+        self.emit((OP_REQUEST_RESET << 24) | offset_ps, address, data, length_ps)
+        self._advance(length_ps // CLK_PS + 300)
+
     def race(self, address, data):
         self.emit((OP_RACE << 24) | address, data)
         self._advance(2 * AXI_OP_CYCLES)
@@ -335,6 +358,14 @@ class Case:
         if mask & RESET_CORE:
             assert not self.jobs or all(getattr(job, "record_pulse", None) is not None for job in self.jobs)
             self.core_resets.append(self.pulses_before(slot))
+
+    def sample_cut(self, slot, delay_ps, length_ps):
+        """Sample reset while samples flow: the millisecond that it falls in is invalid on every channel.
+
+        The samples that it drops are not counted out, since that millisecond is invalid whatever
+        its count, and every other one is counted from its own epochs."""
+        self.events.append((slot, EV_RESET, delay_ps, length_ps, RESET_SMP))
+        self.cut_slots.append(slot)
 
     # ------------------------------------------------------------------
     # Jobs
@@ -384,6 +415,7 @@ class Case:
         for index in range(len(self.epoch_slots)):
             pulse = index + 1
             time_ps = self.pulse_ps(pulse)
+            missed = False
             for reset_pulse in list(resets):
                 if reset_pulse < pulse:
                     count = 0
@@ -401,6 +433,7 @@ class Case:
                     continue
                 if gap >= LATE_CYCLES:
                     time_valid = False
+                    missed = True
             if pending is not None:
                 count = pending
                 time_valid = True
@@ -408,8 +441,13 @@ class Case:
             else:
                 count = (count + 1) % model.STRING_MS
             last_ps = time_ps
-            forwarded.append(model.Epoch(samples_before[index], count, time_valid))
+            # The first epoch after missing ones ends every running job, even where it takes a written time
+            forwarded.append(model.Epoch(samples_before[index], count, time_valid and not missed))
             pulse_of.append(pulse)
+        for place, pulse in enumerate(pulse_of):
+            first = self.epoch_slots[pulse - 1]
+            last = self.epoch_slots[pulse_of[place + 1] - 1] if place + 1 < len(pulse_of) else None
+            forwarded[place].cut = any(first <= slot and (last is None or slot < last) for slot in self.cut_slots)
         return forwarded, pulse_of
 
     def short_intervals(self):

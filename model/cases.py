@@ -753,6 +753,117 @@ def epoch_faults():
 
 
 # ============================================================================
+# Sample resets inside a window, time written while epochs are missing
+# ============================================================================
+
+# Sample resets of minimum length with samples flowing, by millisecond count of
+# the window, slots from its epoch (negative from the next one) and delay
+SAMPLE_CUTS = [(12, 12, SMP_PS // 5), (14, 8190, SMP_PS // 2), (16, -20, 4 * SMP_PS // 5)]
+# Lost at most by a reset of minimum length, against 16 for one decimated sample
+CUT_LOSS = 14
+FLAG_READ_CYCLES = 12_000
+GAP_SLOTS = 17_300
+GAP_TIME = 1230
+
+
+def check_cut_counts(case, label, first_count, cuts):
+    """Every millisecond of the window counts as valid, and a cut one still does with the reset's loss."""
+    jobs = [pending.label for pending in case.jobs if pending.label.startswith(label)]
+    exact = case.output_counts()
+    for count in range(first_count, first_count + 10):
+        assert all(model.VALID_MIN <= exact[job][count] <= model.VALID_MAX for job in jobs), count
+    for count, slot in cuts:
+        lossy = case.output_counts(extra_dropped=range(slot + 1, slot + 1 + CUT_LOSS))
+        assert all(model.VALID_MIN <= lossy[job][count] <= model.VALID_MAX for job in jobs), count
+
+
+def window_faults():
+    sats = standard_sats()
+    case = Case("window_faults", "sample resets inside a window, time written while epochs are missing",
+                satellites=sats, noise_seed=59)
+    case.epochs(1)
+    short_epochs(case, 1, slots=QUICK_MS)
+    load_pulse = len(case.epoch_slots)
+    case.epochs(10)
+    window_end = len(case.epoch_slots)
+    cuts = []
+    for count, offset, delay in SAMPLE_CUTS:
+        opening = load_pulse + count - 10
+        slot = case.epoch_slots[opening - 1] + offset if offset > 0 else case.epoch_slots[opening] + offset
+        case.sample_cut(slot, delay, RESET_MIN_SMP_PS)
+        cuts.append((count, slot))
+    short_epochs(case, 2, slots=QUICK_MS)
+    gap_load = window_end + 1
+    case.epochs(1, slots=GAP_SLOTS)
+    resumed = len(case.epoch_slots)
+    short_epochs(case, 2, slots=QUICK_MS)
+
+    # Window 10 to 19 with a sample reset near the start, in the middle and near the end of three milliseconds
+    setup(case)
+    case.write(TIME, 9)
+    case.wait_epoch(1, 300)
+    case.read(STATUS, 0x1, 0x3)
+    case.label("sample resets inside a window")
+    wave = case.push_jobs(sixteen_jobs(case, sats, load_pulse, seed=2), "cut")
+    # A cut millisecond may be flagged before its epoch closes it, so no flag is read after an
+    # epoch that a sample reset follows before the read
+    cut_counts = {count for count, _ in cuts}
+    read_slots = (FLAG_READ_CYCLES * CLK_PS) // SMP_PS
+    for pulse in range(load_pulse + 1, window_end + 1):
+        closed = pulse - load_pulse + 9
+        epoch_slot = case.epoch_slots[pulse - 1]
+        case.wait_epoch(pulse, FLAG_READ_CYCLES)
+        if closed in cut_counts:
+            case.label(f"sample reset in millisecond {closed}")
+            case.read(ERROR, 0x1, 0xF)
+            case.write(ERROR, 0x1)
+        elif not any(epoch_slot <= slot <= epoch_slot + read_slots for _, slot in cuts):
+            case.label(f"no sample reset in millisecond {closed}")
+            case.read(ERROR, 0, 0xF)
+    case.label("records of the window with sample resets")
+    case.wait_records(16, window_end)
+    case.check_order(16)
+    for pending in wave:
+        case.job_done(pending, window_end)
+
+    # Jobs running when epochs stop, with TIME written after the late bound
+    case.label("time written while epochs are missing")
+    gap = case.push_jobs(sixteen_jobs(case, sats, gap_load, seed=3), "gap")
+    case.wait_epoch(gap_load + 1, 12000)
+    case.read(ERROR, 0x1, 0xF)
+    case.write(ERROR, 0xF)
+    case.wait_cycles(LATE_CYCLES + 1000 - case.position_cycles)
+    case.read(STATUS, 0, 0x3)
+    case.write(TIME, GAP_TIME)
+    case.read(STATUS, 0x2, 0x3)
+    case.read(ERROR, 0x2, 0xF)
+    case.write(ERROR, 0xF)
+    case.wait_epoch(resumed)
+    case.wait_records(32, resumed)
+    case.check_order(16)
+    for pending in gap:
+        case.job_done(pending, resumed)
+    case.read(STATUS, 0x1, 0x3)
+    case.read(TIME, GAP_TIME)
+    case.read(ERROR, 0, 0xF)
+
+    # A job dealt after the resumed epoch runs, so its first, short millisecond is flagged. It is
+    # written word by word, because it still runs when the case ends.
+    case.label("job dealt after missing epochs")
+    job = model.job_words(1, 1, 2, 300, 0, 0, 20)
+    for word in (job.word0, job.word1, job.word2):
+        case.write(JOB, word)
+    case.wait_cycles(200)
+    case.read(STATUS, 0x00010015, 0xFFFF0017)
+    case.wait_epoch(resumed + 2, 12000)
+    case.read(ERROR, 0x1, 0xF)
+    case.read(TIME, GAP_TIME + 2)
+    case.end()
+    check_cut_counts(case, "cut", 10, cuts)
+    return case
+
+
+# ============================================================================
 # Minimum reset lengths from a random start state
 # ============================================================================
 
@@ -810,6 +921,11 @@ def reset_min():
 # Resets in each cycle of a transfer between clocks
 # ============================================================================
 
+HANDSHAKE_RESET_PS = (100, 500, 1000, 1500)
+REQUEST_RESET_PS = (100, 250, 400)
+RECORD_RESET_PS = 1000
+
+
 def reset_cross():
     case = Case("reset_cross", "resets in each cycle of a transfer between clocks",
                 satellites=standard_sats(), noise_seed=43)
@@ -830,6 +946,13 @@ def reset_cross():
     case.label("core reset in each cycle of a read")
     for offset in range(14):
         case.cross_core(offset, read=True)
+    # Up to 1.5 ns before the edge, so that a master with 2 ns of board delay still sees ready
+    case.label("core reset just before a write's handshake edge")
+    for offset in HANDSHAKE_RESET_PS:
+        case.handshake_reset(offset, RESET_MIN_CORE_PS)
+    case.label("core reset just before a read's handshake edge")
+    for offset in HANDSHAKE_RESET_PS:
+        case.handshake_reset(offset, RESET_MIN_CORE_PS, read=True)
     case.label("AXI reset in each cycle of a read")
     for offset in range(12):
         case.cross_axi(offset, 1)
@@ -839,6 +962,11 @@ def reset_cross():
     case.label("AXI reset in each cycle of a JOB write")
     for offset in range(12):
         case.cross_axi(offset, 0)
+    case.label("AXI reset just before the register file's edge")
+    for offset in REQUEST_RESET_PS:
+        case.request_reset(offset, JOB, 0x0004_0000, RESET_MIN_AXI_PS)
+    case.request_reset(REQUEST_RESET_PS[1], QUANT, 0x2A5, RESET_MIN_AXI_PS)
+    case.write(QUANT, 64)
     case.write(CTRL, 0)
 
     case.wait_epoch(2, 2000)
@@ -857,7 +985,8 @@ def reset_cross():
     case.wait_epoch(5, 12000)
     case.read_range(LEVELS, 16, 9, 28, 32)
     case.read(STATUS, 0x00000004, 0xFFFF003F)
-    case.reset_access(RESET_CORE, RESET_MIN_CORE_PS, LEVELS, 0)
+    case.label("core reset just before trk_peak_ready rises")
+    case.record_reset(RECORD_RESET_PS, RESET_MIN_CORE_PS, LEVELS, 0)
     case.ready_mode(0)
     case.wait_cycles(3000)
     case.read(STATUS, STATUS_IDLE, STATUS_MASK)
@@ -871,6 +1000,7 @@ CASES = {
     "epoch_faults": epoch_faults,
     "reset_min": reset_min,
     "reset_cross": reset_cross,
+    "window_faults": window_faults,
     "late_bound": late_bound,
 }
 

@@ -19,8 +19,23 @@ module acq_tb;
     // Bench outputs change this long after the sampling edge
     localparam real DRIVE_NS = 0.5;
 
+    // The host and the tracking engine see the core's outputs through this much board delay
+    localparam real BOARD_NS = 2.0;
+
+    // axi_clk cycles within which a transfer caught by the core reset must end
+    localparam int CAUGHT_RESPONSE_CYCLES = 100;
+
+    // rst_n and axi_rst_n are taken on their clocks' edges. The core enters reset at the
+    // second clk edge after rst_n falls, and the slave's ready is low from the fourth axi_clk
+    // edge after it and from the second after axi_rst_n falls, so each may still show its
+    // last value at the edges before.
+    localparam int CORE_RESET_CLK_EDGES = 2;
+    localparam int CORE_RESET_AXI_EDGES = 4;
+    localparam int AXI_RESET_AXI_EDGES = 2;
+
     localparam logic [11:0] REG_ID = 12'h000;
     localparam logic [11:0] REG_STATUS = 12'h008;
+    localparam logic [11:0] REG_ERROR = 12'h00C;
     localparam logic [11:0] REG_JOB = 12'h014;
     localparam logic [11:0] REG_LEVELS = 12'h018;
     localparam logic [11:0] REG_QUANT = 12'h01C;
@@ -481,11 +496,22 @@ module acq_tb;
     longint raise_cycle;
     longint accept_cycle;
 
+    // QUANT as last written, back to its reset value at every core reset
+    logic [10:0] quant_written;
+    int          core_resets;
+
+    always @(negedge rst_n) begin
+        quant_written = 11'd64;
+        core_resets = core_resets + 1;
+    end
+
     task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                              output logic [1:0] response, output logic done);
         int waited;
+        int resets_before;
         done = 1'b0;
         response = 2'b11;
+        resets_before = core_resets;
         @(posedge axi_clk);
         raise_cycle = cycle;
         s_axi_awaddr <= #(DRIVE_NS) address;
@@ -523,6 +549,9 @@ module acq_tb;
         response = s_axi_bresp;
         response_cycle = cycle;
         done = 1'b1;
+        if (address[11:2] == REG_QUANT[11:2] && strobe == 4'hF && response == 2'b00 && core_resets == resets_before) begin
+            quant_written = data[10:0];
+        end
     endtask
 
     task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
@@ -617,10 +646,15 @@ module acq_tb;
 
     logic write_outstanding;
     logic read_outstanding;
+    int   core_reset_axi_edges;
+    int   axi_reset_axi_edges;
 
     always @(posedge axi_clk) begin
+        core_reset_axi_edges = rst_n ? 0 : core_reset_axi_edges + 1;
+        axi_reset_axi_edges = axi_rst_n ? 0 : axi_reset_axi_edges + 1;
         if (stream_start) begin
-            if ((!axi_rst_n || !rst_n) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+            if ((axi_reset_axi_edges > AXI_RESET_AXI_EDGES || core_reset_axi_edges > CORE_RESET_AXI_EDGES) &&
+                (s_axi_awready || s_axi_wready || s_axi_arready)) begin
                 fail("AXI4-Lite ready high while a reset is asserted");
             end
             if (axi_rst_n && s_axi_awready != s_axi_wready) begin
@@ -648,6 +682,72 @@ module acq_tb;
                 write_outstanding <= 1'b0;
                 read_outstanding <= 1'b0;
             end
+        end
+    end
+
+    // ========================================================================
+    // Port partners' view
+    // ========================================================================
+
+    // Set once the power-on reset is over
+    logic        ports_checked;
+    realtime     axi_edge_ns;
+    realtime     clk_edge_ns;
+
+    logic        s_axi_awready_board;
+    logic        s_axi_wready_board;
+    logic        s_axi_arready_board;
+    logic        s_axi_bvalid_board;
+    logic [1:0]  s_axi_bresp_board;
+    logic        s_axi_rvalid_board;
+    logic [1:0]  s_axi_rresp_board;
+    logic [31:0] s_axi_rdata_board;
+    logic        trk_peak_valid_board;
+    logic [63:0] trk_peak_data_board;
+
+    always @(s_axi_awready) s_axi_awready_board <= #(BOARD_NS) s_axi_awready;
+    always @(s_axi_wready) s_axi_wready_board <= #(BOARD_NS) s_axi_wready;
+    always @(s_axi_arready) s_axi_arready_board <= #(BOARD_NS) s_axi_arready;
+    always @(s_axi_bvalid) s_axi_bvalid_board <= #(BOARD_NS) s_axi_bvalid;
+    always @(s_axi_bresp) s_axi_bresp_board <= #(BOARD_NS) s_axi_bresp;
+    always @(s_axi_rvalid) s_axi_rvalid_board <= #(BOARD_NS) s_axi_rvalid;
+    always @(s_axi_rresp) s_axi_rresp_board <= #(BOARD_NS) s_axi_rresp;
+    always @(s_axi_rdata) s_axi_rdata_board <= #(BOARD_NS) s_axi_rdata;
+    always @(trk_peak_valid) trk_peak_valid_board <= #(BOARD_NS) trk_peak_valid;
+    always @(trk_peak_data) trk_peak_data_board <= #(BOARD_NS) trk_peak_data;
+
+    always @(posedge axi_clk) begin
+        axi_edge_ns = $realtime;
+    end
+
+    always @(posedge clk) begin
+        clk_edge_ns = $realtime;
+    end
+
+    // Outputs sampled by partners outside the core reset change on their own clock's edge
+    // alone. Only axi_rst_n, which resets the host's side as well, may clear them at once.
+    always @(s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
+             s_axi_rdata) begin
+        if (ports_checked && axi_rst_n && $realtime != axi_edge_ns) begin
+            fail($sformatf("AXI4-Lite output changed off an axi_clk edge, %0.3f ns after it, with rst_n %0d",
+                           $realtime - axi_edge_ns, rst_n));
+        end
+    end
+
+    always @(trk_peak_valid, trk_peak_data) begin
+        if (ports_checked && $realtime != clk_edge_ns) begin
+            fail($sformatf("trk_peak output changed off a clk edge, %0.3f ns after it, with rst_n %0d",
+                           $realtime - clk_edge_ns, rst_n));
+        end
+    end
+
+    // The tracking engine takes a record through the board delay, so what it sees at an
+    // edge must be what the core offers there, whole
+    always @(posedge clk) begin
+        if (ports_checked && trk_peak_ready && (trk_peak_valid || trk_peak_valid_board) &&
+            {trk_peak_valid_board, trk_peak_data_board} != {trk_peak_valid, trk_peak_data}) begin
+            fail($sformatf("tracking engine %0.1f ns behind the port takes another record than the core offers: valid %0d %016x against valid %0d %016x",
+                           BOARD_NS, trk_peak_valid_board, trk_peak_data_board, trk_peak_valid, trk_peak_data));
         end
     end
 
@@ -722,13 +822,16 @@ module acq_tb;
         end
     endtask
 
+    int core_reset_clk_edges;
+
     // The round robin restarts after a core reset as if cluster 3 had been taken last
     always @(posedge clk) begin
+        core_reset_clk_edges = rst_n ? 0 : core_reset_clk_edges + 1;
         if (!rst_n) begin
             last_cluster = 3;
         end
         if (stream_start) begin
-            if (!rst_n && trk_peak_valid) begin
+            if (core_reset_clk_edges > CORE_RESET_CLK_EDGES && trk_peak_valid) begin
                 fail("trk_peak_valid high while rst_n is asserted");
             end
             if (rst_n && held_valid && (!trk_peak_valid || trk_peak_data != held_data)) begin
@@ -849,16 +952,21 @@ module acq_tb;
         logic accepted;
         logic accepted_early;
         logic answered_early;
+        logic answered_open;
         logic [1:0] response;
         logic [31:0] data;
+        logic [31:0] quant_at_reset;
         int waited;
+        int reset_edges;
         logic in_reset;
         logic reset_done;
         logic valid_at_reset;
         accepted = 1'b0;
+        reset_edges = 0;
         valid_at_reset = 1'b0;
         accepted_early = 1'b0;
         answered_early = 1'b0;
+        answered_open = 1'b0;
         in_reset = 1'b0;
         reset_done = 1'b0;
         @(posedge axi_clk);
@@ -881,6 +989,7 @@ module acq_tb;
                 #(period_ns / 4.0);
                 // A response already on the bus when the core enters reset completes as given
                 valid_at_reset = is_read ? s_axi_rvalid : s_axi_bvalid;
+                quant_at_reset = {21'd0, quant_written};
                 in_reset = 1'b1;
                 rst_n = 1'b0;
                 #(250.0);
@@ -892,9 +1001,13 @@ module acq_tb;
         forever begin
             @(posedge axi_clk);
             waited = waited + 1;
+            if (in_reset) begin
+                reset_edges = reset_edges + 1;
+            end
+            // A handshake before the slave has dropped ready is caught by the core reset
             if (!accepted && (is_read ? (s_axi_arready && s_axi_arvalid) : (s_axi_awready && s_axi_awvalid))) begin
                 accepted = 1'b1;
-                accepted_early = !in_reset;
+                accepted_early = !in_reset || reset_edges <= CORE_RESET_AXI_EDGES;
                 s_axi_arvalid <= #(DRIVE_NS) 1'b0;
                 s_axi_awvalid <= #(DRIVE_NS) 1'b0;
                 s_axi_wvalid <= #(DRIVE_NS) 1'b0;
@@ -903,6 +1016,8 @@ module acq_tb;
                 response = is_read ? s_axi_rresp : s_axi_bresp;
                 data = s_axi_rdata;
                 answered_early = !in_reset || valid_at_reset;
+                // A response valid before the slave drops ready completes as the slave gives it
+                answered_open = !answered_early && reset_edges <= CORE_RESET_AXI_EDGES;
                 break;
             end
             if (waited > AXI_TIMEOUT) begin
@@ -910,10 +1025,17 @@ module acq_tb;
                 return;
             end
         end
-        if (accepted_early && !answered_early && response != 2'b10) begin
+        if (answered_open && response == 2'b00 && is_read && data != quant_at_reset) begin
+            fail($sformatf("read answered with OKAY as the core reset began (offset %0d) returned %08x, QUANT held %08x",
+                           offset, data, quant_at_reset));
+        end
+        if (answered_open && response != 2'b00 && response != 2'b10) begin
+            fail($sformatf("transfer answered as the core reset began (offset %0d) answered %0d", offset, response));
+        end
+        if (accepted_early && !answered_early && !answered_open && response != 2'b10) begin
             fail($sformatf("transfer accepted before the core reset (offset %0d) answered %0d, expected SLVERR", offset, response));
         end
-        if (accepted_early && !answered_early && is_read && data != 32'd0) begin
+        if (accepted_early && !answered_early && response == 2'b10 && is_read && data != 32'd0) begin
             fail($sformatf("read cut by the core reset (offset %0d) returned %08x, expected zero", offset, data));
         end
         if ((!accepted_early || answered_early) && response != 2'b00) begin
@@ -933,7 +1055,9 @@ module acq_tb;
         read_check(REG_STATUS, 32'h0000_0014, 32'hFFFF_003F, 2'b00);
     endtask
 
-    // AXI reset in a given cycle of a JOB write, a read of ID or a write of BIAS13
+    // AXI reset in a given cycle of a JOB write, a read of ID or a write of BIAS13. The
+    // master drops valid after its handshake, or at once when the reset falls, so the
+    // write is done exactly when the master has seen its handshake.
     task automatic cross_axi(input int offset, input int kind);
         longint start;
         logic [31:0] level_before;
@@ -941,10 +1065,16 @@ module acq_tb;
         logic [31:0] bias_before;
         logic [31:0] bias_after;
         logic [31:0] bias_new;
+        logic [31:0] bias_expected;
+        logic [8:0]  level_expected;
+        logic accepted;
+        logic reset_done;
         int waited;
         read_value(REG_LEVELS, level_before);
         read_value(12'h074, bias_before);
         bias_new = {24'd0, ~bias_before[7:0]};
+        accepted = 1'b0;
+        reset_done = 1'b0;
         @(posedge axi_clk);
         if (kind == 1) begin
             s_axi_araddr <= #(DRIVE_NS) REG_ID;
@@ -957,13 +1087,27 @@ module acq_tb;
             s_axi_wvalid <= #(DRIVE_NS) 1'b1;
         end
         start = cycle;
-        while (cycle < start + longint'(offset)) begin
-            @(posedge clk);
+        fork
+            begin
+                while (cycle < start + longint'(offset)) begin
+                    @(posedge clk);
+                end
+                #(period_ns / 4.0);
+                drive_reset(RESET_AXI, 1'b0);
+                #(70.0);
+                drive_reset(RESET_AXI, 1'b1);
+                reset_done = 1'b1;
+            end
+        join_none
+        while (!reset_done) begin
+            @(posedge axi_clk);
+            if (!accepted && (kind == 1 ? (s_axi_arvalid && s_axi_arready) : (s_axi_awvalid && s_axi_awready))) begin
+                accepted = 1'b1;
+                s_axi_arvalid <= #(DRIVE_NS) 1'b0;
+                s_axi_awvalid <= #(DRIVE_NS) 1'b0;
+                s_axi_wvalid <= #(DRIVE_NS) 1'b0;
+            end
         end
-        #(period_ns / 4.0);
-        drive_reset(RESET_AXI, 1'b0);
-        #(70.0);
-        drive_reset(RESET_AXI, 1'b1);
         waited = 0;
         while (waited < 40) begin
             @(posedge axi_clk);
@@ -973,20 +1117,236 @@ module acq_tb;
                 break;
             end
         end
+
         read_check(REG_ID, 32'h4143_5131, 32'hFFFFFFFF, 2'b00);
         read_value(REG_LEVELS, level_after);
         read_value(12'h074, bias_after);
-        if (kind == 0 && level_after[8:0] != level_before[8:0] && level_after[8:0] != level_before[8:0] + 9'd1) begin
-            fail($sformatf("job queue went from %0d to %0d words over a cut write", level_before[8:0], level_after[8:0]));
+        level_expected = level_before[8:0] + ((kind == 0 && accepted) ? 9'd1 : 9'd0);
+        bias_expected = (kind == 2 && accepted) ? bias_new : bias_before;
+        if (level_after[8:0] != level_expected) begin
+            fail($sformatf("job queue went from %0d to %0d words over a transfer cut by the AXI reset at offset %0d, handshake %0s by the master",
+                           level_before[8:0], level_after[8:0], offset, accepted ? "seen" : "not seen"));
         end
-        if (kind != 0 && level_after[8:0] != level_before[8:0]) begin
-            fail("job queue changed over a cut transfer");
+        if (bias_after != bias_expected) begin
+            fail($sformatf("BIAS13 went from %08x to %08x over a transfer cut by the AXI reset at offset %0d, handshake %0s by the master",
+                           bias_before, bias_after, offset, accepted ? "seen" : "not seen"));
         end
-        if (kind == 2 && bias_after != bias_before && bias_after != bias_new) begin
-            fail($sformatf("BIAS13 went from %08x to %08x over a cut write of %08x", bias_before, bias_after, bias_new));
+    endtask
+
+    // Core reset asserted offset_ps before the axi_clk edge that completes a handshake, the
+    // slave having raised ready at the edge before. The master sees the slave's outputs
+    // through the board delay and keeps valid up until it sees the handshake.
+    task automatic handshake_reset(input logic is_read, input int offset_ps, input int length_ps);
+        string transfer;
+        logic slave_ready;
+        logic master_ready;
+        logic accepted;
+        logic caught;
+        logic answered;
+        logic [1:0] response;
+        logic [31:0] data;
+        int waited;
+        int accept_wait;
+        transfer = is_read ? "read" : "write";
+        accepted = 1'b0;
+        caught = 1'b0;
+        answered = 1'b0;
+        response = 2'b11;
+        data = 32'hDEADBEEF;
+        @(posedge axi_clk);
+        if (is_read) begin
+            s_axi_araddr <= #(DRIVE_NS) REG_QUANT;
+            s_axi_arvalid <= #(DRIVE_NS) 1'b1;
+        end else begin
+            s_axi_awaddr <= #(DRIVE_NS) REG_QUANT;
+            s_axi_wdata <= #(DRIVE_NS) 32'h0000_0123;
+            s_axi_wstrb <= #(DRIVE_NS) 4'hF;
+            s_axi_awvalid <= #(DRIVE_NS) 1'b1;
+            s_axi_wvalid <= #(DRIVE_NS) 1'b1;
         end
-        if (kind != 2 && bias_after != bias_before) begin
-            fail("BIAS13 changed over a cut transfer");
+        waited = 0;
+        do begin
+            @(posedge axi_clk);
+            #(DRIVE_NS);
+            waited = waited + 1;
+        end while (!(is_read ? s_axi_arready : s_axi_awready) && waited < AXI_TIMEOUT);
+        if (waited >= AXI_TIMEOUT) begin
+            fail($sformatf("%s never given ready", transfer));
+            return;
+        end
+        #(2.0 * period_ns - DRIVE_NS - real'(offset_ps) / 1000.0);
+        rst_n = 1'b0;
+        fork
+            begin
+                #(real'(length_ps) / 1000.0);
+                rst_n = 1'b1;
+            end
+        join_none
+        waited = 0;
+        forever begin
+            @(posedge axi_clk);
+            waited = waited + 1;
+            slave_ready = is_read ? s_axi_arready : (s_axi_awready && s_axi_wready);
+            master_ready = is_read ? s_axi_arready_board : (s_axi_awready_board && s_axi_wready_board);
+            if (waited == 1 && slave_ready != master_ready) begin
+                fail($sformatf("master and slave disagree on the %s handshake with rst_n asserted %0d ps before the edge: ready %0d at the slave, %0d at the master",
+                               transfer, offset_ps, slave_ready, master_ready));
+            end
+            if (!accepted && master_ready) begin
+                accepted = 1'b1;
+                accept_wait = waited;
+                caught = (waited == 1);
+                s_axi_arvalid <= #(DRIVE_NS) 1'b0;
+                s_axi_awvalid <= #(DRIVE_NS) 1'b0;
+                s_axi_wvalid <= #(DRIVE_NS) 1'b0;
+            end
+            if (is_read ? s_axi_rvalid_board : s_axi_bvalid_board) begin
+                answered = 1'b1;
+                response = is_read ? s_axi_rresp_board : s_axi_bresp_board;
+                data = s_axi_rdata_board;
+                break;
+            end
+            if (accepted ? (waited - accept_wait >= CAUGHT_RESPONSE_CYCLES) : (waited >= AXI_TIMEOUT)) begin
+                break;
+            end
+        end
+        if (!accepted) begin
+            fail($sformatf("%s with rst_n asserted %0d ps before the handshake edge never accepted", transfer, offset_ps));
+        end else if (!answered) begin
+            fail($sformatf("%s seen accepted by the master with rst_n asserted %0d ps before the edge: no response in %0d cycles",
+                           transfer, offset_ps, CAUGHT_RESPONSE_CYCLES));
+        end else if (caught && response != 2'b10) begin
+            fail($sformatf("%s caught by the core reset (%0d ps before the edge) answered %0d, expected SLVERR",
+                           transfer, offset_ps, response));
+        end else if (caught && is_read && data != 32'd0) begin
+            fail($sformatf("read caught by the core reset (%0d ps before the edge) returned %08x, expected zero",
+                           offset_ps, data));
+        end else if (!caught && response != 2'b00) begin
+            fail($sformatf("%s accepted after the core reset answered %0d", transfer, response));
+        end
+        while (!rst_n) begin
+            @(posedge clk);
+        end
+        if (accepted && !caught && !is_read) begin
+            read_check(REG_QUANT, 32'h123, 32'hFFFFFFFF, 2'b00);
+            write_check(REG_QUANT, 32'd64, 4'hF, 2'b00);
+        end
+        read_check(REG_QUANT, 32'd64, 32'hFFFFFFFF, 2'b00);
+        read_check(REG_STATUS, 32'h0000_0014, 32'hFFFF_003F, 2'b00);
+    endtask
+
+    // Core reset asserted offset_ps before the first clk edge at which trk_peak_ready is high
+    // under a record on offer, then a read in the first axi_clk cycle after the release
+    task automatic record_reset(input int offset_ps, input int length_ps, input logic [11:0] address,
+                                input logic [31:0] expected, input logic [31:0] mask_bits);
+        logic [31:0] data;
+        logic [1:0] response;
+        logic done;
+        int waited;
+        waited = 0;
+        while (!(trk_peak_valid && !trk_peak_ready) && waited < AXI_TIMEOUT) begin
+            @(posedge clk);
+            waited = waited + 1;
+        end
+        if (waited >= AXI_TIMEOUT) begin
+            fail("no record held on offer before the core reset");
+            return;
+        end
+        @(posedge clk);
+        #(DRIVE_NS);
+        ready_mode = 0;
+        @(posedge clk);
+        #(period_ns - real'(offset_ps) / 1000.0);
+        drive_reset(RESET_CORE, 1'b0);
+        #(real'(length_ps) / 1000.0);
+        drive_reset(RESET_CORE, 1'b1);
+        axi_read(address, data, response, done);
+        if (!done || response != 2'b00) begin
+            fail("read in the first cycle after the core reset not completed with OKAY");
+        end else if ((data & mask_bits) != (expected & mask_bits)) begin
+            fail($sformatf("read in the first cycle after the core reset gave %08x, expected %08x", data, expected));
+        end
+    endtask
+
+    // AXI reset asserted offset_ps before the clk edge at which the register file starts a
+    // write. That edge is one clk period after the handshake edge, and the access has been
+    // passed to clk there, so it completes as written and its response is dropped.
+    task automatic request_reset(input int offset_ps, input logic [11:0] address, input logic [31:0] data,
+                                 input int length_ps);
+        logic [31:0] level_before;
+        logic [31:0] level_after;
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        logic [31:0] error_before;
+        logic [31:0] error_after;
+        logic [31:0] value_after;
+        realtime handshake_ns;
+        int waited;
+        read_value(REG_LEVELS, level_before);
+        read_value(REG_STATUS, status_before);
+        read_value(REG_ERROR, error_before);
+
+        @(posedge axi_clk);
+        s_axi_awaddr <= #(DRIVE_NS) address;
+        s_axi_wdata <= #(DRIVE_NS) data;
+        s_axi_wstrb <= #(DRIVE_NS) 4'hF;
+        s_axi_awvalid <= #(DRIVE_NS) 1'b1;
+        s_axi_wvalid <= #(DRIVE_NS) 1'b1;
+        waited = 0;
+        do begin
+            @(posedge axi_clk);
+            waited = waited + 1;
+        end while (!(s_axi_awready && s_axi_awvalid) && waited < AXI_TIMEOUT);
+        handshake_ns = $realtime;
+        s_axi_awvalid <= #(DRIVE_NS) 1'b0;
+        s_axi_wvalid <= #(DRIVE_NS) 1'b0;
+        if (waited >= AXI_TIMEOUT) begin
+            fail($sformatf("write to %03x never accepted", address));
+            return;
+        end
+
+        // Timed from the handshake edge itself, because one simulator holds the task for
+        // the delays of the assignments above
+        #(handshake_ns + period_ns - real'(offset_ps) / 1000.0 - $realtime);
+        drive_reset(RESET_AXI, 1'b0);
+        #(real'(length_ps) / 1000.0);
+        drive_reset(RESET_AXI, 1'b1);
+        waited = 0;
+        while (waited < 40) begin
+            @(posedge axi_clk);
+            waited = waited + 1;
+            if (s_axi_bvalid || s_axi_rvalid) begin
+                fail($sformatf("response after the AXI reset %0d ps before the register file's edge", offset_ps));
+                break;
+            end
+        end
+
+        read_check(REG_ID, 32'h4143_5131, 32'hFFFFFFFF, 2'b00);
+        read_value(REG_LEVELS, level_after);
+        read_value(REG_STATUS, status_after);
+        read_value(REG_ERROR, error_after);
+        if (address == REG_JOB && level_after[8:0] != level_before[8:0] + 9'd1) begin
+            fail($sformatf("job queue went from %0d to %0d words over a JOB write passed to clk before an AXI reset %0d ps before the register file's edge",
+                           level_before[8:0], level_after[8:0], offset_ps));
+        end
+        if (address != REG_JOB && level_after[8:0] != level_before[8:0]) begin
+            fail($sformatf("job queue went from %0d to %0d words over a write to %03x", level_before[8:0],
+                           level_after[8:0], address));
+        end
+        if (status_after[1] != status_before[1]) begin
+            fail($sformatf("TIME_PENDING went from %0d to %0d over a write to %03x", status_before[1], status_after[1],
+                           address));
+        end
+        if (error_after != error_before) begin
+            fail($sformatf("ERROR went from %08x to %08x over a write to %03x", error_before, error_after, address));
+        end
+        if (address == REG_QUANT) begin
+            read_value(REG_QUANT, value_after);
+            if (value_after != {21'd0, data[10:0]}) begin
+                fail($sformatf("QUANT holds %08x after a write of %08x passed to clk before an AXI reset %0d ps before the register file's edge",
+                               value_after, data, offset_ps));
+            end
+            quant_written = data[10:0];
         end
     endtask
 
@@ -1029,6 +1389,9 @@ module acq_tb;
             fail("write and read in one cycle did not both complete");
         end else if (read_data != data) begin
             fail($sformatf("read raised with a write returned %08x, not the written %08x", read_data, data));
+        end
+        if (address[11:2] == REG_QUANT[11:2]) begin
+            quant_written = data[10:0];
         end
     endtask
 
@@ -1227,6 +1590,19 @@ module acq_tb;
                                   int'($signed(case_words[pc + 2][7:0])), case_words[pc + 1]);
                     pc = pc + 3;
                 end
+                8'h15: begin
+                    handshake_reset(immediate[16], immediate & 16'hFFFF, int'(case_words[pc + 1]));
+                    pc = pc + 2;
+                end
+                8'h16: begin
+                    record_reset(immediate, int'(case_words[pc + 1]), 12'(case_words[pc + 2]), case_words[pc + 3],
+                                 case_words[pc + 4]);
+                    pc = pc + 5;
+                end
+                8'h17: begin
+                    request_reset(immediate, 12'(case_words[pc + 1]), case_words[pc + 2], int'(case_words[pc + 3]));
+                    pc = pc + 4;
+                end
                 8'h11: begin
                     read_range(12'(immediate), int'(case_words[pc + 1][15:8]), int'(case_words[pc + 1][7:0]),
                                case_words[pc + 2], case_words[pc + 3]);
@@ -1274,6 +1650,12 @@ module acq_tb;
         held_valid = 1'b0;
         write_outstanding = 1'b0;
         read_outstanding = 1'b0;
+        ports_checked = 1'b0;
+        core_reset_axi_edges = 0;
+        axi_reset_axi_edges = 0;
+        core_reset_clk_edges = 0;
+        quant_written = 11'd64;
+        core_resets = 0;
         rst_n = 1'b0;
         axi_rst_n = 1'b0;
         smp_rst_n = 1'b0;
@@ -1384,6 +1766,20 @@ module acq_tb;
             test_mode = 1'b0;
             repeat (16) @(posedge clk);
         end
+
+        // The partners' view starts from the ports as they stand, since an output that has
+        // not changed since time 0 leaves its random start value there
+        s_axi_awready_board = s_axi_awready;
+        s_axi_wready_board = s_axi_wready;
+        s_axi_arready_board = s_axi_arready;
+        s_axi_bvalid_board = s_axi_bvalid;
+        s_axi_bresp_board = s_axi_bresp;
+        s_axi_rvalid_board = s_axi_rvalid;
+        s_axi_rresp_board = s_axi_rresp;
+        s_axi_rdata_board = s_axi_rdata;
+        trk_peak_valid_board = trk_peak_valid;
+        trk_peak_data_board = trk_peak_data;
+        ports_checked = 1'b1;
 
         run_program();
 
