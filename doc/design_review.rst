@@ -499,3 +499,67 @@ The reviewer's minor findings and what became of them:
   RTL was asked for. The patch of section 7.7 changes files of the top
   alone, which a diff of the patched copy against the RTL shows, and the
   derivative's proof takes the cluster as a black box. No such run was made.
+
+7. Faults of the released top
+=============================
+
+Simulation of release 1.5's top against the interface specification, and a
+reading of its reset crossings and of the CI flow gate, found the faults
+below. Each is repaired in the top's own RTL or in the flow, for both top
+levels, and each test was seen failing on the released top RTL and passing on
+the repaired one. Run 025 lays both top levels out again and signs them off.
+
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
++======+==========+================================================+============================================+==================================+=========+
+| T1   | high     | A sample reset of minimum length inside a      | The sample FIFO watches, under the core    | +test=window_faults (minimum     | fixed   |
+|      |          | running window drops about 10 input samples,   | reset alone, for valid samples that arrive | sample resets near the start, in |         |
+|      |          | less than one decimated sample. Each           | while its reset is asserted. On a loss     | the middle and near the end of   |         |
+|      |          | channel's millisecond still holds 1,021 to     | each lane sends every channel a marked     | milliseconds of a one-window job |         |
+|      |          | 1,023 samples and passes as valid, and the     | sample and then none until the first epoch | set: MS_INVALID, and VOID in all |         |
+|      |          | rest of the window is correlated 0.6 half chip | after the loss, so the cluster judges the  | 16 records)                      |         |
+|      |          | late.                                          | cut millisecond invalid by its own rules   |                                  |         |
+|      |          |                                                | (interface specification, section 6.1).    |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| T2   | high     | With TIME written after EPOCH_LATE, the first  | The epoch monitor records that the late    | +test=window_faults (TIME        | fixed   |
+|      |          | epoch that arrives sets TIME_VALID, and the    | bound passed and gives the clusters time   | written while epochs are         |         |
+|      |          | clusters see time valid at it. Running jobs go | invalid at the first forwarded epoch after | missing: 16 records with         |         |
+|      |          | on 0.167 ms off the signal and report noise    | it, while TIME_VALID still rises from the  | TIME_INVALID, NO_RESULT and a    |         |
+|      |          | peaks as results.                              | written time (interface specification,     | tag of zero; a job dealt after)  |         |
+|      |          |                                                | section 4.3).                              |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| T3   | high     | rst_n cleared the AXI4-Lite ready registers    | rst_n and axi_rst_n pass two-stage         | +test=reset_cross (rst_n 0.1 to  | fixed   |
+|      |          | and the transfer flag as it fell, so an        | synchronizers for the assertion and the    | 1.5 ns before a write's and a    |         |
+|      |          | assertion just before a handshake edge was     | release, so every output that a port       | read's handshake edge with the   |         |
+|      |          | seen one way by the slave and the other by the | partner samples changes only at an edge of | master 2 ns behind the port;     |         |
+|      |          | master, and the bus could hang. The core reset | its own clock. A transfer not answered by  | the hand-off seen 2 ns late;     |         |
+|      |          | cleared trk_peak_valid and trk_peak_data off a | the fourth axi_clk edge after rst_n falls  | every port output checked to     |         |
+|      |          | clock edge.                                    | ends with SLVERR (interface                | change only at its clock's edge) |         |
+|      |          |                                                | specification, sections 2.1 and 3).        |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| T4   | medium   | axi_rst_n cleared the request's flag, address  | The request's address, data and direction  | +test=reset_cross (axi_rst_n     | fixed   |
+|      |          | and data as it fell, and registers on clk took | carry no reset, and its flag and every     | 100, 250 and 400 ps before the   |         |
+|      |          | them unqualified, so an access could be taken  | other register of the slave change only at | register file's start edge of    |         |
+|      |          | in part.                                       | axi_clk edges, so an access passed to clk  | JOB and QUANT writes: each is    |         |
+|      |          |                                                | is done as written.                        | done as written)                 |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| T5   | medium   | The CI flow gate passed any number of router   | Markers at a trk\_ pin on the notch are    | make flow-gate-refuses in CI:    | fixed   |
+|      |          | markers at the top once its key was listed,    | counted apart and may not exceed the       | eight one-fault summaries, each  |         |
+|      |          | and judged no open or unrouted wire.           | pending row's figure; every other marker   | refused on its own figure        |         |
+|      |          |                                                | and every wiring fault fails at both       |                                  |         |
+|      |          |                                                | levels, the cluster's final stage now      |                                  |         |
+|      |          |                                                | running the wiring check.                  |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+
+T3 and T4 cannot be seen in a zero-delay simulation as they occur in
+silicon. The bench shows their causes at the ports: the master's view of the
+slave through 2 ns, the tracking engine's view through 2 ns, a check that each
+output changes only at its clock's edge, and the outcome of an access whose
+host reset falls just before the register file's edge. A response with some
+data bits cleared and a partly cleared record are not shown directly.
+
+Two limits remain. A sample whose edge comes just before the FIFO's reset is
+asserted, and up to three samples that arrive while the release synchronizers
+fill, are lost without a mark. A source that is silent through a sample reset
+and starts again at once therefore loses them from the millisecond's count,
+as the workload's silent reset does.
