@@ -160,7 +160,9 @@ bench run or a timing run that shows it.
 |      |          | one behind for good, so windows miss the       | TIME_VALID and ends running jobs with the  | epoch, EPOCH_LATE, records       |         |
 |      |          | meander edges and every later time tag is      | time-invalid flag, and the host aids time  | marked time-invalid, then time   |         |
 |      |          | wrong.                                         | again (interface specification, section    | aided again and a full window    |         |
-|      |          |                                                | 4.3).                                      | searched)                        |         |
+|      |          |                                                | 4.3).                                      | searched); +test=window_faults   |         |
+|      |          |                                                |                                            | with TIME written in the gap     |         |
+|      |          |                                                |                                            | (section 7, T2)                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | S5   | medium   | The top's tree balances each cluster's clk pin | The cluster's views record the mean        | make LEVEL=acq_top clock-balance | fixed   |
 |      |          | by the latest register that its timing view    | insertion delay at each corner, and the    | and flat-timing (run 011):       |         |
