@@ -47,18 +47,18 @@ Release     Layout
             releases 1.4 and 1.5 are built unchanged, commit 3da8f98
 ==========  ===========================================================
 
-Release 1.4 keeps release 1.3's outlines, pins, supply grids and clock
-structure at both levels, so both abstracts have release 1.3's pins and
-obstructions, and only their antenna figures change. Both levels are laid out
-again with their spare cells, so every other view is new, and the figures
-below are release 1.4's where a run of 018 or later is named. ``make
-handoff-all`` writes release 1.4's views, and ``make LEVEL=acq_top
-eco-handoff`` after it release 1.5's top views in build/time_overwrite/handoff.
-``make handoff-all`` then writes the rectangular derivative's views in
-build/acq_top_rect/handoff.
-An earlier release's views are built from its commit (1.4: c38351d, 1.3:
-8803a90) with ``make handoff-all``, and release 1.2's with ``make
-LEVEL=acq_top eco-handoff`` after it at 24dca3b.
+The current layouts of both top levels (run 025) carry the top's repaired
+RTL, which holds release 1.5's register bits in the RTL itself and changes the
+reset timing at the ports (section 5.1 and the interface specification,
+sections 2.1 and 3). The cluster is release 1.4's, byte for byte, so its views
+are release 1.4's. Each top keeps its release's outline, pins, supply grid and
+clock structure, so its abstract has the same pins and obstructions, and
+every other view is new. ``make handoff-all`` writes the cluster's, the L's
+and the rectangular derivative's views. An earlier release's views are built
+from its commit with ``make handoff-all``: 1.6 at 3da8f98 (with release 1.5's
+top views from ``make LEVEL=acq_top eco-handoff`` after it), 1.4 at c38351d,
+1.3 at 8803a90, and release 1.2's with ``make LEVEL=acq_top eco-handoff``
+after it at 24dca3b.
 
 2. Hand-off views
 =================
