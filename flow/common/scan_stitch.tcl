@@ -118,10 +118,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set south [lsort -integer -decreasing -index 1 [lrange $column $half end]]
     set members [lsort -index 3 [concat $north $south]]
 
-    # A chain must not end on a synchronizer's first stage
-    if {[string match $sync_first_stage [[lindex $members end 2] getName]]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # A chain must not end on a synchronizer's first stage, and the stages of
+    # a pointer synchronizer can stand side by side, so the last member that
+    # is none goes to the end
+    set index [expr {[llength $members] - 1}]
+    while {$index >= 0 && [string match $sync_first_stage [[lindex $members $index 2] getName]]} {
+        incr index -1
     }
+    if {$index < 0} {
+        error "stitch: chain $chain holds synchronizer first stages alone"
+    }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     lappend order $members
 }
 

@@ -14,38 +14,17 @@ peak for its slot's interchannel bias and hands it to the tracking engine.
 
 ## Targets and results
 
-Release 1.6 adds acq_top_rect, a rectangular top level with release 1.5's
-function on release 1.4's cluster, for a chip whose tracking engine sits
-beside the block's right edge (section "Release 1.6" below). Releases 1.4
-and 1.5 are built unchanged, byte for byte. The derivative's figures in the
-table come from its layout and its whole sign-off with `--record` (run 023):
-it passes 29 checks and fails on its mutants alone (25 of 30, the same five
-survivors), so it is **not signed off** either. Release 1.6 is commit
-3da8f98. Its release run (run 024: `make signoff THREADS=14
-SIGNOFF_FLAGS=--release` on a clean clone, 121.5 minutes) passed every
-project step, rebuilt the cluster, release 1.4's top and release 1.5's ECO
-byte for byte against run 021 and the derivative against run 023, gave the
-cluster SIGNOFF PASS, and failed each top on its mutants alone, record
-checks included.
-
-Release 1.5 is commit 12a4a18. It adds ERROR[4] TIME_OVERWRITE and STATUS[6]
-ERROR_ANY to release 1.4's top in the metal and via layers alone, from the
-top's spare cells (section "Release 1.5" below); the cluster is release 1.4's,
-byte for byte. Its release run (run 021: `make signoff THREADS=14
-SIGNOFF_FLAGS=--release` on a clean clone, 113 minutes) passed every project
-step and rebuilt release 1.4's levels and the ECO byte for byte. Release 1.4 is commit c38351d: it added the spare cells to both
-levels, laid out again on release 1.3's floorplans, pins, grids and clock
-structure. The table gives release 1.4's figures from the whole sign-offs of
-its layouts (run 018, with `--record`, repeated by its release run 019), and
-release 1.5's top where it names run 020 (the ECO's sign-off with
-`--record`). "Sign-off" means the installed `signoff` command, which the
-project needs. The cluster is signed off (SIGNOFF PASS at the release bars,
-run 019 and 021). The top is **not signed off**: release 1.4's top and
-release 1.5's ECO each pass every other check and fail on their mutants
-(25 of 30 caught, 26 asked), as in every release before. In run 021 the ECO's
-record check also failed, because its `--record` rows were committed after
-the release commit; with them, the ECO's sign-off at the release bars passes
-31 checks and fails on its mutants alone (section "Release 1.5").
+Both top levels, the L (acq_top) and the rectangular derivative
+(acq_top_rect), are laid out again from the top's repaired RTL, which carries
+release 1.5's ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY in `rtl/` itself
+(section "Top repairs" below). The cluster is release 1.4's layout, byte for
+byte. The table's figures come from run 025, the layouts of commit
+RUN025_COMMIT and their whole sign-offs with `--record`, unless another run is
+named. "Sign-off" means the installed `signoff` command, which the project
+needs. The cluster is signed off (SIGNOFF PASS). Neither top is: each passes
+every other check and fails on its mutants (MUTANTS_TOP of 30 caught, 26
+asked), as in every release. Releases 1.1 to 1.6 stay at their commits
+(sections below); release 1.6 is 3da8f98.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -70,6 +49,57 @@ the release commit; with them, the ECO's sign-off at the release bars passes
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20; release 1.5 25 of 30, control 20 of 20; derivative 25 of 30, control all caught | sign-off mutants |
 | Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
 | CI time | about 30 minutes, at most 42 | 26.6 minutes for a clean `.ci/run` of 50ad4f8 with HOME empty, every step rc 0; the mutant runs take 24 (top) and 27 (cluster) of them at 6 and 7 jobs, beside the flows and checks at 2 threads (26.4 minutes, the derivative's steps 8.3 of them, release 1.5's ECO 6.4) | clean clone, 50ad4f8 |
+
+## Top repairs
+
+Simulation of release 1.5's top against the interface specification found
+four faults in the top's RTL, and the CI flow gate was weaker than the
+requirements ask (design review, section 7). The repairs change the top's
+own RTL and flow alone, through the cluster's existing ports, and both top
+levels take them.
+
+- Sample reset: a valid sample that arrives while the sample FIFO's reset is
+  asserted now marks a loss, and each lane then sends every channel a marked
+  sample and no more until the first epoch after the loss, so the cluster
+  judges the cut millisecond invalid (interface specification, section 6.1).
+  Test: `+test=window_faults`, three minimum sample resets in a one-window
+  job set, VOID in all 16 records.
+- Time aided while epochs are missing: the clusters see time invalid at the
+  first epoch after EPOCH_LATE, even when a TIME write in the gap sets
+  TIME_VALID there (section 4.3). Test: `+test=window_faults`, every running
+  job ends with TIME_INVALID and NO_RESULT.
+- Core reset at the host and hand-off ports: rst_n and axi_rst_n pass
+  synchronizers for assertion as well as release, so every output that a
+  port partner samples changes only at an edge of its own clock, and an
+  accepted transfer not yet answered ends with SLVERR (sections 2.1 and 3).
+  Test: `+test=reset_cross`, with the master and the tracking engine
+  sampling through 2 ns.
+- Host reset at the register access: the request's fields carry no reset and
+  its flag falls only at an axi_clk edge, so an access passed to clk is done
+  as written. Test: `+test=reset_cross`.
+- Flow gate: router markers at the top are split into the 67 `trk_` pin
+  markers on the notch, held to their pending figure, and all others, which
+  fail; wiring faults fail at both levels, the cluster's final stage now
+  running the wiring check (`make flow-gate-refuses`, eight cases).
+
+Release 1.5's ECO (`eco/time_overwrite`: patches, ECO stage, sign-off
+configuration) stays in the tree, outside the build and CI, since `rtl/`
+now holds its function: `git checkout 070bd81 && make LEVEL=acq_top eco-all
+eco-handoff` rebuilds release 1.5's top.
+
+Open after the repairs (each with its figure and cause in `signoff/pending`
+or the design review):
+
+- Mutants: MUTANTS_TOP of 30 at each top, the same survivors inside the
+  clusters' RTL.
+- The bench's six runs take BENCH_S s, over the 40 s asked.
+- A sample whose edge comes just before a sample reset, and up to three
+  samples that arrive while the FIFO's release synchronizers fill, are lost
+  without a mark.
+- A partly cleared response or record, which only delays in silicon could
+  give, is not shown by the bench; its causes are.
+- The derivative's route-stage estimate, 11 of 20; the 67 notch markers of
+  the L (tool row).
 
 ## Release 1.6
 
@@ -355,22 +385,22 @@ equivalence tools described in `tools/README.rst`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown, release 1.5's ECO (`eco-all`, its proof's bad case, its spare check and its sign-off bench), and the rectangular derivative's flow to GDS with its flow gate, early sign-off, floorplan check and final-netlist proof, each with its bad case; step times in `build/ci.times` |
+| `make ci` | the continuous-integration run: sign-off's lock, design, bench, coverage and mutant checks of both levels, beside both levels' flows to GDS with the flow gate and its bad cases, early sign-off, the floorplan checks, final-netlist equivalence, scan shift and four-state simulation, the latency test, the GDS grid check, the clock balance check's bad case, the clock gating proofs, the spare check with its bad cases and the bad cases of the gate count and power breakdown, and the rectangular derivative's flow to GDS with its flow gate, early sign-off, floorplan check and final-netlist proof, each with its bad case; step times in `build/ci.times` |
 | `make flat-timing LEVEL=acq_top` | flat timing across both levels, all four instances |
 | `make LEVEL=acq_top clock-balance` | each cluster's mean clock arrival against the top's port registers, from the flat run |
 | `make LEVEL=acq_top budget-record` | the rebudget record and budget table (`doc/budgets.rst`) from the committed flat figures |
-| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first, then release 1.5's top views from the ECO in `build/time_overwrite/handoff/` and the rectangular derivative's in `build/acq_top_rect/handoff/` |
+| `make handoff-all` | both levels to their final layouts and every hand-off view, cluster first, then the rectangular derivative's in `build/acq_top_rect/handoff/` |
 | `make LEVEL=<level> handoff` | one level's hand-off views in `build/<level>/handoff/`: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists, and the SDC of func, shift and capture with the constraint set |
-| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; then release 1.5's ECO built, signed off (`signoff/acq_top_time_overwrite.toml`) and checked in the same way, and the rectangular derivative (`signoff/acq_top_rect.toml`) after it; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
+| `make signoff` | both levels rebuilt from nothing, `signoff run` at both levels, then the top's power breakdown, the gates' open shares, the gating proofs, flat timing with this run's budget table, scan shift, four-state reset, floorplan checks, the spare checks, stream latency, clock balance and the GDS grid check; then the rectangular derivative (`signoff/acq_top_rect.toml`) in the same way; fails if any fails (`SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv`) |
 | `make LEVEL=acq_top gating` | the open share of every clock gate over the workload (`gating-refuses`: a gate held open and a failed run must be refused) |
 | `make LEVEL=acq_top equiv-gating` | the synthesized netlist proved equal to the RTL with every clock gate open; `equiv-gating-final` for the final netlist, `equiv-gating-refuses` for a copy with one enable short of a term |
 | `make LEVEL=acq_top power-breakdown` | the top's sign-off power by cell group, unit and clock gate (`scripts/power_breakdown.py`) |
 | `make LEVEL=<level> spares` | the spare groups of the final layout: make-up, ties, scan and clock isolation, open outputs and spread (`spares-refuses`: seven edited layouts must be refused); `spare-reach` gives the registers within a two-stage fix, `spares-picture` a picture with the groups highlighted |
 | `make LEVEL=acq_top kit-grid` | off-grid shapes of the merged GDS, held to the kit's SRAM layouts |
-| `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top, `LEVEL=acq_top_rect` for the rectangular derivative (its patched copy made by `rect-src`) |
+| `make LEVEL=acq_cluster place` | the cluster through placement; `LEVEL=acq_top` for the top, `LEVEL=acq_top_rect` for the rectangular derivative (its renamed copy made by `rect-src`) |
 | `make LEVEL=<level> congestion-map` | a picture of the gcell edges that the global route left short of tracks (`scripts/congestion_map.py`) |
 | `make LEVEL=<level> check-floorplan` | the project's floorplan and scan target check |
-| `make LEVEL=acq_top eco-all` | release 1.5: the patched copy (`eco-src`), its synthesis, the ECO stage on release 1.4's final top with its GDS (`eco-layout`), the proof of its netlist against the patched RTL (`eco-equiv`, `eco-equiv-refuses` for an edited copy) and the patched bench (`eco-bench`); `eco-handoff` writes release 1.5's top views, and `eco-flat`, `eco-clock-balance`, `eco-stream-latency`, `eco-scan`, `eco-xprop`, `eco-spares`, `eco-gating`, `eco-floorplan` and `eco-kit-grid` run the project's checks on its layout |
+| `make flow-gate-refuses` | the flow gate on each one-fault summary of `tests/cases/flow_gate_bad`, each of which it must refuse |
 
 `build/` is a link to a folder outside the repository; a clean clone makes it
 on first use. Most of a clean run of `.ci/run` is the mutant runs of both
