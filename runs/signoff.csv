@@ -53,19 +53,19 @@ acq_top_rect,bench_channel_ms_cycles,4088
 acq_top_rect,bench_sustained_from_ns,3.17449e+06
 acq_top_rect,bench_sustained_to_ns,3.31968e+07
 acq_top_rect,bench_tail_cycles,41
-acq_top_rect,cell_area_um2,747181
+acq_top_rect,cell_area_um2,749833
 acq_top_rect,core_area_um2,1.19479e+06
 acq_top_rect,die_area_um2,6.7064e+06
-acq_top_rect,excepted_endpoints,28388
+acq_top_rect,excepted_endpoints,28390
 acq_top_rect,exceptions,12
-acq_top_rect,hold_slack_ns,0.07879
+acq_top_rect,hold_slack_ns,0.096168
 acq_top_rect,max_delays_ns,47.843
 acq_top_rect,period_ns,7.843
-acq_top_rect,power_mw,59.5034
-acq_top_rect,setup_slack_ns,1.21782
-acq_top_rect,synth_cells,31064
-acq_top_rect,timed_endpoints,65209
-acq_top_rect,wire_length_um,3.0952e+06
+acq_top_rect,power_mw,59.2432
+acq_top_rect,setup_slack_ns,1.31162
+acq_top_rect,synth_cells,31235
+acq_top_rect,timed_endpoints,65471
+acq_top_rect,wire_length_um,3.11825e+06
 acq_top_time_overwrite,bench_channel_ms_cycles,4088
 acq_top_time_overwrite,bench_sustained_from_ns,3.17449e+06
 acq_top_time_overwrite,bench_sustained_to_ns,3.31968e+07
