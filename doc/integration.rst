@@ -412,13 +412,14 @@ from the chain records of the final layouts.
 ============================  ==================  ==============================  ==============
 Chains                        Through             Pins                            Flops a chain
 ============================  ==================  ==============================  ==============
-0 to 3                        top's own logic     bottom edge, TopMetal1          1,767 or 1,768
+0 to 3                        top's own logic     bottom edge, TopMetal1          1,779 or 1,780
 4 + 8c to 11 + 8c             u_cluster_c         bottom edge under the cluster,  553 or 554
                                                   top edge for u_cluster_0
 ============================  ==================  ==============================  ==============
 
-Chain 0 passes two lockup latches and chain 1 one, where they change clock
-domain. The cluster chains pass through the top with no register.
+In the L's layout of run 025 chain 0 passes two lockup latches and chain 1
+one, where they change clock domain; the derivative's chains pass one each,
+but chain 1 none. The cluster chains pass through the top with no register.
 
 6. Timing budgets
 =================

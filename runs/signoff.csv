@@ -19,19 +19,19 @@ acq_top,bench_channel_ms_cycles,4088
 acq_top,bench_sustained_from_ns,3.17449e+06
 acq_top,bench_sustained_to_ns,3.31968e+07
 acq_top,bench_tail_cycles,41
-acq_top,cell_area_um2,753357
+acq_top,cell_area_um2,750559
 acq_top,core_area_um2,4.40788e+06
 acq_top,die_area_um2,8.59078e+06
-acq_top,excepted_endpoints,28396
+acq_top,excepted_endpoints,28390
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.09244
+acq_top,hold_slack_ns,0.071009
 acq_top,max_delays_ns,47.843
 acq_top,period_ns,7.843
-acq_top,power_mw,59.6721
-acq_top,setup_slack_ns,0.806748
+acq_top,power_mw,59.1993
+acq_top,setup_slack_ns,0.77215
 acq_top,synth_cells,31235
-acq_top,timed_endpoints,65474
-acq_top,wire_length_um,2.84182e+06
+acq_top,timed_endpoints,65471
+acq_top,wire_length_um,2.78506e+06
 acq_top_epoch_late_bound,bench_channel_ms_cycles,4088
 acq_top_epoch_late_bound,bench_sustained_from_ns,3.17449e+06
 acq_top_epoch_late_bound,bench_sustained_to_ns,3.31968e+07

@@ -131,6 +131,12 @@ reason = "every register is a 32-bit word, so the byte address bits 1 and 0 are 
 # ----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["u_sample_fifo.*"]
+to     = ["scan_out*"]
+reason = "scan chain 0 ends on a register of the sample FIFO, whichever the stitching by location puts last; in function mode a scan output has no defined value (Topshell-ACQ interface specification, section 1)"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_sample_fifo.read_gray", "u_sample_fifo.write_gray", "u_sample_fifo.read_running", "u_sample_fifo.write_running"]
 reason = "the sample FIFO's Gray-coded pointers and each side's running level, each bit into a two-stage synchronizer of the other side"
@@ -140,12 +146,6 @@ scheme = "synchroniser"
 from   = ["u_sample_fifo.dropping"]
 to     = ["u_sample_fifo.u_dropping.*"]
 reason = "the sample FIFO's loss level on smp_clk, into a two-stage synchronizer on clk; each of its pulses lasts at least one smp_clk cycle, 7.8 clk cycles"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_sample_fifo.*"]
-to     = ["scan_out*"]
-reason = "scan chain 0 ends on a register of the sample FIFO, whichever the stitching by location puts last; in function mode a scan output has no defined value (Topshell-ACQ interface specification, section 1)"
 
 [[crossing]]
 scheme = "qualified"
