@@ -65,3 +65,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 023,acq_top_rect,flat,0.933,,0.079,,,,every cluster port within budget in all four instances; balance within 0.062 ns; stream latency 4
 024,acq_top_rect,signoff,1.218,0.000,0.079,,0,747181,release 1.6 run on a clean clone of 3da8f98 (121.5 min): every project step PASS; 30 checks pass, record included; FAIL on mutants alone (25 of 30, control all caught); final DEF equal to run 023
 024,acq_top,signoff,0.873,0.000,0.093,,0,744258,release 1.6 run: release 1.4's top rebuilt byte for byte (and the ECO, 31 pass); FAIL on mutants alone; cluster SIGNOFF PASS
+025,acq_cluster,signoff,0.565,0.000,0.119,,0,518100,cluster rebuilt to release 1.4's DEF byte for byte; whole sign-off with --record on the six-run bench: SIGNOFF PASS (29); mutants 27 of 30; 10.96 mW
+025,acq_top,final,0.578,0.000,0.248,,67,750560,L laid out from synthesis with the repaired top RTL and the stitching fix; 67 notch markers, 0 others, 0 wiring faults; route estimate 1 of 20
+025,acq_top,signoff,0.772,0.000,0.071,,0,750560,28 pass; FAIL on crossings (listing order, passes with the scan output entry first in an --only run) and mutants (25 of 30, control 20 of 20); IR 0.080%/0.112%; 59.20 mW
+025,acq_top,flat,1.028,,0.002,,,,every cluster port within budget in all four instances; clock balance u_cluster_3 0.123 ns (pending); stream latency 4
+025,acq_top_rect,final,1.246,0.000,0.321,,0,749833,derivative laid out from synthesis with the repaired top RTL; 0 markers, 0 wiring faults; route estimate 11 of 20
+025,acq_top_rect,signoff,1.312,0.000,0.096,,0,749833,every check but mutants (not run): 29 pass; IR 0.077%/0.070%; 59.24 mW
+025,acq_top_rect,flat,1.238,,0.040,,,,every cluster port within budget in all four instances; clock balance u_cluster_2 0.101 ns (pending); stream latency 4

@@ -19,36 +19,37 @@ Both top levels, the L (acq_top) and the rectangular derivative
 release 1.5's ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY in `rtl/` itself
 (section "Top repairs" below). The cluster is release 1.4's layout, byte for
 byte. The table's figures come from run 025, the layouts of commit
-RUN025_COMMIT and their whole sign-offs with `--record`, unless another run is
-named. "Sign-off" means the installed `signoff` command, which the project
-needs. The cluster is signed off (SIGNOFF PASS). Neither top is: each passes
-every other check and fails on its mutants (MUTANTS_TOP of 30 caught, 26
-asked), as in every release. Releases 1.1 to 1.6 stay at their commits
-(sections below); release 1.6 is 3da8f98.
+ad81a6d and their sign-offs with `--record`, unless another run is named.
+"Sign-off" means the installed `signoff` command, which the project needs.
+The cluster is signed off (SIGNOFF PASS). Neither top is. The L passes 29 checks and fails on its mutants (25 of 30 caught, 26 asked, control 20 of 20); its whole run also failed the crossings check on a listing whose order let a synchroniser entry take the scan output path of this layout, and with the entry first an `--only crossings` run of the same layout passes. The
+derivative passes every check that its run included, all but the mutants,
+which were not run on it. At each top one cluster misses the 0.1 ns clock
+balance at the slow corner (0.123 ns at the L, 0.101 ns at the derivative),
+while flat timing meets every cluster port. Releases 1.1 to 1.6 stay at their
+commits (sections below); release 1.6 is 3da8f98.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns (1.3: +0.416/+0.037); top: setup +0.873 ns, hold +0.093 ns (1.3: +0.782/+0.043); release 1.5's top +0.830/+0.088 ns (run 020); rectangular derivative +1.218/+0.079 ns (run 023); every mode at every corner | sign-off slack |
-| Register fix in metal (1.5) | base layers frozen, no cell added, removed, moved or resized; setup within 0.1 ns and hold within 0.03 ns of 1.4 | 27 spares of two groups; frozen base layers, pins, outline and TopMetal1 and above unchanged; 0 cells added, removed, moved or resized; 71 nets rerouted (bound 106); masks Metal1 to Metal5 and Via1 to Via4 cut again | sign-off frozen and goals, run 020 |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.792 ns (max) and +0.017 ns (min); release 1.5 +0.755/+0.022 ns; derivative +1.107/+0.057 ns | `make LEVEL=acq_top flat-timing`, `eco-flat`, `make LEVEL=acq_top_rect flat-timing`, `doc/budgets.rst` |
-| Cluster clocks against the top's port registers | balanced within 0.1 ns | within 0.068 ns at both corners (release 1.5: 0.066 ns; derivative: 0.062 ns) | `make LEVEL=<level> clock-balance`, `eco-clock-balance` |
-| Clock gating | full, specification section 7.5 | cluster engine gated; top: 5,850 of 7,069 flops behind 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
-| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells (2.23% of its cells), farthest register 234 of 245 um; top 11 (0.53%), 531 of 560 um; 99.2% and 99.4% of the register inputs can take a two-stage fix from their nearest group; derivative 11 groups, 464.5 of 560 um, 100% | `make spares`, `make spare-reach` |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns; L: setup +0.772 ns, hold +0.071 ns; derivative: setup +1.312 ns, hold +0.096 ns; every mode at every corner | sign-off slack |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +1.028 / +0.002 ns (L) and +1.238 / +0.040 ns (derivative, max / min) | `make LEVEL=<level> flat-timing`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced within 0.1 ns | L: within 0.023 ns but u_cluster_3, 0.123 ns at the slow corner (pending); derivative: within 0.078 ns but u_cluster_2, 0.101 ns at the slow corner (pending) | `make LEVEL=<level> clock-balance` |
+| Clock gating | full, specification section 7.5 | cluster engine gated; top: 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
+| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells, farthest register 234 of 245 um; L 11 groups, 526.5 of 560 um; derivative 11 groups, 464.0 of 560 um | `make spares` |
 | Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster; the derivative a rectangle of at most 7,000,000 um2 | 6.715 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2); derivative 2072.64 x 3235.68 um (6,706,400 um2) | sign-off goals |
-| Starting utilization | 62% | top 62.0%, cluster 63.1% of rows (with the spares 65.8% and 67.4% once placed); derivative 62.1% (65.5% placed) | floorplan check |
+| Starting utilization | 62% | L 62.1%, derivative 62.4%, cluster 63.1% of rows (65.7%, 65.9% and 67.4% once placed) | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells (two in the L's lower row, one in each row of the derivative) | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
-| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,066 at synthesis (28,788 and 39,801 placed with the tree, repair and spares) | sign-off size |
-| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 of 1,767 and 1,768 (release 1.5: chain 1 has 1,770), and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim`, `eco-scan` |
-| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; top's own 15.74 mW, 59.58 mW in all (1.3: 14.77 and 58.50; 1.5: 59.62; derivative 15.66 and 59.50); spares 0.13 uW a cluster, 0.05 uW at the top | sign-off power, `make LEVEL=<level> power-breakdown` |
-| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, top 0.072% / 0.103%, derivative 0.070% / 0.050% (VDD / VSS) | sign-off ir |
+| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,235 at synthesis (28,788, and 40,629 in the L and 40,314 in the derivative, placed with the tree, repair and spares) | sign-off size |
+| Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 chains of 1,779 and 1,780 flops (the derivative alike), and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim` |
+| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; L 59.20 mW in all, its own 15.36 mW; derivative 59.24 mW in all, its own 15.40 mW | sign-off power, `make LEVEL=<level> power-breakdown` |
+| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, L 0.080% / 0.112%, derivative 0.077% / 0.070% (VDD / VSS) | sign-off ir |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four, in the L and in the derivative | tests/latency, `make stream-latency` |
-| Final netlist against the RTL | equivalent | both levels equivalent; release 1.5's netlist and the derivative's equal the patched RTL | `make equiv-final`, `eco-equiv` |
-| DRC, LVS | no marker | pass at both levels with the kit's extra rules (run 018; the top's drc and lvs from an `--only` run of the same layout); a release run leaves the extra rules out; the top takes the clusters as checked blocks | sign-off drc, lvs |
-| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; top 25 of 30, control 19 of 20; release 1.5 25 of 30, control 20 of 20; derivative 25 of 30, control all caught | sign-off mutants |
-| Bench time | under 40 s | 68 s for the five runs at each level in run 018, 78 s (cluster) and 70 s (top) in the release run (81.2 ms simulated, 73 in 1.3) | sign-off bench |
-| CI time | about 30 minutes, at most 42 | 26.6 minutes for a clean `.ci/run` of 50ad4f8 with HOME empty, every step rc 0; the mutant runs take 24 (top) and 27 (cluster) of them at 6 and 7 jobs, beside the flows and checks at 2 threads (26.4 minutes, the derivative's steps 8.3 of them, release 1.5's ECO 6.4) | clean clone, 50ad4f8 |
+| Final netlist against the RTL | equivalent | both top levels and the cluster equivalent; each level's edited copy refused | `make equiv-final`, `equiv-final-refuses` |
+| DRC, LVS | no marker | pass at all three levels with the kit's extra rules; the tops take the clusters as checked blocks | sign-off drc, lvs |
+| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; L 25 of 30, control 20 of 20; not run at the derivative in run 025, whose RTL and bench are the L's | sign-off mutants |
+| Bench time | under 40 s | 85 s for the six runs at the L and 104 s at the cluster in run 025 (94 ms simulated) | sign-off bench |
+| CI time | about 30 minutes, at most 42 | CI_TIME | CI_SRC |
 
 ## Top repairs
 
@@ -90,16 +91,23 @@ eco-handoff` rebuilds release 1.5's top.
 Open after the repairs (each with its figure and cause in `signoff/pending`
 or the design review):
 
-- Mutants: MUTANTS_TOP of 30 at each top, the same survivors inside the
-  clusters' RTL.
-- The bench's six runs take BENCH_S s, over the 40 s asked.
+- Mutants: 25 of 30 at the L (control 20 of 20), four survivors inside the
+  clusters' RTL and one in the sample loss watch's reset; not run at the
+  derivative.
+- Clock balance: u_cluster_3 of the L 0.123 ns and u_cluster_2 of the
+  derivative 0.101 ns from their port registers at the slow corner, against
+  0.1 ns.
+- The bench's six runs take 85 s (top) and 104 s (cluster), over the 40 s
+  asked.
 - A sample whose edge comes just before a sample reset, and up to three
   samples that arrive while the FIFO's release synchronizers fill, are lost
   without a mark.
 - A partly cleared response or record, which only delays in silicon could
   give, is not shown by the bench; its causes are.
-- The derivative's route-stage estimate, 11 of 20; the 67 notch markers of
-  the L (tool row).
+- The route stage's estimates (L 1 of 20, derivative 11 of 20), and the 67
+  notch markers of the L (tool row).
+- No release run on a clean clone was made; the steps of `make signoff` were
+  run one by one on the same builds.
 
 ## Release 1.6
 
