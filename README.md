@@ -21,7 +21,11 @@ release 1.5's ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY in `rtl/` itself
 byte. The table's figures come from run 025, the layouts of commit
 ad81a6d and their sign-offs with `--record`, unless another run is named.
 "Sign-off" means the installed `signoff` command, which the project needs.
-The cluster is signed off (SIGNOFF PASS). Neither top is. The L passes 29 checks and fails on its mutants (25 of 30 caught, 26 asked, control 20 of 20); its whole run also failed the crossings check on a listing whose order let a synchroniser entry take the scan output path of this layout, and with the entry first an `--only crossings` run of the same layout passes. The
+The cluster is signed off (SIGNOFF PASS). Neither top is. In its whole run
+the L passes 28 checks, fails on its mutants (25 of 30 caught, 26 asked,
+control 20 of 20), and fails the crossings check on a listing whose order let
+a synchroniser entry take the scan output path of this layout; with the scan
+output entry first, an `--only crossings` run of the same layout passes. The
 derivative passes every check that its run included, all but the mutants,
 which were not run on it. At each top one cluster misses the 0.1 ns clock
 balance at the slow corner (0.123 ns at the L, 0.101 ns at the derivative),
