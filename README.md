@@ -53,7 +53,7 @@ commits (sections below); release 1.6 is 3da8f98.
 | DRC, LVS | no marker | pass at all three levels with the kit's extra rules; the tops take the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; L 25 of 30, control 20 of 20; not run at the derivative in run 025, whose RTL and bench are the L's | sign-off mutants |
 | Bench time | under 40 s | 85 s for the six runs at the L and 104 s at the cluster in run 025 (94 ms simulated) | sign-off bench |
-| CI time | about 30 minutes, at most 42 | 50.1 minutes for a clean `.ci/run` of b4e6b43 with HOME empty, every step rc 0, while the L's whole sign-off ran beside it for its first 35 minutes; the mutant runs of both levels (six bench runs now) take 45 and 50 of them, the flows and checks 36 at 2 threads; over the aim | clean clone, b4e6b43 |
+| CI time | about 30 minutes, at most 42 | 50.1 minutes for a clean `.ci/run` of b4e6b43 with HOME empty, every step rc 0, while the L's whole sign-off ran beside it for its first 35 minutes; the sign-off parts of both levels (bench, coverage and the mutants of six bench runs) take 45 and 50 of them, the flows and checks 39 at 2 threads; over the aim | clean clone, b4e6b43 |
 
 ## Top repairs
 
