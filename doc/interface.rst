@@ -79,12 +79,17 @@ ignored.
 
 Every output of the slave changes only at a rising ``axi_clk`` edge. The ready
 signals are low from the second ``axi_clk`` edge after ``axi_rst_n`` falls
-until the fifth after it rises. They are low from the fourth ``axi_clk`` edge
-after ``rst_n`` falls, and can rise again from the fourth after it rises. A
-transfer that has been accepted but whose response is not yet valid at the
-fourth ``axi_clk`` edge after ``rst_n`` falls completes with SLVERR and, for a
-read, zero data. A response already valid on the bus completes as given,
-because AXI forbids changing it. The bus therefore never hangs.
+until the fifth after it rises.
+
+The slave sees a core reset two ``clk`` cycles before the core enters it
+(section 3). The ready signals are low from the third ``axi_clk`` edge after
+``rst_n`` falls, so the last transfer is accepted no later than the ``clk``
+edge at which the core enters reset. A transfer offered while the core is in
+reset waits with its ready signals low and is accepted once the core runs
+again. A transfer that has been accepted but whose response is not yet valid
+at the second ``axi_clk`` edge after ``rst_n`` falls completes with SLVERR
+and, for a read, zero data. A response already valid on the bus completes as
+given, because AXI forbids changing it. The bus therefore never hangs.
 
 2.2 Register map
 ----------------
@@ -152,10 +157,14 @@ dropped until the first read has passed the read pointer's synchronizer on
 (section 6.2).
 
 ``rst_n`` and ``axi_rst_n`` are each taken by a two-stage synchronizer on
-their own clock, for the assertion and the release alike. The logic that each
-resets enters reset at the second rising edge of its clock after the pin falls
-and leaves it at the second after the pin rises, so its registers change only
-at edges of their clock. These clocks must run while the reset is asserted.
+their own clock, for the assertion and the release alike, so the registers
+that they reset change only at edges of their clock. The AXI4-Lite slave
+enters reset at the second rising ``axi_clk`` edge after ``axi_rst_n`` falls
+and leaves it at the second after the pin rises. The core enters reset at the
+fourth rising ``clk`` edge after ``rst_n`` falls and leaves it at the fourth
+after the pin rises, two cycles behind its synchronizer, so that the slave has
+stopped accepting transfers first (section 2.1). These clocks must run while
+the reset is asserted.
 The sample FIFO's reset, the AND of ``rst_n`` and ``smp_rst_n``, is asserted
 asynchronously on both sides and released through a two-stage synchronizer in
 each, so it acts while either clock is stopped. In test_mode the synchronizers

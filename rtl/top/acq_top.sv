@@ -62,6 +62,15 @@ module acq_top (
         .data_out (core_reset_synced_n)
     );
 
+    // The slave stops taking transfers on the synchronized reset, and the core
+    // follows two clk cycles later. A ready raised before the slave sees the
+    // reset then completes its handshake no later than the core's entry edge.
+    logic [1:0] core_reset_delay_n;
+
+    always_ff @(posedge clk) begin
+        core_reset_delay_n <= {core_reset_delay_n[0], core_reset_synced_n};
+    end
+
     sync_bit u_axi_reset (
         .clk      (axi_clk),
         .rst_n    (1'b1),
@@ -69,7 +78,7 @@ module acq_top (
         .data_out (axi_reset_synced_n)
     );
 
-    assign core_rst_n  = test_mode ? rst_n : core_reset_synced_n;
+    assign core_rst_n  = test_mode ? rst_n : core_reset_delay_n[1];
     assign axi_reset_n = test_mode ? axi_rst_n : axi_reset_synced_n;
 
     // ------------------------------------------------------------------------
@@ -97,6 +106,7 @@ module acq_top (
     axi_slave u_axi_slave (
         .axi_clk         (axi_clk),
         .axi_rst_n       (axi_reset_n),
+        .core_reset_n    (core_reset_synced_n),
         .core_running    (core_running),
         .scan_en         (scan_en),
         .s_axi_awaddr    (s_axi_awaddr),

@@ -5,6 +5,7 @@
 module axi_slave (
     input  logic        axi_clk,
     input  logic        axi_rst_n,
+    input  logic        core_reset_n,
     input  logic        core_running,
     input  logic        scan_en,
 
@@ -52,16 +53,21 @@ module axi_slave (
     // Core state seen on axi_clk
     // ------------------------------------------------------------------------
 
-    // A core reset clears core_running for at least 9 clk cycles, so
-    // core_alive is low at two axi_clk edges or more, and a transfer in
-    // progress then ends with SLVERR.
+    // core_reset_n is the core reset two clk cycles before the core enters
+    // it, timed on axi_clk as a synchronous path. Ready is low from the first
+    // axi_clk edge that sees it low, so the last handshake falls no later
+    // than the core's entry edge, and a transfer in progress ends with SLVERR.
+    // After the release the slave waits for core_running, which rises only
+    // once the core has left reset.
     logic core_alive;
+    logic core_up;
     logic acknowledge_seen;
     logic can_accept;
     logic unused_byte_address;
 
     assign unused_byte_address = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
-    assign can_accept          = core_alive & ~acknowledge_seen;
+    assign core_up             = core_alive & core_reset_n;
+    assign can_accept          = core_up & ~acknowledge_seen;
 
     sync_bit u_core_alive (
         .clk      (axi_clk),
@@ -102,7 +108,7 @@ module axi_slave (
 
     logic response_bad;
 
-    assign response_bad = ~core_alive;
+    assign response_bad = ~core_up;
 
     // ------------------------------------------------------------------------
     // Request and read data
@@ -142,7 +148,7 @@ module axi_slave (
     always_ff @(posedge data_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             s_axi_rdata <= 32'd0;
-        end else if (state == SLAVE_BUSY && (!core_alive || acknowledge_seen) && !request_write) begin
+        end else if (state == SLAVE_BUSY && (!core_up || acknowledge_seen) && !request_write) begin
             s_axi_rdata <= response_bad ? 32'd0 : response_data;
         end
     end
@@ -194,7 +200,7 @@ module axi_slave (
                 end
 
                 SLAVE_BUSY: begin
-                    if (!core_alive || acknowledge_seen) begin
+                    if (!core_up || acknowledge_seen) begin
                         state   <= SLAVE_RESPOND;
                         request <= 1'b0;
                         if (request_write) begin
