@@ -182,9 +182,9 @@ rst_n       8 clk cycles and    Resets the channelizer, scheduler, both queues' 
 axi_rst_n   4 axi_clk cycles    Resets the AXI4-Lite slave alone. An access already passed to
                                 clk completes there, and its response is dropped.
 smp_rst_n   4 smp_clk cycles    Resets the sample FIFO on both sides. Samples are dropped
-                                until both sides are out of reset, and the milliseconds in
-                                which they are lost are invalid for every channel (section
-                                6.1).
+                                until both sides are out of reset, and a millisecond in which
+                                a sample arrives during the reset is invalid for every
+                                channel (section 6.1 gives the samples lost without a mark).
 ==========  ==================  ============================================================
 
 While smp_clk is stopped the FIFO's write side stays in reset after rst_n
