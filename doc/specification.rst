@@ -137,7 +137,13 @@ registers and on to the ports is then timed like any other path, and each
 output that a port partner samples (the AXI4-Lite channels, trk_peak_valid and
 trk_peak_data) changes only at an edge of its own clock. A record on offer on
 trk\_ that is not taken at the edge at which the core enters reset is
-withdrawn whole just after it. A request
+withdrawn whole just after it. The core's reset passes two more clk registers
+after its synchronizer, while the slave takes the synchronizer's output
+directly and drops its ready signals at the next axi_clk edge. The last
+handshake therefore falls no later than the core's entry edge, the fourth clk
+edge after rst_n falls, and a transfer still waiting for its access ends with
+SLVERR. After the release the slave waits for the core's running flag, taken
+through a synchronizer on axi_clk, before it accepts again. A request
 that the slave passes to clk is taken whole or not at all, because its address,
 data and direction carry no reset and its flag falls only at an axi_clk edge.
 Both clocks must therefore run while their reset is asserted, which the
@@ -158,8 +164,10 @@ so a reset while the source is silent marks nothing.
 The top sends its core reset to each cluster from one register per instance,
 timed on clk, and each cluster registers it once more before use. The rst_n
 pin clears those registers directly, so the clusters enter reset as the pin
-falls, two clk edges before the top logic. No cluster output reaches a port in
-those two cycles. All four instances leave reset in the same cycle, two clk
+falls, four clk edges before the top logic. No cluster output reaches a port in
+those four cycles: a peak record needs six clk edges from a cluster's port to
+trk\_, and a host read answered after the slave has seen the reset returns
+SLVERR with zero data. All four instances leave reset in the same cycle, two clk
 cycles after the top logic, which sends nothing on job\_ before the first
 epoch after time is aided.
 
@@ -171,9 +179,10 @@ below.
 ==========  ============================================================  ==================
 Reset       Observer that samples it                                      Edges needed
 ==========  ============================================================  ==================
-rst_n       core reset synchronizer                                       2 clk
-rst_n       AXI4-Lite slave, through core_running, which drops ready      2 axi_clk (4 clk)
-            and ends an accepted transfer with SLVERR
+rst_n       core reset synchronizer, whose output the AXI4-Lite slave     2 clk
+            takes to drop ready and end an accepted transfer with SLVERR
+rst_n       AXI4-Lite slave, through core_running, which holds ready low  4 clk after the
+            until the core has left reset                                 core's entry
 rst_n       sample side of the FIFO, through the shared reset             2 smp_clk
 axi_rst_n   AXI4-Lite reset synchronizer                                  2 axi_clk
 smp_rst_n   core side of the FIFO and its loss synchronizer               2 clk

@@ -163,7 +163,7 @@ reason = "rst_n and axi_rst_n each enter a two-stage synchronizer on their own c
 scheme = "other"
 from   = ["rst_n"]
 to     = ["u_relay_*.reset_register"]
-reason = "each cluster's reset register is cleared by the pin at once, so every cluster holds its outputs cleared from the moment rst_n falls, and loads the synchronized core reset, which is still low when the pin releases, so every cluster leaves reset on the same clk edge; no cluster output reaches a port within the two cycles before the top logic enters reset"
+reason = "each cluster's reset register is cleared by the pin at once, so every cluster holds its outputs cleared from the moment rst_n falls, and loads the synchronized core reset, which is still low when the pin releases, so every cluster leaves reset on the same clk edge; no cluster output reaches a port within the four cycles before the top logic enters reset (Topshell-ACQ design specification, section 2.3)"
 
 [[crossing]]
 scheme = "other"

@@ -24,8 +24,9 @@ module acq_top_xprop_tb;
     localparam real POWER_UP_NS = 2.0;
 
     // Outputs checked at every falling edge of clk from 1 ns after the second
-    // rising edge of axi_clk after the resets are asserted, by which the core's
-    // and the host's reset synchronizers have acted, to the end of the run:
+    // rising edge of axi_clk and the fourth of clk after the resets are
+    // asserted, by which the host and the core have entered reset, to the end
+    // of the run:
     //   s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
     //   s_axi_arready, s_axi_rvalid, s_axi_rresp, trk_peak_valid   always
     //   s_axi_rdata                                                while s_axi_rvalid is high
@@ -295,9 +296,13 @@ module acq_top_xprop_tb;
             $error("XPROP FAIL: the run did not start from an unknown state");
         end
 
-        // Every reset clears its outputs by the second edge of its clock
+        // The host reset clears its outputs by the second axi_clk edge, the
+        // core reset by the fourth clk edge
         #(POWER_UP_NS);
-        repeat (2) @(posedge axi_clk);
+        fork
+            repeat (2) @(posedge axi_clk);
+            repeat (4) @(posedge clk);
+        join
         #1.0;
         checking = 1'b1;
         wait (core_reset_done && axi_reset_done && smp_reset_done);
