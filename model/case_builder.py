@@ -64,6 +64,7 @@ OP_TIME_AT_EPOCH = 0x14
 OP_HANDSHAKE_RESET = 0x15
 OP_RECORD_RESET = 0x16
 OP_REQUEST_RESET = 0x17
+OP_OFFER_RESET = 0x18
 
 # Slot events
 EV_EPOCH = 1
@@ -305,6 +306,14 @@ class Case:
         """Core reset offset_ps before the axi_clk edge that completes a QUANT transfer's handshake."""
         self.emit((OP_HANDSHAKE_RESET << 24) | (int(read) << 16) | offset_ps, length_ps)
         self._advance(length_ps // CLK_PS + 200)
+        self._core_reset()
+
+    def offer_reset(self, offer, phase, length_cycles, read=False):
+        """Core reset falling in clk cycle `phase` (0 or 1) of an axi_clk cycle, with a QUANT transfer
+        offered at axi_clk edge `offer`, 0 being the last edge before the fall."""
+        assert -128 <= offer < 128 and phase in (0, 1)
+        self.emit((OP_OFFER_RESET << 24) | (int(read) << 16) | (phase << 8) | (offer & 0xFF), length_cycles)
+        self._advance(length_cycles + 120)
         self._core_reset()
 
     def record_reset(self, offset_ps, length_ps, address, expect, expect_mask=0xFFFFFFFF):

@@ -924,6 +924,11 @@ def reset_min():
 HANDSHAKE_RESET_PS = (100, 500, 1000, 1500)
 REQUEST_RESET_PS = (100, 250, 400)
 RECORD_RESET_PS = 1000
+OFFER_EDGES = range(-3, 4)
+# rst_n is held for the shortest whole number of clk cycles that covers its minimum
+# length, and one cycle more for odd offers, so that it rises in either clk cycle of
+# an axi_clk cycle
+OFFER_RESET_CYCLES = -(-RESET_MIN_CORE_PS // CLK_PS)
 
 
 def reset_cross():
@@ -953,6 +958,15 @@ def reset_cross():
     case.label("core reset just before a read's handshake edge")
     for offset in HANDSHAKE_RESET_PS:
         case.handshake_reset(offset, RESET_MIN_CORE_PS, read=True)
+    # Offers from edge -3, answered just before the slave sees the reset, to edge 3
+    case.label("core reset with a write offered around its fall")
+    for phase in (0, 1):
+        for offer in OFFER_EDGES:
+            case.offer_reset(offer, phase, OFFER_RESET_CYCLES + offer % 2)
+    case.label("core reset with a read offered around its fall")
+    for phase in (0, 1):
+        for offer in OFFER_EDGES:
+            case.offer_reset(offer, phase, OFFER_RESET_CYCLES + offer % 2, read=True)
     case.label("AXI reset in each cycle of a read")
     for offset in range(12):
         case.cross_axi(offset, 1)

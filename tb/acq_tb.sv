@@ -26,11 +26,12 @@ module acq_tb;
     localparam int CAUGHT_RESPONSE_CYCLES = 100;
 
     // rst_n and axi_rst_n are taken on their clocks' edges. The core enters reset at the
-    // second clk edge after rst_n falls, and the slave's ready is low from the fourth axi_clk
-    // edge after it and from the second after axi_rst_n falls, so each may still show its
-    // last value at the edges before.
-    localparam int CORE_RESET_CLK_EDGES = 2;
-    localparam int CORE_RESET_AXI_EDGES = 4;
+    // fourth clk edge after rst_n falls and leaves it at the fourth after rst_n rises. The
+    // slave's ready is low from the third axi_clk edge after rst_n falls and from the second
+    // after axi_rst_n falls, so each may still show its last value at the edges before. A
+    // response not yet valid at the second axi_clk edge after rst_n falls ends with SLVERR.
+    localparam int CORE_RESET_CLK_EDGES = 4;
+    localparam int CORE_RESET_AXI_EDGES = 2;
     localparam int AXI_RESET_AXI_EDGES = 2;
 
     localparam logic [11:0] REG_ID = 12'h000;
@@ -644,10 +645,21 @@ module acq_tb;
     // Port monitors
     // ========================================================================
 
-    logic write_outstanding;
-    logic read_outstanding;
-    int   core_reset_axi_edges;
-    int   axi_reset_axi_edges;
+    logic   write_outstanding;
+    logic   read_outstanding;
+    int     core_reset_axi_edges;
+    int     axi_reset_axi_edges;
+    longint core_release_cycle;
+
+    always @(posedge rst_n) begin
+        core_release_cycle = cycle;
+    end
+
+    // clk edges since rst_n rose, up to and including the current edge of either clock.
+    // The core stays in reset until the CORE_RESET_CLK_EDGES-th of them.
+    function automatic longint release_clk_edges();
+        return cycle - core_release_cycle + 1;
+    endfunction
 
     always @(posedge axi_clk) begin
         core_reset_axi_edges = rst_n ? 0 : core_reset_axi_edges + 1;
@@ -656,6 +668,10 @@ module acq_tb;
             if ((axi_reset_axi_edges > AXI_RESET_AXI_EDGES || core_reset_axi_edges > CORE_RESET_AXI_EDGES) &&
                 (s_axi_awready || s_axi_wready || s_axi_arready)) begin
                 fail("AXI4-Lite ready high while a reset is asserted");
+            end
+            if (rst_n && release_clk_edges() < CORE_RESET_CLK_EDGES && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+                fail($sformatf("AXI4-Lite ready high at clk edge %0d after rst_n rose, with the core still in reset",
+                               release_clk_edges()));
             end
             if (axi_rst_n && s_axi_awready != s_axi_wready) begin
                 fail("awready and wready differ");
@@ -834,13 +850,19 @@ module acq_tb;
             if (core_reset_clk_edges > CORE_RESET_CLK_EDGES && trk_peak_valid) begin
                 fail("trk_peak_valid high while rst_n is asserted");
             end
-            if (rst_n && held_valid && (!trk_peak_valid || trk_peak_data != held_data)) begin
+            if (rst_n && release_clk_edges() < CORE_RESET_CLK_EDGES && trk_peak_valid) begin
+                fail($sformatf("trk_peak_valid high at clk edge %0d after rst_n rose, with the core still in reset",
+                               release_clk_edges()));
+            end
+            // The core runs up to its entry edge, so a record on offer is held until then
+            if ((rst_n || core_reset_clk_edges <= CORE_RESET_CLK_EDGES) && held_valid &&
+                (!trk_peak_valid || trk_peak_data != held_data)) begin
                 fail("record changed or withdrawn before trk_peak_ready");
             end
             if (rst_n && trk_peak_valid && trk_peak_ready) begin
                 take_record(trk_peak_data);
             end
-            held_valid <= rst_n && trk_peak_valid && !trk_peak_ready;
+            held_valid <= (rst_n || core_reset_clk_edges < CORE_RESET_CLK_EDGES) && trk_peak_valid && !trk_peak_ready;
             held_data <= trk_peak_data;
         end
         ready_lfsr <= {ready_lfsr[14:0], ready_lfsr[15] ^ ready_lfsr[13] ^ ready_lfsr[12] ^ ready_lfsr[10]};
@@ -1016,7 +1038,8 @@ module acq_tb;
                 response = is_read ? s_axi_rresp : s_axi_bresp;
                 data = s_axi_rdata;
                 answered_early = !in_reset || valid_at_reset;
-                // A response valid before the slave drops ready completes as the slave gives it
+                // A response valid by the slave's last edge before it sees the reset was given
+                // with the core running
                 answered_open = !answered_early && reset_edges <= CORE_RESET_AXI_EDGES;
                 break;
             end
@@ -1025,12 +1048,13 @@ module acq_tb;
                 return;
             end
         end
-        if (answered_open && response == 2'b00 && is_read && data != quant_at_reset) begin
-            fail($sformatf("read answered with OKAY as the core reset began (offset %0d) returned %08x, QUANT held %08x",
+        if (answered_open && is_read && data != quant_at_reset) begin
+            fail($sformatf("read answered as the core reset began (offset %0d) returned %08x, QUANT held %08x",
                            offset, data, quant_at_reset));
         end
-        if (answered_open && response != 2'b00 && response != 2'b10) begin
-            fail($sformatf("transfer answered as the core reset began (offset %0d) answered %0d", offset, response));
+        if (answered_open && response != 2'b00) begin
+            fail($sformatf("transfer answered as the core reset began (offset %0d) answered %0d, expected OKAY",
+                           offset, response));
         end
         if (accepted_early && !answered_early && !answered_open && response != 2'b10) begin
             fail($sformatf("transfer accepted before the core reset (offset %0d) answered %0d, expected SLVERR", offset, response));
@@ -1233,6 +1257,180 @@ module acq_tb;
         end
         read_check(REG_QUANT, 32'd64, 32'hFFFFFFFF, 2'b00);
         read_check(REG_STATUS, 32'h0000_0014, 32'hFFFF_003F, 2'b00);
+    endtask
+
+    // Core reset with a QUANT write or read offered at axi_clk edge `offer`, counted from the
+    // last axi_clk edge before rst_n falls (edge 0). rst_n falls a quarter period into the first
+    // (phase 0) or second (phase 1) clk cycle of that axi_clk cycle and is held for a whole
+    // number of clk cycles. A handshake between the core's entry edge and its exit edge fails,
+    // and so does a transfer that does not get exactly one response.
+    task automatic offer_reset(input logic is_read, input int phase, input int offer, input int length_cycles);
+        string name;
+        string accept_text;
+        string ready_text;
+        int edge_index;
+        int first_edge;
+        int fall_edges;
+        int rise_edges;
+        int rise_axi_edges;
+        int accept_fall_edges;
+        int answer_edge;
+        int ready_edge;
+        int responses;
+        int settle;
+        longint fall_cycle;
+        longint rise_cycle;
+        logic fallen;
+        logic released;
+        logic accepted;
+        logic accepted_late;
+        logic handshake;
+        logic [1:0] response;
+        logic [1:0] expected;
+        logic [31:0] data;
+        logic [31:0] expected_data;
+        logic [31:0] quant_before;
+        logic [31:0] value;
+        name = $sformatf("%s offered at axi_clk edge %0d, rst_n falling in clk cycle %0d of the axi_clk cycle",
+                         is_read ? "read" : "write", offer, phase + 1);
+        quant_before = {21'd0, quant_written};
+        value = 32'h0000_0400 + 32'(16 * phase + offer + 8);
+        fallen = 1'b0;
+        released = 1'b0;
+        accepted = 1'b0;
+        accepted_late = 1'b0;
+        accept_fall_edges = 0;
+        accept_text = "";
+        answer_edge = 0;
+        ready_edge = 0;
+        responses = 0;
+        settle = 0;
+        rise_axi_edges = 0;
+        response = 2'b11;
+        data = 32'hDEADBEEF;
+        first_edge = (offer < 0) ? offer : 0;
+        edge_index = first_edge;
+        @(posedge axi_clk);
+        forever begin
+            fall_edges = fallen ? int'(cycle - fall_cycle) + 1 : 0;
+            rise_edges = released ? int'(cycle - rise_cycle) + 1 : 0;
+            if (released) begin
+                rise_axi_edges = rise_axi_edges + 1;
+            end
+
+            // Ports as they stand at this edge. They are read before the delayed assignments
+            // below, because one simulator holds the task for the delay of each.
+            handshake = is_read ? (s_axi_arvalid && s_axi_arready) :
+                                  ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready));
+            if (released && ready_edge == 0 && (is_read ? s_axi_arready : s_axi_awready)) begin
+                ready_edge = rise_axi_edges;
+            end
+            if (is_read ? s_axi_rvalid : s_axi_bvalid) begin
+                responses = responses + 1;
+                if (responses == 1) begin
+                    response = is_read ? s_axi_rresp : s_axi_bresp;
+                    data = s_axi_rdata;
+                    answer_edge = edge_index;
+                end
+            end
+
+            if (edge_index == 0) begin
+                fork
+                    begin
+                        #(real'(phase) * period_ns + period_ns / 4.0);
+                        fall_cycle = cycle;
+                        fallen = 1'b1;
+                        rst_n = 1'b0;
+                        #(real'(length_cycles) * period_ns);
+                        rise_cycle = cycle;
+                        released = 1'b1;
+                        rst_n = 1'b1;
+                    end
+                join_none
+            end
+
+            if (handshake && fall_edges > CORE_RESET_CLK_EDGES && rise_edges < CORE_RESET_CLK_EDGES) begin
+                fail($sformatf("%s: handshake at axi_clk edge %0d after rst_n fell (clk edge %0d), %0s, with the core in reset",
+                               name, edge_index, fall_edges,
+                               released ? $sformatf("clk edge %0d after it rose", rise_edges) : "rst_n still low"));
+            end
+            if (handshake && !accepted) begin
+                accepted = 1'b1;
+                accepted_late = released && rise_edges >= CORE_RESET_CLK_EDGES;
+                accept_fall_edges = fall_edges;
+                accept_text = released ? $sformatf("axi_clk edge %0d after the rise (clk edge %0d)", rise_axi_edges, rise_edges) :
+                                         $sformatf("axi_clk edge %0d (clk edge %0d after the fall)", edge_index, fall_edges);
+                s_axi_arvalid <= #(DRIVE_NS) 1'b0;
+                s_axi_awvalid <= #(DRIVE_NS) 1'b0;
+                s_axi_wvalid <= #(DRIVE_NS) 1'b0;
+            end
+
+            if (edge_index == offer) begin
+                if (is_read) begin
+                    s_axi_araddr <= #(DRIVE_NS) REG_QUANT;
+                    s_axi_arvalid <= #(DRIVE_NS) 1'b1;
+                end else begin
+                    s_axi_awaddr <= #(DRIVE_NS) REG_QUANT;
+                    s_axi_wdata <= #(DRIVE_NS) value;
+                    s_axi_wstrb <= #(DRIVE_NS) 4'hF;
+                    s_axi_awvalid <= #(DRIVE_NS) 1'b1;
+                    s_axi_wvalid <= #(DRIVE_NS) 1'b1;
+                end
+            end
+
+            // A few more edges after the response, to catch a second one
+            if (rise_edges >= CORE_RESET_CLK_EDGES && responses > 0) begin
+                settle = settle + 1;
+                if (settle > 4) begin
+                    break;
+                end
+            end
+            if (edge_index - first_edge > AXI_TIMEOUT) begin
+                break;
+            end
+            @(posedge axi_clk);
+            edge_index = edge_index + 1;
+        end
+        s_axi_arvalid <= #(DRIVE_NS) 1'b0;
+        s_axi_awvalid <= #(DRIVE_NS) 1'b0;
+        s_axi_wvalid <= #(DRIVE_NS) 1'b0;
+
+        // Outcome
+        if (!accepted) begin
+            fail($sformatf("%s: never accepted", name));
+            return;
+        end
+        if (responses != 1) begin
+            fail($sformatf("%s: %0d responses", name, responses));
+            return;
+        end
+        ready_text = (ready_edge > 0) ? $sformatf("ready high again at axi_clk edge %0d after the rise", ready_edge) :
+                                        "no ready after the rise";
+        $display("%s: %s: accepted at %s, response %0d at axi_clk edge %0d, %s", test_name, name, accept_text,
+                 response, answer_edge, ready_text);
+        if (accepted_late) begin
+            expected = 2'b00;
+            expected_data = 32'd64;
+        end else if (accept_fall_edges <= CORE_RESET_CLK_EDGES) begin
+            expected = (answer_edge <= CORE_RESET_AXI_EDGES) ? 2'b00 : 2'b10;
+            expected_data = (answer_edge <= CORE_RESET_AXI_EDGES) ? quant_before : 32'd0;
+        end else begin
+            return;
+        end
+        if (response != expected) begin
+            fail($sformatf("%s: accepted at %s, answered %0d at axi_clk edge %0d, expected %0d", name, accept_text,
+                           response, answer_edge, expected));
+        end else if (is_read && data != expected_data) begin
+            fail($sformatf("%s: accepted at %s, returned %08x, expected %08x", name, accept_text, data, expected_data));
+        end
+
+        // A write takes effect only when accepted after the core reset
+        if (!is_read) begin
+            read_check(REG_QUANT, accepted_late ? value : 32'd64, 32'hFFFFFFFF, 2'b00);
+            if (accepted_late) begin
+                write_check(REG_QUANT, 32'd64, 4'hF, 2'b00);
+            end
+        end
     endtask
 
     // Core reset asserted offset_ps before the first clk edge at which trk_peak_ready is high
@@ -1603,6 +1801,11 @@ module acq_tb;
                     request_reset(immediate, 12'(case_words[pc + 1]), case_words[pc + 2], int'(case_words[pc + 3]));
                     pc = pc + 4;
                 end
+                8'h18: begin
+                    offer_reset(immediate[16], (immediate >> 8) & 255, int'($signed(case_words[pc][7:0])),
+                                int'(case_words[pc + 1]));
+                    pc = pc + 2;
+                end
                 8'h11: begin
                     read_range(12'(immediate), int'(case_words[pc + 1][15:8]), int'(case_words[pc + 1][7:0]),
                                case_words[pc + 2], case_words[pc + 3]);
@@ -1654,6 +1857,7 @@ module acq_tb;
         core_reset_axi_edges = 0;
         axi_reset_axi_edges = 0;
         core_reset_clk_edges = 0;
+        core_release_cycle = 0;
         quant_written = 11'd64;
         core_resets = 0;
         rst_n = 1'b0;
