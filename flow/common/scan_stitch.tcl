@@ -116,19 +116,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set half [expr {[llength $column] / 2}]
     set north [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 1 [lrange $column $half end]]
-    set members [lsort -index 3 [concat $north $south]]
+    set placed [concat $north $south]
 
-    # A chain must not end on a synchronizer's first stage, and the stages of
-    # a pointer synchronizer can stand side by side, so the last member that
-    # is none goes to the end
-    set index [expr {[llength $members] - 1}]
-    while {$index >= 0 && [string match $sync_first_stage [[lindex $members $index 2] getName]]} {
-        incr index -1
+    # No domain's run of flops may end on a synchronizer's first stage, which
+    # would then feed a lockup latch or the scan output. The stages of a
+    # pointer synchronizer can stand side by side, so the last member of the
+    # run that is none goes to its end.
+    set members {}
+    foreach domain [lsort -unique [lmap flop $placed {lindex $flop 3}]] {
+        set group [lsearch -all -inline -exact -index 3 $placed $domain]
+        set index [expr {[llength $group] - 1}]
+        while {$index >= 0 && [string match $sync_first_stage [[lindex $group $index 2] getName]]} {
+            incr index -1
+        }
+        if {$index < 0} {
+            error "stitch: chain $chain holds synchronizer first stages alone in domain $domain"
+        }
+        lappend members {*}[lreplace $group $index $index] [lindex $group $index]
     }
-    if {$index < 0} {
-        error "stitch: chain $chain holds synchronizer first stages alone"
-    }
-    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     lappend order $members
 }
 
