@@ -508,8 +508,10 @@ The reviewer's minor findings and what became of them:
 Simulation of release 1.5's top against the interface specification, and a
 reading of its reset crossings and of the CI flow gate, found the faults
 below. Each is repaired in the top's own RTL or in the flow, for both top
-levels, and each test was seen failing on the released top RTL and passing on
-the repaired one. Run 025 lays both top levels out again and signs them off.
+levels, and each test was seen failing on the RTL before its repair and
+passing after it. Run 025 lays both top levels out again with T1 to T5
+repaired. T6 was found in that repaired top and is mended in run 026, which
+lays both top levels out again.
 
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | ID   | Severity | Failing case                                   | Fix or reason                              | Covered by                       | Status  |
@@ -533,11 +535,10 @@ the repaired one. Run 025 lays both top levels out again and signs them off.
 | T3   | high     | rst_n cleared the AXI4-Lite ready registers    | rst_n and axi_rst_n pass two-stage         | +test=reset_cross (rst_n 0.1 to  | fixed   |
 |      |          | and the transfer flag as it fell, so an        | synchronizers for the assertion and the    | 1.5 ns before a write's and a    |         |
 |      |          | assertion just before a handshake edge was     | release, so every output that a port       | read's handshake edge with the   |         |
-|      |          | seen one way by the slave and the other by the | partner samples changes only at an edge of | master 2 ns behind the port;     |         |
-|      |          | master, and the bus could hang. The core reset | its own clock. A transfer not answered by  | the hand-off seen 2 ns late;     |         |
-|      |          | cleared trk_peak_valid and trk_peak_data off a | the fourth axi_clk edge after rst_n falls  | every port output checked to     |         |
-|      |          | clock edge.                                    | ends with SLVERR (interface                | change only at its clock's edge) |         |
-|      |          |                                                | specification, sections 2.1 and 3).        |                                  |         |
+|      |          | seen one way by the slave and the other by the | partner samples changes only at an edge of | master 2 ns behind the port; the |         |
+|      |          | master, and the bus could hang. The core reset | its own clock. An accepted transfer not    | hand-off seen 2 ns late; every   |         |
+|      |          | cleared trk_peak_valid and trk_peak_data off a | yet answered ends with SLVERR (interface   | port output checked to change    |         |
+|      |          | clock edge.                                    | specification, sections 2.1 and 3).        | only at its clock's edge)        |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 | T4   | medium   | axi_rst_n cleared the request's flag, address  | The request's address, data and direction  | +test=reset_cross (axi_rst_n     | fixed   |
 |      |          | and data as it fell, and registers on clk took | carry no reset, and its flag and every     | 100, 250 and 400 ps before the   |         |
@@ -551,6 +552,16 @@ the repaired one. Run 025 lays both top levels out again and signs them off.
 |      |          |                                                | and every wiring fault fails at both       |                                  |         |
 |      |          |                                                | levels, the cluster's final stage now      |                                  |         |
 |      |          |                                                | running the wiring check.                  |                                  |         |
++------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
+| T6   | high     | With the synchronizers of T3, the slave's      | The slave takes the core reset             | +test=reset_cross (a write and a | fixed   |
+|      |          | ready registers followed the core reset only   | synchronizer's output directly, a timed    | read of QUANT offered from three |         |
+|      |          | through the core's running flag, taken through | path, and drops its ready signals at the   | axi_clk edges before to three    |         |
+|      |          | a second synchronizer on axi_clk, so a         | next axi_clk edge. The core's reset passes | after rst_n falls, in both clk   |         |
+|      |          | transfer offered as rst_n fell could be        | two more clk registers, so it enters reset | phases: no handshake while the   |         |
+|      |          | accepted up to the fourth axi_clk edge after   | at the fourth clk edge after rst_n falls,  | core is in reset, one response   |         |
+|      |          | the fall, after the core had entered reset,    | no earlier than the last handshake         | each)                            |         |
+|      |          | and answered with SLVERR.                      | (interface specification, sections 2.1 and |                                  |         |
+|      |          |                                                | 3).                                        |                                  |         |
 +------+----------+------------------------------------------------+--------------------------------------------+----------------------------------+---------+
 
 T3 and T4 cannot be seen in a zero-delay simulation as they occur in

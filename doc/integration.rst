@@ -361,13 +361,14 @@ block                       96.44 mW     58.50 mW     59.58 mW
 
 Each clock domain has an active-low reset. rst_n and axi_rst_n are each taken
 by a two-stage synchronizer on their own clock for the assertion and the
-release alike, so the logic behind them enters reset at the second rising
-edge of its clock after the pin falls and leaves it at the second after the
-pin rises, and clk and axi_clk must run while either is low. The clusters'
-reset registers are cleared by the rst_n pin directly. The sample FIFO's
-reset is asserted asynchronously and released through a two-stage
-synchronizer on each side. The resets may be asserted and released in any
-order. Their minimum lengths at the ports are given below.
+release alike, and clk and axi_clk must run while either is low. The AXI4-Lite
+slave enters reset at the second rising axi_clk edge after axi_rst_n falls and
+leaves it at the second after the pin rises. The core enters reset at the
+fourth rising clk edge after rst_n falls and leaves it at the fourth after the
+pin rises. The clusters' reset registers are cleared by the rst_n pin
+directly. The sample FIFO's reset is asserted asynchronously and released
+through a two-stage synchronizer on each side. The resets may be asserted and
+released in any order. Their minimum lengths at the ports are given below.
 
 ==========  =====================================  ===================================
 Reset       Minimum length                         Clocks on which it is sampled
@@ -380,15 +381,18 @@ smp_rst_n   4 smp_clk cycles                       smp_clk, clk
 No port accepts a transfer while the logic behind it is in reset, and every
 output that a port partner samples changes only at a rising edge of its own
 clock. The AXI4-Lite ready signals are low from the second axi_clk edge after
-axi_rst_n falls and from the fourth after rst_n falls (interface
-specification, section 2.1), a record on trk_peak_data that is not taken at
-the clk edge at which the core enters reset is withdrawn whole just after it,
-and trk_epoch and smp_valid are ignored. The
-clusters leave reset two clk cycles after the top's logic, all in the same
-cycle. A core reset clears TIME_VALID, and the host must aid time again
-(section 9). While smp_clk is stopped, the sample side stays in reset after
-rst_n until smp_clk runs again. What each reset alone does is given in the
-interface specification, section 3.
+axi_rst_n falls. At a core reset they are low from the third axi_clk edge
+after rst_n falls, so the last transfer is accepted no later than the core's
+entry edge, and they can rise again from the fifth axi_clk edge after rst_n
+rises. A transfer whose response is not yet valid at the second axi_clk edge
+after rst_n falls ends with SLVERR (interface specification, section 2.1). A
+record on trk_peak_data that is not taken at the clk edge at which the core
+enters reset is withdrawn whole just after it, and trk_epoch and smp_valid are
+ignored. The clusters leave reset two clk cycles after the top's logic, all in
+the same cycle. A core reset clears TIME_VALID, and the host must aid time
+again (section 9). While smp_clk is stopped, the sample side stays in reset
+after rst_n until smp_clk runs again. What each reset alone does is given in
+the interface specification, section 3.
 
 5.2 Test modes and scan
 -----------------------

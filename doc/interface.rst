@@ -86,7 +86,8 @@ The slave sees a core reset two ``clk`` cycles before the core enters it
 ``rst_n`` falls, so the last transfer is accepted no later than the ``clk``
 edge at which the core enters reset. A transfer offered while the core is in
 reset waits with its ready signals low and is accepted once the core runs
-again. A transfer that has been accepted but whose response is not yet valid
+again. The ready signals can rise again from the fifth ``axi_clk`` edge after
+``rst_n`` rises. A transfer that has been accepted but whose response is not yet valid
 at the second ``axi_clk`` edge after ``rst_n`` falls completes with SLVERR
 and, for a read, zero data. A response already valid on the bus completes as
 given, because AXI forbids changing it. The bus therefore never hangs.
