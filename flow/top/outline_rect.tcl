@@ -12,6 +12,12 @@ set cluster_orients  {u_cluster_0 MX u_cluster_1 R0 u_cluster_2 MY u_cluster_3 R
 # Plain channel between the clusters of each row
 set channel_width    28.80
 
+# The band keeps the 154 rows of the outline handed over in release 1.6, so
+# the block stays 2072.64 x 3235.68 um for chip integration. A larger top
+# fills it a little above the target utilization, which the floorplan check
+# holds within its tolerance.
+set band_rows        154
+
 # AXI4-Lite, clocks and test ports rise over this cluster
 set rising_cluster   u_cluster_2
 
@@ -38,14 +44,15 @@ proc outline_shape {} {
         set core_right   [expr {$die_width - $edge_margin_x}]
 
         # Band of the top's rows across the die, one row height clear of the
-        # clusters' keep-outs, as tall as the target utilization asks with the
-        # two queues inside it
+        # clusters' keep-outs, with the two queues inside it; the height that
+        # the target utilization asks is reported beside the one kept
         set row_clearance [expr {$cluster_halo + $row_height}]
         set band_bottom   [expr {$core_bottom + [snap_up [expr {$cluster_height + $row_clearance}] $row_height]}]
         set queue_width   [expr {$sram_width + 2 * $sram_halo}]
         set queue_area    [expr {$queue_width * (2 * $sram_height + 3 * $sram_halo)}]
         set row_area      [expr {$cell_area / $target_utilization + $queue_area}]
-        set band_height   [snap_up [expr {$row_area / ($core_right - $core_left)}] $row_height]
+        set band_asked    [snap_up [expr {$row_area / ($core_right - $core_left)}] $row_height]
+        set band_height   [expr {$band_rows * $row_height}]
         set band_top      [expr {$band_bottom + $band_height}]
 
         # Upper row over the band
@@ -65,8 +72,9 @@ proc outline_shape {} {
 
 proc outline_report {} {
     uplevel #0 {
-        puts [format "floorplan: top cells %.0f um2 (%d flops as scan), clusters %.2f x %.2f um, band %.2f um high (%d rows)" \
-                  $cell_area $flop_count $cluster_width $cluster_height $band_height [expr {round($band_height / $row_height)}]]
+        puts [format "floorplan: top cells %.0f um2 (%d flops as scan), clusters %.2f x %.2f um, band %.2f um high (%d rows, %d asked)" \
+                  $cell_area $flop_count $cluster_width $cluster_height $band_height $band_rows \
+                  [expr {round($band_asked / $row_height)}]]
         puts [format "floorplan: die %.2f x %.2f um, %.3f mm2" $die_width $die_height [expr {$outline_area * 1e-6}]]
     }
 }
