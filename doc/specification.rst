@@ -1007,7 +1007,11 @@ computes them.
   rows, and the two queues with their keep-outs 116,966 um2 more, so the band
   is 1,188,030 / 2,052.48 um = 578.8 um, 154 rows of 3.78 um. The die is
   2,072.64 x 3,235.68 um, 6.706 mm2 against the 7 mm2 limit, with 10.08 um
-  side and 7.56 um top and bottom margins.
+  side and 7.56 um top and bottom margins. The band keeps these 154 rows
+  after release 1.6, so the outline handed to chip integration stays. A
+  larger synthesis fills it above 62% (the repaired top's 669,851 um2, which
+  alone would ask 155 rows, starts at 62.6%), within the floorplan check's
+  3% tolerance.
 - Channels: 28.80 um between the clusters of each row, the L's width, a
   full placement blockage over their height: plain channels under 30 um with
   no logic.
