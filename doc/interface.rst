@@ -87,10 +87,11 @@ The slave sees a core reset two ``clk`` cycles before the core enters it
 edge at which the core enters reset. A transfer offered while the core is in
 reset waits with its ready signals low and is accepted once the core runs
 again. The ready signals can rise again from the fifth ``axi_clk`` edge after
-``rst_n`` rises. A transfer that has been accepted but whose response is not yet valid
-at the second ``axi_clk`` edge after ``rst_n`` falls completes with SLVERR
-and, for a read, zero data. A response already valid on the bus completes as
-given, because AXI forbids changing it. The bus therefore never hangs.
+``rst_n`` rises. A transfer that has been accepted but whose response is not
+yet valid at the second ``axi_clk`` edge after ``rst_n`` falls completes with
+SLVERR and, for a read, zero data. A response already valid on the bus
+completes as given, because AXI forbids changing it. The bus therefore never
+hangs.
 
 2.2 Register map
 ----------------
