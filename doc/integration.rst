@@ -19,8 +19,8 @@ set.
 
 Ports and protocols are given in the interface specification, and the
 floorplan, clocks and budgets in the design specification. The figures below
-come from the cluster's final layout of run 009 and the top's of run 010,
-which passed their whole sign-offs in run 010, unless another run is named.
+come from the layouts handed over, release 1.4's cluster and the top's layout
+of run 026, with their sign-offs of run 026, unless another run is named.
 
 1.1 Releases
 ------------
@@ -47,7 +47,7 @@ Release     Layout
             releases 1.4 and 1.5 are built unchanged, commit 3da8f98
 ==========  ===========================================================
 
-The current layouts of both top levels (run 025) carry the top's repaired
+The current layouts of both top levels (run 026) carry the top's repaired
 RTL, which holds release 1.5's register bits in the RTL itself and changes the
 reset timing at the ports (section 5.1 and the interface specification,
 sections 2.1 and 3). The cluster is release 1.4's, byte for byte, so its views
@@ -219,68 +219,33 @@ figures. The port budgets of section 6.2 count from the mean.
 3.3 Balance at the top
 ----------------------
 
-The top's clk tree drives its own registers and the clk pin of each cluster.
-After the tree is built, buffers are put in front of each cluster's clk pin
-until the cluster's mean insertion delay, read from its insertion record, and
-the mean arrival at the top's registers at that cluster's ports meet within
-0.05 ns at the slow corner. The port registers on both sides are then clocked
-near the same mean arrival, which the port budgets of section 6.2 assume. The
-table below gives the flat timing of run 011, in ns at the func mode.
+The top's clk tree drives its own registers, through 78 clock gates for most
+of them (design specification, section 7.5), and the clk pin of each cluster.
+The tree is built through the gates, so gated and free registers share one
+mean arrival, and the cluster port registers on the top's side stay on the
+free clock. After the tree is built, eight-drive buffers are put in front of
+each cluster's clk pin until the cluster's mean insertion delay, read from its
+insertion record, and the mean arrival at the top's registers at that
+cluster's ports meet within 0.05 ns at the slow corner. The port registers on
+both sides are then clocked near the same mean arrival, which the port
+budgets of section 6.2 assume. The table below gives the flat timing of the
+L's layout of run 026, in ns at the func mode.
 
 ===========  ======  ============  ==============  ======
 Instance     Corner  Cluster mean  Port registers  Gap
 ===========  ======  ============  ==============  ======
-u_cluster_0  slow    2.515         2.506           -0.009
-u_cluster_0  fast    1.063         1.034           -0.029
-u_cluster_1  slow    2.514         2.511           -0.004
-u_cluster_1  fast    1.062         1.038           -0.024
-u_cluster_2  slow    2.493         2.510           +0.017
-u_cluster_2  fast    1.047         1.028           -0.019
-u_cluster_3  slow    2.516         2.495           -0.020
-u_cluster_3  fast    1.058         1.017           -0.040
+u_cluster_0  slow    2.781         2.757           -0.023
+u_cluster_0  fast    1.171         1.151           -0.021
+u_cluster_1  slow    2.774         2.742           -0.032
+u_cluster_1  fast    1.167         1.143           -0.025
+u_cluster_2  slow    2.716         2.756           +0.040
+u_cluster_2  fast    1.136         1.151           +0.015
+u_cluster_3  slow    2.739         2.701           -0.038
+u_cluster_3  fast    1.136         1.125           -0.012
 ===========  ======  ============  ==============  ======
 
-Before this balance (run 010) the port registers were clocked 0.37 to 0.43 ns
-after the clusters at the slow corner. ``make LEVEL=acq_top clock-balance``
-repeats the table from a flat run and fails beyond 0.1 ns.
-
-In release 1.3 the top's own registers are clocked through 78 clock gates
-(design specification, section 7.5), each a branch of the clk tree that
-starts at its gate. The tree is built through the gates, so gated and free
-registers share one mean arrival. The cluster port registers on the top's
-side stay on the free clock. The table below gives the same figures for
-release 1.3's layout (run 016).
-
-===========  ======  ============  ==============  ======
-Instance     Corner  Cluster mean  Port registers  Gap
-===========  ======  ============  ==============  ======
-u_cluster_0  slow    2.499         2.466           -0.034
-u_cluster_0  fast    1.042         1.027           -0.014
-u_cluster_1  slow    2.500         2.465           -0.035
-u_cluster_1  fast    1.043         1.028           -0.015
-u_cluster_2  slow    2.509         2.466           -0.043
-u_cluster_2  fast    1.037         1.026           -0.010
-u_cluster_3  slow    2.517         2.451           -0.066
-u_cluster_3  fast    1.047         1.015           -0.032
-===========  ======  ============  ==============  ======
-
-Release 1.4's cluster reaches its registers about 0.1 ns later at the slow
-corner (section 3.2), and the far cluster's balance buffer stands in the spine
-668 um from its clk pin, so the balance buffers are eight-drive ones. The
-table below gives release 1.4's layout (run 018).
-
-===========  ======  ============  ==============  ======
-Instance     Corner  Cluster mean  Port registers  Gap
-===========  ======  ============  ==============  ======
-u_cluster_0  slow    2.649         2.652           +0.002
-u_cluster_0  fast    1.116         1.082           -0.035
-u_cluster_1  slow    2.634         2.642           +0.007
-u_cluster_1  fast    1.109         1.079           -0.030
-u_cluster_2  slow    2.609         2.657           +0.048
-u_cluster_2  fast    1.098         1.078           -0.019
-u_cluster_3  slow    2.667         2.599           -0.068
-u_cluster_3  fast    1.103         1.059           -0.044
-===========  ======  ============  ==============  ======
+``make LEVEL=acq_top clock-balance`` repeats the table from a flat run and
+fails beyond 0.1 ns. The derivative's figures are in section 11.4.
 
 The tracking engine's registers at the trk\_ pins must be clocked from the
 same clk tree at the top's mean arrival, which ``acq_top_<corner>_insertion.txt``
@@ -315,15 +280,15 @@ the notch.
 ------------------
 
 A cluster's cells see the drop of both grids in series, so the limit of 3%
-per rail is shared as 1.5% in each level. The limits and the drops of release
-1.4's sign-offs (run 018) are given below.
+per rail is shared as 1.5% in each level. The limits and the drops of the
+sign-offs of run 026 are given below.
 
 =================  =======  ========  ========
 Part               Limit    VDD       VSS
 =================  =======  ========  ========
 acq_cluster        1.5%     0.074%    0.079%
-acq_top            1.5%     0.072%    0.103%
-both in series     3%       0.146%    0.182%
+acq_top            1.5%     0.082%    0.108%
+both in series     3%       0.156%    0.187%
 =================  =======  ========  ========
 
 Both drops are estimates. Sign-off fed each level's grid over all its supply
@@ -337,21 +302,21 @@ outside this limit.
 
 The block's power at the typical corner over the first 5 ms of the
 testbench's sustained workload is given below, from the sign-offs of release
-1.1 (run 015), release 1.3 (run 017) and release 1.4 (run 018). In release 1.3
-the top's own registers are clocked through 78 clock gates. In release 1.4
-both levels carry spare cells, whose inputs are tied and which draw leakage
-alone (0.13 uW in a cluster, 0.05 uW at the top).
+1.4 (run 018) and of the L's layout of run 026. The top's own registers are
+clocked through 78 clock gates. Both levels carry spare cells, whose inputs
+are tied and which draw leakage alone (0.13 uW in a cluster, 0.05 uW at the
+top).
 
-==========================  ===========  ===========  ===========
-Part                        Release 1.1  Release 1.3  Release 1.4
-==========================  ===========  ===========  ===========
-top's clock network         13.37 mW     4.86 mW      5.81 mW
-top's registers             37.25 mW     7.85 mW      7.85 mW
-top's combinational logic   2.09 mW      2.06 mW      2.08 mW
-top's own cells             52.71 mW     14.77 mW     15.74 mW
-four clusters               43.73 mW     43.73 mW     43.84 mW
-block                       96.44 mW     58.50 mW     59.58 mW
-==========================  ===========  ===========  ===========
+==========================  ===========  ===========
+Part                        Release 1.4  Run 026
+==========================  ===========  ===========
+top's clock network         5.81 mW      5.50 mW
+top's registers             7.85 mW      8.07 mW
+top's combinational logic   2.08 mW      2.08 mW
+top's own cells             15.74 mW     15.65 mW
+four clusters               43.84 mW     43.84 mW
+block                       59.58 mW     59.49 mW
+==========================  ===========  ===========
 
 5. Resets and test
 ==================
@@ -421,9 +386,10 @@ Chains                        Through             Pins                          
                                                   top edge for u_cluster_0
 ============================  ==================  ==============================  ==============
 
-In the L's layout of run 025 chain 0 passes two lockup latches and chain 1
-one, where they change clock domain; the derivative's chains pass one each,
-but chain 1 none. The cluster chains pass through the top with no register.
+In the L's layout of run 026 chain 0 passes two lockup latches, where it
+changes clock domain, and chains 1 to 3 none; the derivative's chains pass one
+each, but chain 1 none. The cluster chains pass through the top with no
+register.
 
 6. Timing budgets
 =================
@@ -470,19 +436,19 @@ scan output   scan_out                                     5.6 ns     -0.2 ns
 The budget of every cluster port against its flat slack, in all four
 instances, every mode and both corners, is given in the generated document
 Cluster port budgets against flat slack. The worst figures of each instance
-in the flat timing of run 011 are given below in ns.
+in the flat timing of the L's layout of run 026 are given below in ns.
 
 ===========  ==========  ==========  ======  =====
 Instance     Max margin  Min margin  Setup   Hold
 ===========  ==========  ==========  ======  =====
-u_cluster_0  1.676       0.096       2.424   0.160
-u_cluster_1  1.717       0.104       2.371   0.259
-u_cluster_2  1.617       0.086       1.168   0.234
-u_cluster_3  1.015       0.036       1.881   0.213
+u_cluster_0  0.493       0.073       1.474   0.308
+u_cluster_1  1.488       0.079       2.367   0.285
+u_cluster_2  0.958       0.015       1.442   0.221
+u_cluster_3  0.947       0.011       2.165   0.342
 ===========  ==========  ==========  ======  =====
 
-Every port meets both budgets in all four instances. Of the inputs with a
-0.1 ns minimum, 84 of 224 carry a delay cell at the pin (section 3.3).
+Every port meets both budgets in all four instances. The inputs with a
+0.1 ns minimum that need it carry a delay cell at the pin (section 3.3).
 
 7. SRAM clocks and hold
 =======================
@@ -548,7 +514,7 @@ Level        Groups  Where                                        Farthest regis
 ===========  ======  ===========================================  ===================
 acq_cluster  32      every 245 um over the cluster's rows, none    234 um (245 allowed)
                      under the SRAMs' halos
-acq_top      11      six along the spine, five in the top          531 um (560 allowed)
+acq_top      11      six along the spine, five in the top          527 um (560 allowed)
                      logic's region, none in the channels or the
                      relay regions
 ===========  ======  ===========================================  ===================
@@ -655,23 +621,40 @@ rate of each cluster.
 10. Open items and estimates
 ============================
 
-The block is not signed off. In release 1.4's sign-offs (run 018) the top
-failed on its mutants alone, and so did release 1.5's ECO (run 020) and the
-rectangular derivative (run 023). The items below are open.
+The block is not signed off. The cluster passes its whole sign-off (run 026),
+and each top's sign-off is open on its mutants alone (run 026). The items of
+the layouts handed over that are open are listed below.
 
 =====================================  ===============================================  ========
 Item                                   Figure                                           Source
 =====================================  ===============================================  ========
-mutants at the top                     25 of 30 caught, 26 asked; the five survivors    run 018
-                                       show nothing at the ports by analysis;
-                                       control 19 of 20, survivor 107 analysed
-testbench time                         68 s for the five runs, 40 s asked               run 018
-router markers at the trk\_ pins       67, where the pins touch the notch's edge; a     run 016
-                                       fault of the router, shown by a small case;
-                                       sign-off's routing check passes
-route-stage estimate of the top        1 of the 20 worst endpoints within 0.15 ns of    run 018
-                                       extraction, 19 asked; the layout meets timing
-off-grid pins in the merged GDS        metal1 pin squares 1 nm off grid, all inside     run 010
+mutants at each top                    25 of 30 caught at the L and at the derivative,  run 026
+                                       26 asked, control 20 of 20; four survivors
+                                       inside the clusters' RTL and one in the sample
+                                       loss watch's reset show nothing at the ports by
+                                       analysis
+testbench time                         91 s for the six runs at the L and 106 s at the  run 026
+                                       cluster, 40 s asked
+router markers at the trk\_ pins       67 at the L, where the pins touch the notch's    run 026
+                                       edge; a fault of the router, shown by a small
+                                       case; sign-off's routing check passes
+route-stage estimates                  9 of the 20 worst endpoints within 0.15 ns of    run 026
+                                       extraction at the L and 14 at the derivative,
+                                       19 asked; both layouts meet timing
+samples lost without a mark            a sample at the edge just before a sample reset  run 025
+                                       and up to three after its release (interface
+                                       specification, section 6.1)
+records in a core reset's first edges  a record taken at the four clk edges before the  run 026
+                                       core enters reset is not checked by the
+                                       testbench
+slave in test_mode                     the slave follows rst_n through its              run 026
+                                       synchronizer while the core takes the pin, so
+                                       a transfer can be accepted for up to two
+                                       axi_clk edges with the core in reset; not
+                                       simulated
+partly cleared response or record      not shown by the zero-delay testbench, whose     run 025
+                                       port checks show the causes
+off-grid pins in the merged GDS        metal1 pin squares 1 nm off grid, all inside     run 026
                                        the kit's SRAM layouts
 spare ports of the cluster             none: a fix that one cluster instance alone      run 018
                                        needs is made at the top (section 8)
@@ -680,19 +663,10 @@ undecided proof of one netlist edit    the top's first AND gate made an OR gate 
 proof of one cluster netlist edit      the cluster's first AND gate made an OR gate is  run 022
                                        refused in 3 of 9 runs and undecided in 6; the
                                        check refuses another edit in every run
-mutants of release 1.5's ECO           25 of 30 caught, the same five survivors;        run 020
-                                       control 20 of 20
-undecided proof of one ECO edit        the flag's next-state NAND made a NOR is not     run 020
-                                       decided in 600 s; another edit is refused
-spacing rule of release 1.5's ECO      the fix's wires were meant to keep twice the     run 023
-                                       minimum spacing; the rule was not read, so they
-                                       keep each layer's minimum; sign-off passed on
-                                       the layout as drawn
-mutants of the derivative              25 of 30 caught, the same five survivors;        run 023
-                                       control draw all caught
-route-stage estimate, derivative       5 of the 20 worst endpoints within 0.15 ns of    run 023
-                                       extraction, 19 asked; the layout meets timing
 =====================================  ===============================================  ========
+
+The open items of earlier releases' own layouts are given in their run
+records.
 
 The figures below are estimates, because they rest on an abstract or on one
 corner alone.
@@ -713,17 +687,17 @@ corner alone.
 ----------
 
 acq_top_rect is the top level for a chip whose tracking engine sits beside
-the block's right edge. Its RTL is release 1.5's (ERROR[4] TIME_OVERWRITE and
-STATUS[6] ERROR_ANY included) with the top module named acq_top_rect, so its
-ports, protocols, budgets and registers are release 1.5's. The cluster is
-release 1.4's layout with its timing views, placed four times. The outline
-is a rectangle of 2072.64 x 3235.68 um, 6.706 mm2, with the top logic in a
-band across the die between two rows of two clusters (design specification,
-section 7.8). The figures below come from run 023's layout and sign-off.
+the block's right edge. Its RTL is acq_top's with the top module renamed
+acq_top_rect, so its ports, protocols, budgets and registers are acq_top's.
+The cluster is release 1.4's layout with its timing views, placed four times.
+The outline is a rectangle of 2072.64 x 3235.68 um, 6.706 mm2, with the top
+logic in a band across the die between two rows of two clusters (design
+specification, section 7.8). The figures below come from run 026's layout and
+sign-off.
 
-Nothing differs at the ports from release 1.5 but the module's name and the
-pins' places. The derivative's LEF macro, GDS cell and Liberty cell are all
-named acq_top_rect.
+Nothing differs at the ports from acq_top but the module's name and the pins'
+places. The derivative's LEF macro, GDS cell and Liberty cell are all named
+acq_top_rect.
 
 11.2 Cluster instances
 ----------------------
@@ -784,8 +758,8 @@ given below in ns.
 =======  =======  =======  =======
 Corner   clk      axi_clk  smp_clk
 =======  =======  =======  =======
-slow     2.831    2.684    0.390
-fast     1.158    1.100    0.171
+slow     2.922    2.645    0.390
+fast     1.193    1.097    0.169
 =======  =======  =======  =======
 
 The figures of the derivative's sign-off are listed below.
@@ -793,18 +767,17 @@ The figures of the derivative's sign-off are listed below.
 ===============================  ===============================================
 Figure                           Value
 ===============================  ===============================================
-setup, every mode                +1.218 ns (func, slow)
-hold, every mode                 +0.079 ns (fast)
+setup, every mode                +0.875 ns (func, slow)
+hold, every mode                 +0.092 ns (fast)
 cluster ports, flat              every port within budget in all four
-                                 instances; worst margins +1.107 and +0.057 ns
-cluster balance                  within 0.062 ns of the top's port registers
+                                 instances; worst margins +1.639 and +0.024 ns
+cluster balance                  within 0.013 ns of the top's port registers
 stream latency                   4 cycles in every instance
-static IR drop                   VDD 0.070%, VSS 0.050%
-power, typical corner            59.50 mW; the top's own 15.66 mW
-scan                             4 chains of 1,768 flops and 32 through the
-                                 clusters
+static IR drop                   VDD 0.066%, VSS 0.060%
+power, typical corner            59.98 mW; the top's own 16.13 mW
+scan                             4 chains of 1,779 or 1,780 flops and 32
+                                 through the clusters
 ===============================  ===============================================
 
-The derivative is not signed off: its sign-off fails on its mutants alone,
-25 of 30, the same five survivors inside the clusters' RTL as releases 1.4
-and 1.5 (section 10).
+The derivative is not signed off: its sign-off is open on its mutants alone,
+25 of 30 caught, with the L's survivors (section 10).

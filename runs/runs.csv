@@ -72,3 +72,14 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 025,acq_top_rect,final,1.246,0.000,0.321,,0,749833,derivative laid out from synthesis with the repaired top RTL; 0 markers, 0 wiring faults; route estimate 11 of 20
 025,acq_top_rect,signoff,1.312,0.000,0.096,,0,749833,every check but mutants (not run): 29 pass; IR 0.077%/0.070%; 59.24 mW
 025,acq_top_rect,flat,1.238,,0.040,,,,every cluster port within budget in all four instances; clock balance u_cluster_2 0.101 ns (pending); stream latency 4
+026,acq_top,final,0.717,0.000,0.282,,67,753580,L laid out from synthesis with the slave stopping on the synchronized core reset and the core entering reset two clk cycles later; 67 notch markers, 0 others, 0 wiring faults; route estimate 9 of 20
+026,acq_top_rect,final,1.146,0.000,0.338,,0,753776,first layout of the derivative; an --only sign-off run failed crossings (u_axi_reset.stage1 last in chain 2's axi_clk run, feeding a lockup latch)
+026,acq_top_rect,final,1.441,0.000,0.352,,0,754770,second layout, with the stitching rule for every domain's run (the L and the cluster unchanged byte for byte); die grown to 2072.64 x 3239.46 um by a 155-row band; route estimate 14 of 20
+026,acq_cluster,signoff,0.565,0.000,0.119,,0,518100,whole sign-off with --record repeated after the top RTL changed: SIGNOFF PASS (29); mutants 27 of 30, control 19 of 20; 10.96 mW
+026,acq_top,signoff,0.860,0.000,0.089,,0,753580,whole run with --record: 28 pass; FAIL on levels (the cluster's run predated the top RTL; an --only levels run passes after the cluster's rerun); mutants 25 of 30, control 20 of 20; IR 0.082%/0.108%; 59.49 mW
+026,acq_top,flat,0.493,,0.011,,,,every cluster port within budget in all four instances; clock balance within 0.040 ns; stream latency 4
+026,acq_top_rect,signoff,1.512,0.000,0.109,,0,754770,second layout, whole run with --record: OPEN, 29 pass, mutants 25 of 30 (control 20 of 20); IR 0.066%/0.062%; 60.57 mW; set aside for its grown outline
+026,acq_top_rect,flat,1.561,,0.008,,,,second layout: every cluster port within budget in all four instances; clock balance within 0.034 ns; stream latency 4
+026,acq_top_rect,final,0.722,0.000,0.330,,0,759051,third layout, band held at release 1.6's 154 rows (2072.64 x 3235.68 um, 62.6% at the start); 0 markers, 0 wiring faults; route estimate 12 of 20
+026,acq_top_rect,signoff,0.875,0.000,0.092,,0,759051,third layout, whole run with --record: OPEN, 29 pass, mutants 25 of 30 (control 20 of 20); IR 0.066%/0.060%; 59.98 mW
+026,acq_top_rect,flat,1.639,,0.024,,,,third layout: every cluster port within budget in all four instances; clock balance within 0.013 ns; stream latency 4

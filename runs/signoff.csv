@@ -19,19 +19,19 @@ acq_top,bench_channel_ms_cycles,4088
 acq_top,bench_sustained_from_ns,3.17449e+06
 acq_top,bench_sustained_to_ns,3.31968e+07
 acq_top,bench_tail_cycles,41
-acq_top,cell_area_um2,750559
+acq_top,cell_area_um2,753580
 acq_top,core_area_um2,4.40788e+06
 acq_top,die_area_um2,8.59078e+06
-acq_top,excepted_endpoints,28390
+acq_top,excepted_endpoints,28396
 acq_top,exceptions,12
-acq_top,hold_slack_ns,0.071009
+acq_top,hold_slack_ns,0.088651
 acq_top,max_delays_ns,47.843
 acq_top,period_ns,7.843
-acq_top,power_mw,59.1993
-acq_top,setup_slack_ns,0.77215
-acq_top,synth_cells,31235
-acq_top,timed_endpoints,65471
-acq_top,wire_length_um,2.78506e+06
+acq_top,power_mw,59.4898
+acq_top,setup_slack_ns,0.860447
+acq_top,synth_cells,31368
+acq_top,timed_endpoints,65483
+acq_top,wire_length_um,2.82277e+06
 acq_top_epoch_late_bound,bench_channel_ms_cycles,4088
 acq_top_epoch_late_bound,bench_sustained_from_ns,3.17449e+06
 acq_top_epoch_late_bound,bench_sustained_to_ns,3.31968e+07
@@ -53,19 +53,19 @@ acq_top_rect,bench_channel_ms_cycles,4088
 acq_top_rect,bench_sustained_from_ns,3.17449e+06
 acq_top_rect,bench_sustained_to_ns,3.31968e+07
 acq_top_rect,bench_tail_cycles,41
-acq_top_rect,cell_area_um2,749833
+acq_top_rect,cell_area_um2,759051
 acq_top_rect,core_area_um2,1.19479e+06
 acq_top_rect,die_area_um2,6.7064e+06
 acq_top_rect,excepted_endpoints,28390
 acq_top_rect,exceptions,12
-acq_top_rect,hold_slack_ns,0.096168
+acq_top_rect,hold_slack_ns,0.091613
 acq_top_rect,max_delays_ns,47.843
 acq_top_rect,period_ns,7.843
-acq_top_rect,power_mw,59.2432
-acq_top_rect,setup_slack_ns,1.31162
-acq_top_rect,synth_cells,31235
-acq_top_rect,timed_endpoints,65471
-acq_top_rect,wire_length_um,3.11825e+06
+acq_top_rect,power_mw,59.9757
+acq_top_rect,setup_slack_ns,0.875213
+acq_top_rect,synth_cells,31368
+acq_top_rect,timed_endpoints,65483
+acq_top_rect,wire_length_um,3.24017e+06
 acq_top_time_overwrite,bench_channel_ms_cycles,4088
 acq_top_time_overwrite,bench_sustained_from_ns,3.17449e+06
 acq_top_time_overwrite,bench_sustained_to_ns,3.31968e+07

@@ -18,50 +18,50 @@ Both top levels, the L (acq_top) and the rectangular derivative
 (acq_top_rect), are laid out again from the top's repaired RTL, which carries
 release 1.5's ERROR[4] TIME_OVERWRITE and STATUS[6] ERROR_ANY in `rtl/` itself
 (section "Top repairs" below). The cluster is release 1.4's layout, byte for
-byte. The table's figures come from run 025, the layouts of commit
-ad81a6d and their sign-offs with `--record`, unless another run is named.
-"Sign-off" means the installed `signoff` command, which the project needs.
-The cluster is signed off (SIGNOFF PASS). Neither top is. In its whole run
-the L passes 28 checks, fails on its mutants (25 of 30 caught, 26 asked,
-control 20 of 20), and fails the crossings check on a listing whose order let
-a synchroniser entry take the scan output path of this layout; with the scan
-output entry first, an `--only crossings` run of the same layout passes. The
-derivative passes every check that its run included, all but the mutants,
-which were not run on it. At each top one cluster misses the 0.1 ns clock
-balance at the slow corner (0.123 ns at the L, 0.101 ns at the derivative),
-while flat timing meets every cluster port. Releases 1.1 to 1.6 stay at their
-commits (sections below); release 1.6 is 3da8f98.
+byte. The table's figures come from run 026, the layouts of commit 62e1d7a
+(which a clean CI clone rebuilt byte for byte) and their sign-offs with
+`--record`, unless another run is named. "Sign-off" means the installed
+`signoff` command, which the project needs. The cluster is signed off (SIGNOFF
+PASS). Neither top is. The derivative's whole run is open on its mutants alone
+(25 of 30 caught, 26 asked; control 20 of 20). The L's whole run passed 28
+checks, was open on the same mutants, and failed its levels check because the
+cluster's run predated the top's new RTL; after the cluster's whole run was
+repeated (SIGNOFF PASS), an `--only levels` run of the L passes. Flat timing
+meets every cluster port, and every cluster is clocked within 0.1 ns of its
+port registers, at both tops. Releases 1.1 to 1.6 stay at their commits
+(sections below); release 1.6 is 3da8f98.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns; L: setup +0.772 ns, hold +0.071 ns; derivative: setup +1.312 ns, hold +0.096 ns; every mode at every corner | sign-off slack |
-| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +1.028 / +0.002 ns (L) and +1.238 / +0.040 ns (derivative, max / min) | `make LEVEL=<level> flat-timing`, `doc/budgets.rst` |
-| Cluster clocks against the top's port registers | balanced within 0.1 ns | L: within 0.023 ns but u_cluster_3, 0.123 ns at the slow corner (pending); derivative: within 0.078 ns but u_cluster_2, 0.101 ns at the slow corner (pending) | `make LEVEL=<level> clock-balance` |
-| Clock gating | full, specification section 7.5 | cluster engine gated; top: 78 gates, open 0.001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
-| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells, farthest register 234 of 245 um; L 11 groups, 526.5 of 560 um; derivative 11 groups, 464.0 of 560 um | `make spares` |
+| Core clock, slow corner, 5% OCV, 0.235 ns | 7.843 ns | cluster: setup +0.565 ns, hold +0.119 ns; L: setup +0.860 ns, hold +0.089 ns; derivative: setup +0.875 ns, hold +0.092 ns; every mode at every corner | sign-off slack |
+| Flat timing, four instances | every mode, every port within budget | met in every mode at both corners; worst port margins +0.493 / +0.011 ns (L) and +1.639 / +0.024 ns (derivative, max / min) | `make LEVEL=<level> flat-timing`, `doc/budgets.rst` |
+| Cluster clocks against the top's port registers | balanced within 0.1 ns | L: within 0.040 ns; derivative: within 0.013 ns, every mode at both corners | `make LEVEL=<level> clock-balance` |
+| Clock gating | full, specification section 7.5 | cluster engine gated; top: 78 gates, open 0.0001% to 12.8% of the workload's cycles; every gate proved to cover its registers' loads | `make LEVEL=acq_top gating`, `equiv-gating` |
+| Spare cells | groups within the derived spacing (specification section 7.6) | cluster 32 groups of 26 cells, farthest register 234 of 245 um; L 11 groups, 526.9 of 560 um; derivative 11 groups, 464.0 of 560 um | `make spares` |
 | Outline | 7 mm2, L-shaped; goals of 8,591,000 um2 for the top's box and 1,328,000 um2 for the cluster; the derivative a rectangle of at most 7,000,000 um2 | 6.715 mm2 L in a 3113.28 x 2759.40 um box (8,590,785 um2); cluster 1011.84 x 1311.66 um (1,327,190 um2); derivative 2072.64 x 3235.68 um (6,706,400 um2) | sign-off goals |
-| Starting utilization | 62% | L 62.1%, derivative 62.4%, cluster 63.1% of rows (65.7%, 65.9% and 67.4% once placed) | floorplan check |
+| Starting utilization | 62% | L 62.3%, derivative 62.6%, cluster 63.1% of rows (65.9%, 66.0% and 67.4% once placed) | floorplan check |
 | Plain channels | at most 30 um, no logic | 28.8 um, no cells (two in the L's lower row, one in each row of the derivative) | floorplan check |
 | TAPS | 12 to 36, planned 32 | 16: 32 and 22 do not fit 7 mm2 | run 001 |
 | Cycles per channel-millisecond | at most 4,088 at TAPS 16 | 4,088 (tail 41) | bench workload |
-| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,235 at synthesis (28,788, and 40,629 in the L and 40,314 in the derivative, placed with the tree, repair and spares) | sign-off size |
+| Cells | ceilings of 54,000 (cluster) and 44,000 (top) in the limits | cluster 23,318, top 31,368 at synthesis (28,788, and 40,705 in the L and 41,019 in the derivative, placed with the tree, repair and spares) | sign-off size |
 | Scan | 8 chains per cluster, 4 at the top | cluster 8 chains of 553 and 554 flops; top 4 chains of 1,779 and 1,780 flops (the derivative alike), and 32 through the clusters; every chain shifts in simulation with every gate open | `make scan-sim` |
-| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; L 59.20 mW in all, its own 15.36 mW; derivative 59.24 mW in all, its own 15.40 mW | sign-off power, `make LEVEL=<level> power-breakdown` |
-| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, L 0.080% / 0.112%, derivative 0.077% / 0.070% (VDD / VSS) | sign-off ir |
+| Power, typical corner, first 5 ms of sustained workload | top's own at most 35 mW | cluster 10.96 mW each; L 59.49 mW in all, its own 15.65 mW; derivative 59.98 mW in all, its own 16.13 mW | sign-off power, `make LEVEL=<level> power-breakdown` |
+| Static IR drop | 1.5% per rail per level | cluster 0.074% / 0.079%, L 0.082% / 0.108%, derivative 0.066% / 0.060% (VDD / VSS) | sign-off ir |
 | Channelizer to buffer latency | 4 cycles, every instance | 4 in all four, in the L and in the derivative | tests/latency, `make stream-latency` |
 | Final netlist against the RTL | equivalent | both top levels and the cluster equivalent; each level's edited copy refused | `make equiv-final`, `equiv-final-refuses` |
 | DRC, LVS | no marker | pass at all three levels with the kit's extra rules; the tops take the clusters as checked blocks | sign-off drc, lvs |
-| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 18 of 20; L 25 of 30, control 20 of 20; not run at the derivative in run 025, whose RTL and bench are the L's | sign-off mutants |
-| Bench time | under 40 s | 85 s for the six runs at the L and 104 s at the cluster in run 025 (94 ms simulated) | sign-off bench |
-| CI time | about 30 minutes, at most 42 | 50.1 minutes for a clean `.ci/run` of b4e6b43 with HOME empty, every step rc 0, while the L's whole sign-off ran beside it for its first 35 minutes; the sign-off parts of both levels (bench, coverage and the mutants of six bench runs) take 45 and 50 of them, the flows and checks 39 at 2 threads; over the aim | clean clone, b4e6b43 |
+| Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 19 of 20; L 25 of 30, control 20 of 20; derivative 25 of 30, control 20 of 20 | sign-off mutants |
+| Bench time | under 40 s | 91 s for the six runs at the L and 106 s at the cluster in run 026 (94 ms simulated) | sign-off bench |
+| CI time | about 30 minutes, at most 42 | 63.0 minutes for a clean `.ci/run` of 62e1d7a with HOME empty, every step rc 0, while the derivative's whole sign-off ran beside it throughout; the sign-off parts of both levels (bench, coverage and the mutants of six bench runs) take 57 and 63 of them, the flows and checks 44 at 2 threads; over the aim | clean clone, 62e1d7a |
 
 ## Top repairs
 
 Simulation of release 1.5's top against the interface specification found
 four faults in the top's RTL, and the CI flow gate was weaker than the
-requirements ask (design review, section 7). The repairs change the top's
-own RTL and flow alone, through the cluster's existing ports, and both top
-levels take them.
+requirements ask. Simulation of the repaired top then found that its slave
+still accepted transfers after the core had entered reset (design review,
+section 7). The repairs change the top's own RTL and flow alone, through the
+cluster's existing ports, and both top levels take them.
 
 - Sample reset: a valid sample that arrives while the sample FIFO's reset is
   asserted now marks a loss, and each lane then sends every channel a marked
@@ -77,8 +77,12 @@ levels take them.
   synchronizers for assertion as well as release, so every output that a
   port partner samples changes only at an edge of its own clock, and an
   accepted transfer not yet answered ends with SLVERR (sections 2.1 and 3).
+  The slave drops its ready signals on the core reset synchronizer's output,
+  and the core enters reset two clk cycles later, at the fourth clk edge
+  after rst_n falls, so no transfer is accepted while the core is in reset.
   Test: `+test=reset_cross`, with the master and the tracking engine
-  sampling through 2 ns.
+  sampling through 2 ns, and a write and a read offered around the fall of
+  rst_n in both clk phases of the axi_clk cycle.
 - Host reset at the register access: the request's fields carry no reset and
   its flag falls only at an axi_clk edge, so an access passed to clk is done
   as written. Test: `+test=reset_cross`.
@@ -86,6 +90,10 @@ levels take them.
   markers on the notch, held to their pending figure, and all others, which
   fail; wiring faults fail at both levels, the cluster's final stage now
   running the wiring check (`make flow-gate-refuses`, eight cases).
+
+The derivative's floorplan keeps release 1.6's band of 154 rows, so its
+outline stays 2072.64 x 3235.68 um although the repaired top's synthesis
+alone would ask for 155 (specification, section 7.8.2).
 
 Release 1.5's ECO (`eco/time_overwrite`: patches, ECO stage, sign-off
 configuration) stays in the tree, outside the build and CI, since `rtl/`
@@ -95,20 +103,21 @@ eco-handoff` rebuilds release 1.5's top.
 Open after the repairs (each with its figure and cause in `signoff/pending`
 or the design review):
 
-- Mutants: 25 of 30 at the L (control 20 of 20), four survivors inside the
-  clusters' RTL and one in the sample loss watch's reset; not run at the
-  derivative.
-- Clock balance: u_cluster_3 of the L 0.123 ns and u_cluster_2 of the
-  derivative 0.101 ns from their port registers at the slow corner, against
-  0.1 ns.
-- The bench's six runs take 85 s (top) and 104 s (cluster), over the 40 s
+- Mutants: 25 of 30 at each top (control 20 of 20), four survivors inside
+  the clusters' RTL and one in the sample loss watch's reset.
+- The bench's six runs take 91 s (top) and 106 s (cluster), over the 40 s
   asked.
 - A sample whose edge comes just before a sample reset, and up to three
   samples that arrive while the FIFO's release synchronizers fill, are lost
   without a mark.
 - A partly cleared response or record, which only delays in silicon could
-  give, is not shown by the bench; its causes are.
-- The route stage's estimates (L 1 of 20, derivative 11 of 20), and the 67
+  give, is not shown by the bench; its causes are. A record that the
+  tracking engine takes in the four clk edges before the core enters reset
+  is not checked by the bench.
+- In test_mode the slave follows rst_n through its synchronizer while the
+  core takes the pin directly, so a transfer could be accepted for up to two
+  axi_clk edges with the core in reset; this was not simulated.
+- The route stage's estimates (L 9 of 20, derivative 14 of 20), and the 67
   notch markers of the L (tool row).
 - No release run on a clean clone was made; the steps of `make signoff` were
   run one by one on the same builds.
