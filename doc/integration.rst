@@ -633,8 +633,8 @@ mutants at each top                    25 of 30 caught at the L and at the deriv
                                        inside the clusters' RTL and one in the sample
                                        loss watch's reset show nothing at the ports by
                                        analysis
-testbench time                         91 s for the six runs at the L and 106 s at the  run 026
-                                       cluster, 40 s asked
+testbench time                         91 to 105 s for the six runs at the tops and     run 026
+                                       106 s at the cluster, 40 s asked
 router markers at the trk\_ pins       67 at the L, where the pins touch the notch's    run 026
                                        edge; a fault of the router, shown by a small
                                        case; sign-off's routing check passes

@@ -131,23 +131,23 @@ the top's RTL had changed. The L's first whole run had failed its levels check
 on the cluster's run 025 (``changed since: rtl/top/acq_top.sv,
 rtl/top/axi_slave.sv``), and an ``--only levels`` run of the L passed once
 the cluster's run was renewed. A second whole run of the L was stopped after a
-minute to make room for the derivative's third layout and its sign-off, and
-was not run again. The derivative's second layout passed 29 checks and was
+minute to make room for the derivative's third layout and its sign-off; a
+third, after it, passed 29 checks with the same figures and was open on its
+mutants alone. The derivative's second layout passed 29 checks and was
 open on its mutants alone (+1.512 / +0.109 ns, 60.57 mW) before its outline
 was restored; the figures below are the third layout's.
 
 =====================  ===========================  ===========================  ===========================
 Figure                 acq_cluster                  acq_top                      acq_top_rect
 =====================  ===========================  ===========================  ===========================
-run                    whole, --record              whole, --record              whole, --record, third
+run                    whole, --record              whole, --record, third run   whole, --record, third
                                                                                  layout
-verdict                SIGNOFF PASS, 29 checks      FAIL: 28 pass, levels        OPEN: 29 pass, mutants open
-                                                    failed, mutants open
+verdict                SIGNOFF PASS, 29 checks      OPEN: 29 pass, mutants open  OPEN: 29 pass, mutants open
 setup / hold           +0.565 / +0.119 ns           +0.860 / +0.089 ns           +0.875 / +0.092 ns
 power (typical)        10.96 mW                     59.49 mW, own 15.65 mW       59.98 mW, own 16.13 mW
 IR drop VDD / VSS      0.074% / 0.079%              0.082% / 0.108%              0.066% / 0.060%
 mutants                27 of 30, control 19 of 20   25 of 30, control 20 of 20   25 of 30, control 20 of 20
-bench, six runs        106 s                        91 s                         98 s
+bench, six runs        106 s                        105 s                        98 s
 =====================  ===========================  ===========================  ===========================
 
 The survivors at both tops are 6, 14, 15 and 28 inside the clusters' RTL, as
@@ -156,9 +156,10 @@ loss watch's reset held released (signoff/pending).
 
 .. code-block:: text
 
-   SIGNOFF FAIL acq_top (not signed off): 28 passed; failed: levels; open: mutants
+   SIGNOFF FAIL acq_top (not signed off): 28 passed; failed: levels; open: mutants   (first run)
    SIGNOFF PASS acq_cluster: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    PASS  levels       1 of 1 items passed, 4 s          (acq_top, --only levels, after the cluster's run)
+   SIGNOFF OPEN acq_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
    SIGNOFF OPEN acq_top_rect (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
 
 Project checks

@@ -83,3 +83,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_note
 026,acq_top_rect,final,0.722,0.000,0.330,,0,759051,third layout, band held at release 1.6's 154 rows (2072.64 x 3235.68 um, 62.6% at the start); 0 markers, 0 wiring faults; route estimate 12 of 20
 026,acq_top_rect,signoff,0.875,0.000,0.092,,0,759051,third layout, whole run with --record: OPEN, 29 pass, mutants 25 of 30 (control 20 of 20); IR 0.066%/0.060%; 59.98 mW
 026,acq_top_rect,flat,1.639,,0.024,,,,third layout: every cluster port within budget in all four instances; clock balance within 0.013 ns; stream latency 4
+026,acq_top,signoff,0.860,0.000,0.089,,0,753580,third whole run with --record after the cluster's rerun: OPEN, 29 pass, mutants 25 of 30 (control 20 of 20); same figures as the first; bench 105 s

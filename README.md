@@ -22,11 +22,8 @@ byte. The table's figures come from run 026, the layouts of commit 62e1d7a
 (which a clean CI clone rebuilt byte for byte) and their sign-offs with
 `--record`, unless another run is named. "Sign-off" means the installed
 `signoff` command, which the project needs. The cluster is signed off (SIGNOFF
-PASS). Neither top is. The derivative's whole run is open on its mutants alone
-(25 of 30 caught, 26 asked; control 20 of 20). The L's whole run passed 28
-checks, was open on the same mutants, and failed its levels check because the
-cluster's run predated the top's new RTL; after the cluster's whole run was
-repeated (SIGNOFF PASS), an `--only levels` run of the L passes. Flat timing
+PASS). Neither top is: each top's whole run passes 29 checks and is open on
+its mutants alone (25 of 30 caught, 26 asked; control 20 of 20). Flat timing
 meets every cluster port, and every cluster is clocked within 0.1 ns of its
 port registers, at both tops. Releases 1.1 to 1.6 stay at their commits
 (sections below); release 1.6 is 3da8f98.
@@ -51,7 +48,7 @@ port registers, at both tops. Releases 1.1 to 1.6 stay at their commits
 | Final netlist against the RTL | equivalent | both top levels and the cluster equivalent; each level's edited copy refused | `make equiv-final`, `equiv-final-refuses` |
 | DRC, LVS | no marker | pass at all three levels with the kit's extra rules; the tops take the clusters as checked blocks | sign-off drc, lvs |
 | Mutants | 26 of 30, control 14 of 20 | cluster 27 of 30, control 19 of 20; L 25 of 30, control 20 of 20; derivative 25 of 30, control 20 of 20 | sign-off mutants |
-| Bench time | under 40 s | 91 s for the six runs at the L and 106 s at the cluster in run 026 (94 ms simulated) | sign-off bench |
+| Bench time | under 40 s | 91 and 105 s for the six runs in two runs at the L, 98 s at the derivative and 106 s at the cluster in run 026 (94 ms simulated) | sign-off bench |
 | CI time | about 30 minutes, at most 42 | 63.0 minutes for a clean `.ci/run` of 62e1d7a with HOME empty, every step rc 0, while the derivative's whole sign-off ran beside it throughout; the sign-off parts of both levels (bench, coverage and the mutants of six bench runs) take 57 and 63 of them, the flows and checks 44 at 2 threads; over the aim | clean clone, 62e1d7a |
 
 ## Top repairs
@@ -105,8 +102,8 @@ or the design review):
 
 - Mutants: 25 of 30 at each top (control 20 of 20), four survivors inside
   the clusters' RTL and one in the sample loss watch's reset.
-- The bench's six runs take 91 s (top) and 106 s (cluster), over the 40 s
-  asked.
+- The bench's six runs take 91 to 105 s (tops) and 106 s (cluster), over the
+  40 s asked.
 - A sample whose edge comes just before a sample reset, and up to three
   samples that arrive while the FIFO's release synchronizers fill, are lost
   without a mark.
