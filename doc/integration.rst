@@ -639,7 +639,7 @@ router markers at the trk\_ pins       67 at the L, where the pins touch the not
                                        edge; a fault of the router, shown by a small
                                        case; sign-off's routing check passes
 route-stage estimates                  9 of the 20 worst endpoints within 0.15 ns of    run 026
-                                       extraction at the L and 14 at the derivative,
+                                       extraction at the L and 12 at the derivative,
                                        19 asked; both layouts meet timing
 samples lost without a mark            a sample at the edge just before a sample reset  run 025
                                        and up to three after its release (interface

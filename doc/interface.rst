@@ -203,8 +203,10 @@ low, ``trk_epoch`` and ``smp_valid`` are ignored.
 In test_mode each reset acts directly for as long as its pin is low, so it has
 no minimum length. A pulse that ends before the next edge of any clock still
 sets every register of section 2.2 to its reset value, the throughput counters
-included. The tester can return test_mode to 0 once every clock has given
-two rising edges after the release, because each synchronizer has then filled.
+included. The tester can return test_mode to 0 once clk has given four rising
+edges after the release and axi_clk and smp_clk two, because each
+synchronizer, and the two registers after the core reset synchronizer, have
+then filled.
 
 4. Jobs and scheduling
 ======================

@@ -114,7 +114,7 @@ or the design review):
 - In test_mode the slave follows rst_n through its synchronizer while the
   core takes the pin directly, so a transfer could be accepted for up to two
   axi_clk edges with the core in reset; this was not simulated.
-- The route stage's estimates (L 9 of 20, derivative 14 of 20), and the 67
+- The route stage's estimates (L 9 of 20, derivative 12 of 20), and the 67
   notch markers of the L (tool row).
 - No release run on a clean clone was made; the steps of `make signoff` were
   run one by one on the same builds.
